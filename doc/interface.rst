@@ -1,0 +1,231 @@
+Yungas-DDS interface
+====================
+
+This document gives what is seen at the ports and registers of ``dds_top``
+and ``dds_tile``, fully enough to verify the block from. The arithmetic,
+the ramp controller, latency and resets are specified in the Yungas-DDS
+specification, sections Arithmetic, Profiles and the ramp controller, and
+Resets.
+
+Top ports
+---------
+
+All inputs are driven by BUFx4_ASAP7_75t_R. Loads are 4 fF on ``sample`` and
+10 fF on other outputs. Budgets are the delay outside the block, in the
+functional mode, from the mean clock arrival at the port registers.
+
+================== ===== ===== ========= ======= ==========================
+port               dir   width clock     budget  use
+================== ===== ===== ========= ======= ==========================
+clk                in    1                       core clock, 1.0 GHz
+rst_n              in    1               async   core reset, active low
+reg_clk            in    1                       register clock, 200 MHz
+reg_rst_n          in    1               async   register reset, active low
+reg_req            in    1     reg_clk   2.5 ns  request, four-phase
+reg_write          in    1     reg_clk   2.5 ns  1 write, 0 read
+reg_addr           in    8     reg_clk   2.5 ns  byte address
+reg_wdata          in    32    reg_clk   2.5 ns  write data
+reg_ack            out   1     reg_clk   2.5 ns  acknowledge
+reg_rdata          out   32    reg_clk   2.5 ns  read data, valid with ack
+cmd_valid          in    1     clk       0.40 ns command word valid
+cmd_data           in    32    clk       0.40 ns command word
+cmd_sop            in    1     clk       0.40 ns first word of a packet
+cmd_eop            in    1     clk       0.40 ns last word of a packet
+cmd_sync           in    1     clk       0.40 ns arm at commit, with sop
+cmd_bsn            in    16    clk       0.40 ns block sequence number
+cmd_ready          out   1     clk       0.40 ns registered ready
+trig_in            in    1     clk       0.55 ns trigger
+sync_in            in    1     clk       0.55 ns phase reset
+sample             out   1024  clk       0.35 ns 64 samples a cycle
+scan_en            in    1               3.0 ns  scan shift enable
+test_mode          in    1               3.0 ns  test mode
+scan_in            in    73              3.0 ns  scan chain inputs
+scan_out           out   73              3.0 ns  scan chain outputs
+================== ===== ===== ========= ======= ==========================
+
+In the shift mode every port has 3.0 ns in and out, and both clocks run at
+10.0 ns. ``scan_en`` and ``test_mode`` are 0 in functional operation.
+
+Sample lane order
+~~~~~~~~~~~~~~~~~
+
+``sample[64t+16j+15 : 64t+16j]`` carries sample k = 4t + j of the cycle,
+k = 0 first in time. The serializer takes k = 0 to 63 in that order from the
+south edge, west to east. Tile t drives ``sample[64t+63 : 64t]``.
+
+Scan chains
+~~~~~~~~~~~
+
+``scan_in[4t+c]`` and ``scan_out[4t+c]`` are chain c (0 to 3) of tile t.
+``scan_in[71:64]`` and ``scan_out[71:64]`` are the top's eight chains on
+``clk``, and ``scan_in[72]`` and ``scan_out[72]`` its chain on ``reg_clk``.
+Chain lengths are given in the specification, section Scan.
+
+Tile ports
+----------
+
+============== ===== ===== ============================================
+port           dir   width use
+============== ===== ===== ============================================
+clk            in    1     core clock
+rst_n          in    1     synchronous reset from stage B, active low
+tile_index     in    4     tile number t, tied at the top
+bc_phase       in    48    P of the cycle
+bc_freq        in    48    F of the cycle
+bc_rate        in    48    effective R of the cycle
+bc_amp         in    16    A of the cycle
+bc_mute        in    1     the cycle is muted
+bc_phase_reset in    1     the cycle is a phase-reset cycle
+bc_enable      in    1     the pipeline advances at the next edge
+sample         out   64    lane j in bits 16j+15:16j
+scan_en        in    1     scan shift enable
+test_mode      in    1     test mode
+scan_in        in    4     chain inputs
+scan_out       out   4     chain outputs
+============== ===== ===== ============================================
+
+A word on the ``bc_`` inputs before edge e is captured at e when
+``bc_enable`` or reset is asserted, and its four samples are on ``sample``
+after 12 such edges (input and output registers included). ``bc_`` pins are
+on the north edge, ``sample`` pins on the south edge in lane order, lane 0
+west.
+
+Register port
+-------------
+
+The register port is a four-phase request/acknowledge handshake on
+``reg_clk``:
+
+1. The requester sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and
+   raises ``reg_req``, and holds all four until ``reg_ack`` is high.
+2. The block performs the access and raises ``reg_ack``. For a read,
+   ``reg_rdata`` is valid while ``reg_ack`` is high.
+3. The requester drops ``reg_req``.
+4. The block drops ``reg_ack``. The requester may raise ``reg_req`` again in
+   the cycle after it sees ``reg_ack`` low.
+
+An access takes several cycles of each clock, because accesses to core
+registers cross into ``clk`` through two-flop synchronizers and back. The
+addresses are word addresses in bytes. ``reg_addr[1:0]`` is ignored. An
+unmapped address reads 0, ignores writes, and is acknowledged.
+
+Register map
+~~~~~~~~~~~~
+
+====== ======== ====== ========== ==============================================
+addr   name     access reset      fields
+====== ======== ====== ========== ==============================================
+0x00   ID       RO     0x59444453 "YDDS"
+0x04   CTRL     RW     0x00000001 bit 0 ENABLE, bit 1 MUTE, bit 2 SYNC_EN
+0x08   STATUS   RO/W1C 0          see below
+0x0C   ARM      RW     0          bits 2:0 PROFILE, bit 8 ARMED
+0x10   COMMIT   WO     0          bits 2:0 PROFILE, bit 8 ARM
+0x14   BSN      RO     0          bits 15:0 the next expected ``cmd_bsn``
+0x20   STAGE0   RW     0          start_freq[31:0]
+0x24   STAGE1   RW     0          rate[15:0], start_freq[47:32]
+0x28   STAGE2   RW     0          rate[47:16]
+0x2C   STAGE3   RW     0          dwell[7:0], ramp_len[23:0]
+0x30   STAGE4   RW     0          amplitude[15:0], dwell[23:8]
+0x34   STAGE5   RW     0          phase_offset[31:0]
+0x38   STAGE6   RW     0          bits 7:0 mode, bits 31:8 read as 0
+====== ======== ====== ========== ==============================================
+
+Within each STAGE word the first field named takes the high bits, so STAGE1
+is ``{rate[15:0], start_freq[47:32]}``.
+
+STATUS:
+
+===== ============= ======================================================
+bits  name          meaning
+===== ============= ======================================================
+0     RUNNING       a profile is running (not idle)
+6:4   PROFILE       the running profile
+8     ARMED         a profile is armed
+14:12 ARMED_PROFILE the armed profile
+16    BSN_ERROR     a packet's ``cmd_bsn`` broke the sequence; write 1 to clear
+17    FRAME_ERROR   a packet was malformed and dropped; write 1 to clear
+18    TILES_ON      ``bc_enable`` is 1
+===== ============= ======================================================
+
+- Writing ARM with bit 8 set arms PROFILE; with bit 8 clear it disarms.
+  Reading ARM gives the arming state.
+- Writing COMMIT copies the staging profile (STAGE0 to STAGE6) to bank entry
+  PROFILE in one cycle. With bit 8 set, the entry is then armed from the next
+  cycle. COMMIT reads 0.
+- STAGE0 to STAGE6 belong to the register clock. A core reset leaves them,
+  ``reg_rst_n`` clears them.
+- CTRL, STATUS, ARM, BSN and the bank belong to the core and are cleared by
+  ``rst_n``.
+
+Command stream
+--------------
+
+Handshake
+~~~~~~~~~
+
+The command stream is a valid/ready sink with a registered ``cmd_ready`` and
+ready latency 1. A word is transferred in cycle n when ``cmd_valid`` is 1 in
+cycle n and ``cmd_ready`` was 1 in cycle n-1. The source must not raise
+``cmd_valid`` in a cycle that follows a cycle with ``cmd_ready`` low. The
+sink takes words into a four-word FIFO and empties it at one word a cycle, so
+``cmd_ready`` stays high except in reset.
+
+``cmd_sop``, ``cmd_eop``, ``cmd_sync`` and ``cmd_bsn`` are qualified by
+``cmd_valid``. ``cmd_sync`` and ``cmd_bsn`` are read with the ``cmd_sop``
+word.
+
+Packets
+~~~~~~~
+
+One packet type is defined, the profile write of 8 words:
+
+==== =============================================================
+word content
+==== =============================================================
+0    header: bits 31:24 opcode 0x01, bits 2:0 profile index, rest 0
+1-7  the profile, packed as STAGE0 to STAGE6
+==== =============================================================
+
+- The packet fills the command port's own staging profile and commits it to
+  the bank entry at its ``cmd_eop`` word, in one cycle. The commit happens
+  at most 5 cycles after the ``cmd_eop`` word is transferred.
+- With ``cmd_sync`` on the header word, the entry is armed in the cycle after
+  the commit. A trigger decided before that cycle sees the previous arming
+  state.
+- A packet with another opcode, ``cmd_eop`` on another word than word 7, or
+  ``cmd_sop`` in the middle of a packet is dropped with no commit and sets
+  FRAME_ERROR. A new ``cmd_sop`` starts a new packet. Words outside a packet
+  are dropped and set FRAME_ERROR.
+- ``cmd_bsn``: the first packet after reset sets the sequence. Each later
+  packet should carry the previous value plus 1, modulo 2^16. A packet that
+  does not sets BSN_ERROR, is processed normally, and the sequence continues
+  from its value.
+
+Where requests meet
+-------------------
+
+============================================ =================================
+case                                         outcome
+============================================ =================================
+command commit and register commit, one      command first, register second:
+cycle, same entry                            the register's profile stays
+command arm and register arm (ARM or         register second: the register's
+COMMIT with ARM), one cycle                  arming stays
+commit and a switch to that entry, one cycle the switch takes the previous
+                                             whole profile
+commit and an automatic switch near it       the switch takes the old or the
+(register port, timing across clocks)        new whole profile, never a mix
+trigger and an arm in one cycle              the trigger sees the previous
+                                             arming state
+trigger and automatic switch, one cycle      the trigger's profile starts
+trigger and reversal, one cycle              the trigger's profile starts
+trigger with nothing armed                   ignored
+sync and trigger, one cycle                  phase reset in the new profile's
+                                             first cycle, unless it has
+                                             RESTART
+two register accesses                        one at a time by the handshake
+command words during core reset              not accepted (``cmd_ready`` low)
+register access during core reset            not acknowledged until the core
+                                             has left reset and performed it
+register access during ``reg_rst_n``         not acknowledged, cancelled
+============================================ =================================

@@ -1,0 +1,295 @@
+Yungas-DDS specification
+========================
+
+Yungas-DDS generates the linear-FM chirp for one channel of a 64 GS/s DAC.
+Every core cycle (1.0 GHz) it delivers 64 consecutive 16-bit samples of a
+second-order phase trajectory. A control top (``dds_top``) holds the register
+port, the command stream, eight ramp profiles, the ramp controller and the
+phase and frequency accumulators, and broadcasts each cycle's state to 16
+identical hardened tiles (``dds_tile``, instances ``u_tile_0`` to
+``u_tile_15``). Each tile turns that state into four lanes of samples. The
+kit is ASAP7 and the block is a hard macro with no memories: the profile bank
+and the sine table are logic.
+
+Ports, registers and the command packet format are given in the interface
+document (Yungas-DDS interface). This document gives the arithmetic, the
+control behaviour, resets, latency and the physical plan.
+
+Arithmetic
+----------
+
+Number formats
+~~~~~~~~~~~~~~
+
+- Phase is unsigned modulo 2^48. One full turn is 2^48.
+- Frequency and ramp rate are 48-bit two's complement, in phase units per
+  sample and per sample squared. All sums are taken modulo 2^48.
+- Amplitude is Q1.15 (16-bit two's complement, 0x7FFF is just under 1).
+- Samples are 16-bit two's complement.
+
+Samples of one cycle
+~~~~~~~~~~~~~~~~~~~~
+
+The samples of a cycle are numbered k = 0 to 63, k = 0 first in time. With
+phase P, frequency F and effective rate R of the cycle, and T(n) = n(n+1)/2
+with T(-1) = 0:
+
+- phase(k) = P + k*F + T(k-1)*R mod 2^48
+- next cycle: F' = F + 64*R and P' = P + 64*F + 2016*R
+
+This is exactly the serial recurrence phase(k+1) = phase(k) + f(k),
+f(k+1) = f(k) + R with f(0) = F, which the reference model steps one sample
+at a time.
+
+In a phase-reset cycle P is taken as 0, both in the samples and in the next
+phase: phase(k) = k*F + T(k-1)*R and P' = 64*F + 2016*R. The accumulator
+register itself is not cleared, the flag travels with the state.
+
+Tile base and lanes
+~~~~~~~~~~~~~~~~~~~
+
+Tile t (0 to 15) owns samples k = 4t + j for lanes j = 0 to 3. It forms
+
+- base = P + 4t*F + T(4t-1)*R (P replaced by 0 in a phase-reset cycle)
+- Ft = F + 4t*R
+- phase(4t+j) = base + j*Ft + T(j-1)*R, so the lane offsets are 0, Ft,
+  2*Ft + R and 3*Ft + 3*R.
+
+T(4t-1) takes the 16 values 0, 6, 28, 66, 120, 190, 276, 378, 496, 630, 780,
+946, 1128, 1326, 1540 and 1770 (11 bits), selected by the registered tile
+index.
+
+Sine approximation
+~~~~~~~~~~~~~~~~~~
+
+Only the top 20 phase bits are used: ``ph = phase[47:28]``.
+
+- ``sign = ph[19]``, ``mirror = ph[18]``
+- ``x = mirror ? ~ph[17:0] : ph[17:0]`` (18 bits)
+- With TABLE_DEPTH = 2^d (d = 7, 8 or 9) the address is ``x[17:18-d]`` and
+  the fraction is ``x[17-d:0]``, f = 18 - d bits.
+- ``mag = V[addr] + ((S[addr] * frac + 2^(f-1)) >> f)``, an 18-bit unsigned
+  magnitude scaled by 2^17. The table construction keeps mag at or below
+  2^17.
+- ``s = sign ? -mag : mag``, 19-bit two's complement.
+
+The table approximates 2^17 * sin(pi/2 * (x + 0.5) / 2^18). The half-step
+offset makes the ``~`` fold exact, so the four quarters are symmetric. Each
+segment holds a fitted value V and slope S (a best line over the segment, not
+the tangent at its start). For each segment the generator starts from the
+minimax line of the segment's points and searches the neighbouring integer
+pairs for the smallest peak error, ties going to the smaller V and then the
+smaller S. The generator ``model/gen_sine_table.py`` is the definition: it
+writes the RTL table and the model's table from one computation, and both
+generated files are committed.
+
+The chosen depth is TABLE_DEPTH = 256 (d = 8, f = 10). Widths at each depth
+are given by the generator and recorded in the table section below.
+
+Amplitude, rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``prod = A * s`` (16 x 19 bits, signed)
+- ``y = (prod + 2^16) >>> 17``, round to nearest with ties up (floor after
+  adding half)
+- ``sample = min(max(y, -32768), 32767)``. Only A = -32768 with a full-scale
+  negative s saturates.
+- A muted lane gives 0.
+
+Accuracy
+~~~~~~~~
+
+Accuracy is measured by the model against A * sin(2*pi*phase/2^48) in output
+LSB, with A = 32767/32768, over every 20-bit phase, and as SFDR of a
+coherent full-scale tone. Every depth from 128 to 512 meets both limits:
+
+- peak error at most 1.25 LSB
+- SFDR at least 85 dBc
+
+The model's measured figures are kept in the table section below.
+
+Profiles and the ramp controller
+--------------------------------
+
+Profile fields
+~~~~~~~~~~~~~~
+
+The bank holds eight profiles of 200 bits. Both ports write whole profiles
+(see the interface document for the packing).
+
+============ ====== =====================================================
+field        bits   meaning
+============ ====== =====================================================
+start_freq   48     F at the first cycle of the profile
+rate         48     ramp rate magnitude and sign for the up ramp
+ramp_len     24     L, cycles of each ramp segment
+dwell        24     D, cycles of each dwell segment
+amplitude    16     A, Q1.15
+phase_offset 32     start phase, phase bits 47:16 (bits 15:0 are 0)
+mode         8      see below
+============ ====== =====================================================
+
+Mode bits:
+
+- bit 0 TRI: 1 triangular, 0 one-shot
+- bits 3:1 NEXT: the profile that follows a one-shot profile
+- bit 4 RESTART: load the start phase at every start of this profile
+- bit 5 HOLD: one-shot only, stay in the final dwell instead of switching
+- bits 7:6 are stored and read back and have no effect
+
+Segments
+~~~~~~~~
+
+A running profile is a sequence of segments, each a whole number of cycles
+with one effective rate R:
+
+- UP: R = +rate for L cycles
+- DWELL: R = 0 for D cycles
+- DOWN: R = -rate for L cycles
+
+A triangular profile runs UP, DWELL, DOWN, DWELL and repeats until the next
+switch. A one-shot profile runs UP, DWELL and then switches to profile NEXT
+(automatic switch), or with HOLD stays at R = 0 until the next triggered
+switch. NEXT may name the profile itself, which repeats it as a sawtooth.
+
+- Every length from 1 to 2^24 - 1 is exact, including the first segment after
+  a switch and the segments at a reversal.
+- A segment of length 0 is left out.
+- A triangular profile with L = 0 and D = 0 stays at R = 0.
+- A one-shot profile with L = 0 and D = 0 lasts one cycle at R = 0 before its
+  automatic switch.
+
+F follows from R: F' = F + 64R in every cycle, so a down ramp of L cycles
+returns F exactly to start_freq.
+
+Switches
+~~~~~~~~
+
+A switch starts profile q in cycle s:
+
+- F(s) = q.start_freq, and R(s) is the rate of q's first segment.
+- P(s) = {q.phase_offset, 16'h0000} if q has RESTART, else the running phase
+  continues: P(s) = P(s-1) + 64F(s-1) + 2016R(s-1).
+- A(s) = q.amplitude.
+- The controller copies rate, lengths, mode and amplitude of q into working
+  registers at the switch. Later commits to entry q leave the running profile
+  alone until q starts again.
+
+A triggered switch takes the armed profile and clears the arming. A trigger
+with nothing armed is ignored. A triggered switch replaces the running
+profile at the same latency whatever segment it is in, and wins over an
+automatic switch or a reversal due in the same cycle.
+
+After reset no profile runs (idle): P = F = R = 0, the output is muted, and
+the first triggered switch starts the first profile.
+
+Trigger, sync and phase reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``trig_in`` and ``sync_in`` are sampled on every rising edge of ``clk``. An
+event is a sample of 1 after a sample of 0. The first sample after reset is
+compared with 1, so an input held high through reset gives no event.
+
+- Trigger: an event on ``trig_in`` sampled at edge n is decided at edge
+  n+2 from the arming state as it stands before edge n+2, and the new
+  profile's first cycle is the accumulator state after edge n+3. Its 64
+  samples are on ``sample`` from edge n+17 to edge n+18. The trigger latency
+  is 17 cycles, the same for every lane.
+- Sync: with CTRL.SYNC_EN set, an event on ``sync_in`` sampled at edge n
+  makes the accumulator cycle after edge n+3 a phase-reset cycle, so it acts
+  on the same sample as a trigger at the same edge. A profile that starts
+  with RESTART in that cycle begins at its start phase and the phase reset
+  has no effect. Any other profile, or the running one, begins the cycle at
+  phase 0.
+
+Latency
+~~~~~~~
+
+============================================ ======
+segment                                      cycles
+============================================ ======
+``trig_in`` input flop and event decode      2
+switch decision to accumulator               1
+stage A                                      1
+stage B                                      1
+tile, input register to output register      12
+``trig_in`` to first new-profile sample      17
+============================================ ======
+
+The limit is 20 cycles. The same path carries ``sync_in``.
+
+Mute and enable
+~~~~~~~~~~~~~~~
+
+- ``bc_mute`` is set while idle, while CTRL.MUTE is set, and while the tiles
+  are being stopped. Every lane of a muted cycle is 0, and mute acts on a
+  cycle boundary, the same sample in all 64 lanes.
+- Clearing CTRL.ENABLE mutes first, waits 16 cycles for the tile pipelines to
+  drain, and then clears ``bc_enable``. The tiles' clock gates close and the
+  outputs hold 0. Setting CTRL.ENABLE raises ``bc_enable`` at once. The
+  accumulators keep running while the tiles are stopped.
+- The tile pipeline advances only on an edge whose preceding cycle had
+  ``bc_enable`` or the tile reset asserted, so enable and data travel
+  together.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Inside, every flop
+uses a synchronous reset taken from a two-flop synchronizer, because no ASAP7
+scan flop has an asynchronous reset. Both clocks must run during any reset.
+
+Core reset (``rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~
+
+- ``rst_n`` is synchronized into ``clk`` (early reset) and into ``reg_clk``.
+- The early reset clears ``cmd_ready`` at once. The register clock's copy
+  blocks ``reg_ack``. Only 16 cycles later does the rest of the core
+  (command FIFO and parser, profile bank, arming, controller, accumulators,
+  stage A and B, and the tiles through stage B) take the reset. With ready
+  latency 1 the sequencer may still send one word after ``cmd_ready`` falls,
+  and the delay also lets the register clock see the reset first.
+- A command word accepted before the reset is lost unless its packet was
+  committed before the core logic took the reset. The core reset clears the
+  bank, so every profile is lost.
+- A register access that is in progress when the core reset starts is not
+  acknowledged during the reset. The requester keeps ``reg_req`` high, and
+  the access is carried out after the reset ends. The register staging
+  profile belongs to the register clock and survives a core reset.
+- After release ``cmd_ready`` rises only when both the early reset and the
+  core reset have ended, and ``reg_ack`` only when the core has performed
+  the access.
+- During the core reset stage B drives ``bc_enable = 1`` and ``bc_mute = 1``
+  and zero data, so the tile pipelines flush to zero.
+- Minimum length: ``rst_n`` low for 40 ``clk`` cycles and 8 ``reg_clk``
+  cycles. This covers the synchronizers (3 cycles), the 16-cycle delay, a
+  flush of stage A, stage B and the 12 tile stages, and three ``reg_clk``
+  edges for the register clock's copy.
+
+Register port reset (``reg_rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``reg_rst_n`` is synchronized into ``reg_clk`` and clears the register
+  port: ``reg_ack`` low, any access in progress cancelled, staging profile
+  cleared one ``reg_clk`` cycle after the request is withdrawn.
+- A commit that the core has already taken completes in the bank. Otherwise
+  the bank is unchanged. A commit is never partial.
+- The core is not reset and keeps running.
+- Minimum length: 8 ``reg_clk`` cycles.
+
+Both resets
+~~~~~~~~~~~
+
+Asserted together, each at its minimum length, they clear the whole block
+from any start state. An access presented in the first ``reg_clk`` cycle after
+``reg_rst_n`` ends is carried out once the core reset has also ended. A
+command word may be sent in the first cycle after ``cmd_ready`` rises.
+
+Tile reset
+~~~~~~~~~~
+
+The tile's ``rst_n`` is synchronous and comes from stage B. While it is low
+the tile's clock gate is open and the words captured are treated as muted.
+After 12 cycles of reset the pipeline holds only muted words, so ``sample`` is
+0 from the 12th edge of reset until words captured after the reset reach the
+output.
