@@ -83,8 +83,8 @@ smaller S. The generator ``model/gen_sine_table.py`` is the definition: it
 writes the RTL table and the model's table from one computation, and both
 generated files are committed.
 
-The chosen depth is TABLE_DEPTH = 256 (d = 8, f = 10). Widths at each depth
-are given by the generator and recorded in the table section below.
+The chosen depth is TABLE_DEPTH = 256 (d = 8, f = 10, a 10-bit slope). The
+slope widths at the other depths are in the accuracy table below.
 
 Amplitude, rounding and saturation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -106,7 +106,17 @@ coherent full-scale tone. Every depth from 128 to 512 meets both limits:
 - peak error at most 1.25 LSB
 - SFDR at least 85 dBc
 
-The model's measured figures are kept in the table section below.
+Measured by ``model/accuracy.py`` over every 20-bit phase, and as the worst
+of 16 coherent 2^16-point tones (frequency word 4099 * 2^32, A = 0x7FFF,
+start phases j * 2^28, every bin but the carrier counted as a spur):
+
+===== ======= ================ ==========
+depth SLOPE_W peak error (LSB) SFDR (dBc)
+===== ======= ================ ==========
+128   11      0.997            108.0
+256   10      0.826            116.0
+512   9       0.829            115.7
+===== ======= ================ ==========
 
 Profiles and the ramp controller
 --------------------------------
