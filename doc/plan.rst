@@ -83,8 +83,10 @@ smaller S. The generator ``model/gen_sine_table.py`` is the definition: it
 writes the RTL table and the model's table from one computation, and both
 generated files are committed.
 
-The chosen depth is TABLE_DEPTH = 256 (d = 8, f = 10, a 10-bit slope). The
-slope widths at the other depths are in the accuracy table below.
+The chosen depth is TABLE_DEPTH = 512 (d = 9, f = 9, a 9-bit slope). The
+depth was to bring the tile nearest its estimate of 24,000 cells. The first
+synthesis gave 10,358 cells at 128, 11,243 at 256 and 12,642 at 512, so 512
+is nearest, and the tile stays about half its estimate (see the run table).
 
 Amplitude, rounding and saturation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -126,7 +126,7 @@ def write_files(depth, root):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--depth", type=int, default=256, choices=(128, 256, 512))
+    parser.add_argument("--depth", type=int, default=512, choices=(128, 256, 512))
     parser.add_argument("--root", type=Path, default=ROOT,
                         help="tree that receives rtl/ and model/ outputs")
     args = parser.parse_args()
