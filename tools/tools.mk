@@ -1,0 +1,22 @@
+THREADS ?= 8
+
+# SYNTHESIS
+
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+SYNTHESIZE = SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl
+
+# PLACE AND ROUTE
+
+# The layout scripts are OpenROAD Tcl. A script that stops on an error ends
+# the run with status 1.
+PNR_VERSION := $(shell laypnr -version 2>/dev/null)
+PNR = THREADS=$(THREADS) laypnr -threads $(THREADS) -no_splash -exit
+
+# SIMULATION AND EQUIVALENCE
+
+SIM_VERSION := $(shell poppy --version 2>/dev/null)
+SIMULATE = poppy sim
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+EQUIVALENCE = eqcheck --config
+
+TOOL_VERSIONS = $(SYNTH_VERSION) $(PNR_VERSION)
