@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below came with a failing case, and
+the plan was changed before the RTL was written. A second round of cases came
+from a later reading of the plan and the requirements. Each row names the
+test or run that covers it. Bench runs are named by their plusargs
+(``dds_top_tb`` unless the tile bench is named).
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Phase reset forced every lane to P. With F = 2^42, R = 0 and
+       A = 0x7FFF all 64 samples were 0 instead of A*sin(2*pi*k/64), and the
+       accumulator was never reset.
+     - high
+     - Phase reset acts on P only. The tile uses 0 in place of ``bc_phase``
+       in its base sum and keeps k*F + T(k-1)*R. The next P is
+       64F + 2016R, by masking the P operand.
+     - ``test=phase_reset``; ``dds_tile_tb`` ``test=mute_reset``; model test
+       of the phase-reset cycle
+   * - R2
+     - Triangular profile with F0 = 0, R = 1, L = 1, D = 1. Zeroing only
+       ``bc_rate`` in the dwell left P 2016 off or frozen, or lost the rate
+       for the down leg.
+     - high
+     - R is the effective rate (0, +rate or -rate), loaded by registered
+       selects from the working copy and a direction bit. It feeds both
+       loops and ``bc_rate``.
+     - ``test=switching`` (dwell 0, 2 and long)
+   * - R3
+     - The synchronized reset reached cmd_if at edge 3 while ``cmd_ready``
+       was 1 in cycles 1 and 2, so beats sent legally with ready latency 1
+       were dropped by a resetting FIFO.
+     - high
+     - The early reset clears ``cmd_ready`` first. The rest of the core
+       takes the reset 16 cycles later, and ``cmd_ready`` rises only when
+       both have ended.
+     - ``test=resets`` (core reset with the command stream busy, a word in
+       the first cycle after ``cmd_ready`` rises)
+   * - R4
+     - With four stage B banks a cut above group 1 carried 328 wires on M6
+       in a 14 um strip of 218 tracks.
+     - high
+     - Sixteen stage B banks, one above each tile, fed by one 164-bit trunk
+       from stage A.
+     - top global-route overflow at placement; flat timing of the broadcast
+   * - R5
+     - A tile leaving reset stopped never clocked its gated flops. A free
+       clock flop for ``bc_enable`` lost the first word and sat 150 to
+       190 ps ahead of the gated flops.
+     - medium
+     - One ICG clocks every tile register. Its enable is ``bc_enable`` OR
+       the tile reset, straight from the pins. Stage B drives
+       ``bc_enable = 1`` during reset. Every clock gate ORs its domain's
+       synchronized reset into its enable.
+     - ``test=enable``; ``dds_tile_tb`` ``test=enable`` and
+       ``test=reset``; four-state reset simulation; skew across tiles
+   * - R6
+     - A 48-bit rate written over two register words, with an automatic
+       switch in between, loaded 4,095 times the intended rate with the
+       wrong sign.
+     - medium
+     - Each port writes its own staging profile and commits it to the bank
+       in one cycle. A switch in the commit cycle takes the previous whole
+       profile. Command commits land before register commits.
+     - ``test=commit_race``; ``test=collisions``
+   * - R7
+     - A cmd_sync packet of 8 words waiting in the FIFO for the trigger put
+       the first new sample at about edge 24.
+     - medium
+     - Packets commit as they complete, and ``cmd_sync`` only arms the
+       entry after its commit.
+     - ``test=trigger_latency`` (FIGURE trigger_latency_cycles, 17)
+   * - R8
+     - A tangent table errs by about h^2/2, 2.47 LSB at 128 entries.
+     - medium
+     - The table holds a fitted value and slope per segment. The
+       specification states limits that every depth from 128 to 512 meets.
+     - model accuracy tests at depths 128, 256 and 512
+   * - R9
+     - Testing the tile only in the top bench put 16 copies of the tile
+       into every gate-level run.
+     - medium
+     - dds_tile has its own bench driven like a stage B bank. The top bench
+       keeps the tiles as RTL.
+     - ``dds_tile_tb`` at the tile level of sign-off
+   * - R10
+     - A 1-cycle ramp right after a switch ran 2 cycles, because the end was
+       decided from the counter loaded at the switch.
+     - low
+     - The first boundary after a switch is decided from the bank entry
+       being loaded, so every length from 1 is exact.
+     - ``test=switching`` (lengths 1 and 2 after a switch and at a
+       reversal)
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A commit acknowledged inside the core, then a core reset: the
+       register clock's synchronizer still delivered ``reg_ack`` while the
+       core was in reset, and the profile was lost.
+     - medium
+     - ``rst_n`` is also synchronized into ``reg_clk`` and blocks
+       ``reg_ack``. The core logic takes the reset 16 cycles later, and a
+       held request is carried out after the reset. The minimum reset
+       length includes the delay.
+     - ``test=resets`` (core reset swept across a register transfer)
+   * - 2
+     - A trigger during a cmd_sync packet could play the old profile and
+       use up the arming, so the new profile never started.
+     - medium
+     - The entry is armed in the cycle after its commit at ``cmd_eop``. An
+       earlier trigger sees the previous arming state.
+     - ``test=trigger_latency`` (trigger at the fourth word)
+   * - 3
+     - ``sync_in`` had no stated latency. Acting one cycle early, the phase
+       reset started the new chirp at 90 degrees.
+     - medium
+     - ``sync_in`` has the latency of ``trig_in`` and acts on the first
+       new-profile sample. A profile with RESTART starts at its start
+       phase, any other at 0.
+     - ``test=phase_reset`` (trigger and sync together)

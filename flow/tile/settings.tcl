@@ -1,0 +1,60 @@
+set design dds_tile
+set build_dir build/dds_tile
+set netlist $build_dir/synth/dds_tile.v
+set sdc constraints/dds_tile.func.sdc
+set threads 8
+if {[info exists ::env(THREADS)]} { set threads $::env(THREADS) }
+set slvt_allowed 0
+
+# FLOORPLAN
+
+# Core of 41.04 x 82.08 um (760 sites by 304 rows), 1:2. The die adds two
+# rows above and below and eight sites at each side.
+set site asap7sc7p5t
+set core_width 41.04
+set core_height 82.08
+set core_left 0.432
+set core_bottom 0.54
+set die_width [expr {$core_width + 2 * $core_left}]
+set die_height [expr {$core_height + 2 * $core_bottom}]
+
+# PINS
+
+set pin_layer M5
+set pin_size {0.024 0.288}
+set pin_track_offset 0.012
+set pin_track_pitch 0.048
+set north_pin_pitch 4                   ;# tracks between broadcast pins
+set south_pin_pitch 8                   ;# tracks between sample pins
+
+# TAPS
+
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# POWER GRID
+
+set rail_width 0.018
+set strap_m5_width 0.12
+set strap_m5_spacing 0.072
+set strap_m5_pitch 5.4
+set strap_m5_offset 0.3
+set strap_m6_width 0.288
+set strap_m6_spacing 0.096
+set strap_m6_pitch 5.4
+set strap_m6_offset 0.513
+set supply_pin_layer M6
+
+# PLACEMENT
+
+set slvt_share_limit 28.0
+set scan_chains 4
+set scan_band_height 2.7                ;# ten rows
+set place_density 0.65
+set place_seed 1
+
+# GLOBAL ROUTE
+
+set signal_layers M1-M6
+set clock_layers M4-M6
+set layer_adjustment 0.25

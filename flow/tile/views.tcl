@@ -1,0 +1,21 @@
+source flow/tile/settings.tcl
+source flow/kit.tcl
+set_thread_count $threads
+
+# One corner a session, so that each model holds that corner's delays alone.
+set corner $::env(VIEW_CORNER)
+set view_name ${design}_[string tolower $corner]
+
+read_db $build_dir/place/$design.odb
+kit_read_liberty $corner
+read_sdc $build_dir/views/$design.views.sdc
+kit_wires $signal_layers $clock_layers
+estimate_parasitics -placement
+
+write_timing_model -library_name $view_name -cell_name $design $build_dir/views/$view_name.lib
+
+# Every layer that the tile routes is closed to the top over the whole die,
+# so the top routes over the tiles on M7 alone.
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
+}

@@ -1,0 +1,76 @@
+source flow/top/settings.tcl
+source flow/kit.tcl
+source flow/checks.tcl
+source flow/scan.tcl
+source flow/vt.tcl
+set_thread_count $threads
+
+kit_read_lef
+read_lef $tile_lef
+kit_read_liberty
+read_liberty $tile_lib
+kit_dont_use $slvt_allowed
+read_verilog $netlist
+link_design $design
+read_constraints $sdc
+set block [ord::get_db_block]
+
+# OUTLINE AND ROWS
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_left $core_bottom [expr {$core_left + $core_width}] [expr {$core_bottom + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# TILES
+
+# One row, all R0, in tile order from west to east, so that the samples
+# leave in the serializer's order.
+for {set tile 0} {$tile < $tile_count} {incr tile} {
+  set inst [$block findInst u_tile_$tile]
+  $inst setOrient R0
+  $inst setLocation [ord::microns_to_dbu [expr {$tile_x0 + $tile * $tile_pitch}]] [ord::microns_to_dbu $tile_y]
+  $inst setPlacementStatus FIRM
+}
+check_macros $block R0
+
+# The channels between tiles take no cells.
+for {set channel 0} {$channel < $tile_count - 1} {incr channel} {
+  set x0 [expr {$tile_x0 + $channel * $tile_pitch + $tile_width}]
+  create_blockage -region [list $x0 $tile_y [expr {$x0 + $channel_width}] $strip_bottom]
+}
+
+# FLOPS, CLOCK GATES AND SCAN
+
+puts "moved to LVT: [vt_sequential_to_lvt $block]"
+set scan_enable [[$block findBTerm scan_en] getNet]
+puts "scan flops: [scan_swap $block $scan_enable]"
+
+# PORT BUFFERS
+
+# Every port that switches gets a buffer. The scan and test enables are
+# held by case analysis, which the port buffering passes over.
+buffer_ports -buffer_cell $port_buffer
+foreach port {scan_en test_mode} {
+  insert_buffer -buffer_cell $port_buffer -net [[$block findBTerm $port] getNet] \
+    -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+# PINS AND FENCES
+
+source flow/top/pins.tcl
+source flow/top/fences.tcl
+
+# TAPS
+
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# POWER GRID
+
+source flow/top/grid.tcl
+check_supplies $block {VDD VSS}
+
+file mkdir $build_dir/floorplan
+write_db $build_dir/floorplan/$design.odb
+write_def $build_dir/floorplan/$design.def
