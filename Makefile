@@ -142,13 +142,66 @@ $(TOP)/place/dds_top.png: $(TOP)/place/dds_top.odb $(TILE)/views/dds_tile.lef fl
 early-top: $(TOP)/place/dds_top.odb views-tile
 	signoff run signoff/dds_top.toml --early $(TOP)/place/dds_top.def
 
+# MODEL
+
+PYTHON_ENV := OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 PYTHONPYCACHEPREFIX=$(BUILD)/model/pycache
+
+.PHONY: model model-test
+model:
+	$(PYTHON_ENV) python3 model/gen_sine_table.py
+	$(PYTHON_ENV) python3 model/write_vectors.py
+
+model-test:
+	mkdir -p $(BUILD)/model
+	$(PYTHON_ENV) python3 -m pytest -q -p no:cacheprovider --basetemp=$(BUILD)/model/pytest model
+	$(PYTHON_ENV) python3 model/accuracy.py | tee $(BUILD)/model/accuracy.txt
+
+# FUNCTION AT EACH LEVEL
+
+# Bench runs on the RTL, and mutants once the benches pass.
+FUNCTION_CHECKS := lock,design,bench,mutants
+
+.PHONY: function-tile function-top
+function-tile:
+	signoff run signoff/dds_tile.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/dds_tile.function
+
+function-top:
+	signoff run signoff/dds_top.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/dds_top.function
+
+# FLOORPLAN TARGETS
+
+KIT_CELL_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+
+.PHONY: check-floorplan-tile check-floorplan-top check-floorplan-fault
+check-floorplan-tile: $(TILE)/place/dds_tile.odb
+	python3 scripts/check_floorplan.py --level tile --def $(TILE)/place/dds_tile.def \
+	  --lef $(KIT_CELL_LEF) --settings flow/tile/settings.tcl --chains
+
+check-floorplan-top: $(TOP)/place/dds_top.odb
+	python3 scripts/check_floorplan.py --level top --def $(TOP)/place/dds_top.def \
+	  --lef $(TILE)/views/dds_tile.lef --settings flow/top/settings.tcl
+
+# The check must fail on a top with one tile mirrored and one sample pin
+# moved under the wrong tile.
+check-floorplan-fault: $(TOP)/place/dds_top.odb
+	sed -e 's/\(- u_tile_3 dds_tile + [A-Z]* ( [0-9]* [0-9]* )\) N/\1 FN/' \
+	  $(TOP)/place/dds_top.def > $(TOP)/place/fault.def
+	! python3 scripts/check_floorplan.py --level top --def $(TOP)/place/fault.def \
+	  --lef $(TILE)/views/dds_tile.lef --settings flow/top/settings.tcl
+
 # CONTINUOUS INTEGRATION
 
 # The tile is the main partition. Its flow stops on a constraint that
 # matches nothing, an unconstrained endpoint, an illegal macro or an
 # unconnected supply, and both levels' constraints are judged early.
-.PHONY: ci-flow
+.PHONY: ci-flow ci
 ci-flow: place-tile early-tile early-top
+
+CI_STEPS := model-test function-tile function-top ci-flow check-floorplan-tile check-floorplan-top \
+  check-floorplan-fault
+
+ci:
+	scripts/run_steps.sh $(CI_STEPS)
 
 # CLEAN
 

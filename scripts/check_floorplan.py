@@ -58,16 +58,14 @@ def read_def(path):
         words = statement.split()
         if not words:
             continue
-        if words[0] in ("COMPONENTS", "PINS", "NETS", "BLOCKAGES", "SPECIALNETS"):
-            section = words[0]
-            words = words[3:] if len(words) > 3 else []
-            if not words:
-                continue
-        if words[0] == "END" and len(words) > 1 and words[1] == section:
+        if words[0] == "END" and len(words) > 1:
             section = None
             words = words[2:]
             if not words:
                 continue
+        if words[0] in ("COMPONENTS", "PINS", "NETS", "BLOCKAGES", "SPECIALNETS"):
+            section = words[0]
+            continue
         if words[0] == "ROW":
             design["rows"] += 1
             continue
@@ -137,6 +135,42 @@ def check_pins(design, problems, north, south, layer):
             break
 
 
+def next_scan_flop(design, net, flops, net_of_pin):
+    # Repair may put buffers or inverter pairs on a scan path.
+    pending = [net]
+    visited = set()
+    while pending:
+        net = pending.pop(0)
+        if net in visited or net not in design["nets"]:
+            continue
+        visited.add(net)
+        for component, pin in design["nets"][net]:
+            if component in flops and pin == "SI":
+                return component
+        for component, pin in design["nets"][net]:
+            master = design["components"].get(component, ("",))[0]
+            if pin == "A" and re.match(r"^(BUF|INV|HB)", master):
+                pending.append(net_of_pin.get((component, "Y")))
+    return None
+
+
+def reaches_pin(design, net, pin_name, net_of_pin):
+    pending = [net]
+    visited = set()
+    while pending:
+        net = pending.pop(0)
+        if net in visited or net not in design["nets"]:
+            continue
+        visited.add(net)
+        if ("PIN", pin_name) in design["nets"][net]:
+            return True
+        for component, pin in design["nets"][net]:
+            master = design["components"].get(component, ("",))[0]
+            if pin == "A" and re.match(r"^(BUF|INV|HB)", master):
+                pending.append(net_of_pin.get((component, "Y")))
+    return False
+
+
 def check_chains(design, problems, chains):
     starts = [name for name in design["pins"] if name.startswith("scan_in[")]
     if len(starts) != chains:
@@ -159,11 +193,9 @@ def check_chains(design, problems, chains):
         net = net_of_pin.get(("PIN", start))
         length = 0
         while net is not None:
-            nexts = [(component, pin) for component, pin in design["nets"][net]
-                     if component in flops and pin == "SI"]
-            if not nexts:
+            component = next_scan_flop(design, net, flops, net_of_pin)
+            if component is None:
                 break
-            component = nexts[0][0]
             if component in seen:
                 fail(problems, f"chain from {start} loops at {component}")
                 break
@@ -172,15 +204,19 @@ def check_chains(design, problems, chains):
             net = net_of_pin.get((component, "QN"))
         if length == 0:
             fail(problems, f"chain {start} reaches no scan flop")
+        end = start.replace("scan_in", "scan_out")
+        if net is None or not reaches_pin(design, net, end, net_of_pin):
+            fail(problems, f"chain {start} does not end at {end}")
     if flops and len(seen) != len(flops):
         fail(problems, f"{len(flops) - len(seen)} of {len(flops)} scan flops are on no chain")
 
 
 def check_layers(level, settings, problems):
     text = "".join(open(path).read() for path in settings)
-    found = re.findall(r"set_routing_layers\s+.*-signal\s+(\S+)-(\S+)", text)
+    found = re.findall(r"set_routing_layers\s+.*-signal\s+(M\d)-(M\d)", text)
+    found += re.findall(r"set\s+signal_layers\s+(M\d)-(M\d)", text)
     if not found:
-        fail(problems, "no set_routing_layers -signal in the flow settings")
+        fail(problems, "no signal routing layers in the flow settings")
     for low, high in found:
         if high != TOP_LAYER[level]:
             fail(problems, f"signal routing ends at {high}, planned {TOP_LAYER[level]}")
