@@ -304,4 +304,14 @@ The tile's ``rst_n`` is synchronous and comes from stage B. While it is low
 the tile's clock gate is open and the words captured are treated as muted.
 After 12 cycles of reset the pipeline holds only muted words, so ``sample`` is
 0 from the 12th edge of reset until words captured after the reset reach the
-output.
+output. Before the 12th edge, ``sample`` is 0 or the output of a word captured
+before the reset. The tile reset must last at least 12 cycles.
+
+Other tile rules:
+
+- ``tile_index`` is strapped and constant in use. The tile registers it like
+  any other input.
+- While the pipeline does not advance, ``sample`` holds its last value.
+- With ``scan_en`` or ``test_mode`` at 1 the clock gate is held open, so the
+  pipeline advances on every edge whatever ``bc_enable`` is. Both are 0 in
+  functional use.
