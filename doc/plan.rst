@@ -315,3 +315,112 @@ Other tile rules:
 - With ``scan_en`` or ``test_mode`` at 1 the clock gate is held open, so the
   pipeline advances on every edge whatever ``bc_enable`` is. Both are 0 in
   functional use.
+
+Floorplan
+---------
+
+Data flows north to south at both levels. The tile takes the broadcast on
+its north edge and drives its samples from the south edge, so the tiles
+stand in one row under the control strip and the samples leave the top on
+its south edge in the serializer's order.
+
+Tile
+~~~~
+
+- The tile core is 1:2, width to height. It is sized from the synthesized
+  area (1,665.7 um^2), plus 116 um^2 for the scan flops, 15% for the clock
+  tree, hold buffers and repair, and 22 um^2 of taps: 2,071 um^2, which is
+  62% of a 41.04 x 82.08 um core. The die is 41.904 x 83.16 um. Placement
+  reaches 54%, which leaves 8 points for the tree and repair.
+- Input registers and the base arithmetic sit in the north band, the four
+  lanes in columns in lane order (lane 0 west), and the output registers
+  along the south edge under their pins.
+- Pins are on M5. ``clk``, ``rst_n``, ``tile_index``, the ``bc_`` bus,
+  ``scan_en``, ``test_mode`` and ``scan_in`` are on the north edge, ``clk``
+  near its centre. ``sample[63:0]`` and ``scan_out`` are on the south edge,
+  ``sample[0]`` furthest west.
+- Signal routing uses M1 to M6. The supply pins are on M6.
+
+Top
+~~~
+
+- The 16 tiles stand in one row, all R0, 46.224 um apart, with 4.32 um
+  channels (limit 10 um) under hard placement blockages and 5.184 um of rows
+  at either end.
+- The control strip above the tiles is 21.6 um tall. A 14 um strip, the
+  first cut, overflowed global routing by 2,854 tracks. The strip height was
+  set from the overflow at 18.4, 21.6 and 24.8 um (run 002).
+- Each stage B bank is fenced in a 3.24 um band directly above its tile's
+  ``bc_`` pins. Stage A is fenced at the centre of the strip. The control
+  units sit at the centre under their north pins. They are not fenced,
+  because a region keeps every other cell out and emptied the strip's
+  centre.
+- A port-buffer strip of 3.24 um runs under the tiles, with each sample pin
+  directly below its tile pin.
+- The die is 748.224 x 110.16 um. Signal routing uses M1 to M7. M8 and M9
+  carry power only.
+
+Port budgets of the tile
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's budgets are shares of the top's broadcast and sample paths,
+counted from the mean clock arrival at the tile registers.
+
+- Inputs, 0.25 ns outside. The stage B flop, one repeater and the wire
+  from the strip take about 100 ps at SS, and up to 100 ps of skew between
+  the bank and the tile registers is allowed. 50 ps are spare, and the tile
+  keeps 720 ps to its input registers and its clock gate's enable.
+- Outputs, 0.55 ns outside. The top's sample budget is 0.35 ns, its port
+  buffer and wire take about 40 ps, and up to 100 ps of skew is allowed.
+  60 ps are spare, and the tile keeps 420 ps from its output registers.
+
+Clocks
+------
+
+- ``clk`` enters at the north centre of the top. Its tree is a balanced
+  trunk along the strip to four group taps, each feeding four tile clock
+  pins and the four stage B banks above them. Stage B's arrival is matched
+  to the tile registers' arrival, the tile pin's latency plus the tile's own
+  insertion from its Liberty view.
+- Inside the tile one ICG clocks every register, so every register sits at
+  one depth behind it.
+- Skew between registers of any two tiles is at most 100 ps at every
+  corner, measured flat.
+- ``reg_clk`` has a small local tree at ``reg_if``.
+
+Scan
+----
+
+Scan is full, with muxed-D scan flops. Chains never cross a clock domain,
+so no lockup latch is needed, and no chain ends on a synchronizer's first
+stage. In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks
+run at 10.0 ns.
+
+- The tile has four chains, one per lane column from west to east, each
+  from its ``scan_in`` on the north edge to its ``scan_out`` on the south
+  edge. At the first placement they held 1,593 flops, about 400 each.
+- At the top each tile chain reaches its own top pins (``scan_in[4t+c]``,
+  ``scan_out[4t+c]``) without passing through another tile. The top has
+  eight chains of its own on ``clk`` and one on ``reg_clk``.
+- ASAP7's scan flop has only an inverted output, so chains invert. The
+  shift simulation counts the inversions of each chain.
+
+Power
+-----
+
+- Tile: rails on M1 and M2, straps on M5 and M6, supply pins on M6.
+- Top: straps on M7 (0.544 um every 10.8 um), M8 (1.6 um every 21.6 um) and
+  M9 (1.6 um every 43.2 um).
+- The 3% static drop is shared between the levels, because their drops add:
+  0.5% in the tile and 2.5% at the top.
+- For the drop analysis the top is fed at a bump pattern on M9: bumps of
+  16 um at a 50 um pitch along two rows, VDD and VSS alternating. Each bump
+  feeds the M9 straps under its pad.
+
+Threshold voltage
+-----------------
+
+LVT is used for flops, clock gates, clock buffers and most logic, and RVT
+where slack allows. SLVT is used only where a path needs it (accumulators,
+multipliers, adders), at most 28% of the cells at each level. The first
+placement of both levels met timing with no SLVT.
