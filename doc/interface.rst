@@ -148,12 +148,19 @@ bits  name          meaning
 ===== ============= ======================================================
 
 - Writing ARM with bit 8 set arms PROFILE; with bit 8 clear it disarms.
-  Reading ARM gives the arming state.
+  The write takes effect at once. Reading ARM gives the arming state.
+  PROFILE and STATUS.ARMED_PROFILE keep the last armed index while ARMED
+  is 0.
 - Writing COMMIT copies the staging profile (STAGE0 to STAGE6) to bank entry
   PROFILE in one cycle. With bit 8 set, the entry is then armed from the next
   cycle. COMMIT reads 0.
-- STAGE0 to STAGE6 belong to the register clock. A core reset leaves them,
-  ``reg_rst_n`` clears them.
+- STAGE0 to STAGE6 and ID belong to the register clock and are answered
+  there. A core reset leaves the staging words, ``reg_rst_n`` clears them.
+- Every other address, unmapped ones included, is answered by the core
+  through the crossing. No ``reg_ack`` rises while the register clock's copy
+  of ``rst_n`` is low, for any address. A ``reg_ack`` already high stays
+  high until ``reg_req`` falls.
+- A write-1-to-clear in the same cycle as a new error leaves the bit set.
 - CTRL, STATUS, ARM, BSN and the bank belong to the core and are cleared by
   ``rst_n``.
 
@@ -168,7 +175,8 @@ ready latency 1. A word is transferred in cycle n when ``cmd_valid`` is 1 in
 cycle n and ``cmd_ready`` was 1 in cycle n-1. The source must not raise
 ``cmd_valid`` in a cycle that follows a cycle with ``cmd_ready`` low. The
 sink takes words into a four-word FIFO and empties it at one word a cycle, so
-``cmd_ready`` stays high except in reset.
+``cmd_ready`` stays high except in reset. The FIFO holds at most one word
+in normal operation.
 
 ``cmd_sop``, ``cmd_eop``, ``cmd_sync`` and ``cmd_bsn`` are qualified by
 ``cmd_valid``. ``cmd_sync`` and ``cmd_bsn`` are read with the ``cmd_sop``
@@ -187,17 +195,20 @@ word content
 ==== =============================================================
 
 - The packet fills the command port's own staging profile and commits it to
-  the bank entry at its ``cmd_eop`` word, in one cycle. The commit happens
-  at most 5 cycles after the ``cmd_eop`` word is transferred.
+  the bank entry at its ``cmd_eop`` word, in one cycle. The bank is written
+  at the fourth edge after the ``cmd_eop`` word is transferred. Header bits
+  23:3 are ignored.
 - With ``cmd_sync`` on the header word, the entry is armed in the cycle after
   the commit. A trigger decided before that cycle sees the previous arming
   state.
-- A packet with another opcode, ``cmd_eop`` on another word than word 7, or
-  ``cmd_sop`` in the middle of a packet is dropped with no commit and sets
-  FRAME_ERROR. A new ``cmd_sop`` starts a new packet. Words outside a packet
-  are dropped and set FRAME_ERROR.
+- A packet with another opcode, ``cmd_eop`` on another word than word 7
+  (the header included), or ``cmd_sop`` in the middle of a packet is dropped
+  with no commit and sets FRAME_ERROR. A new ``cmd_sop`` starts a new
+  packet. Words outside a packet, and the words after a word 7 without
+  ``cmd_eop``, are dropped and set FRAME_ERROR.
 - ``cmd_bsn``: the first packet after reset sets the sequence. Each later
-  packet should carry the previous value plus 1, modulo 2^16. A packet that
+  packet, dropped ones included, should carry the previous value plus 1,
+  modulo 2^16. A packet that
   does not sets BSN_ERROR, is processed normally, and the sequence continues
   from its value.
 
@@ -211,6 +222,8 @@ command commit and register commit, one      command first, register second:
 cycle, same entry                            the register's profile stays
 command arm and register arm (ARM or         register second: the register's
 COMMIT with ARM), one cycle                  arming stays
+an arm and a trigger that takes the arming,  the trigger takes the previous
+one cycle                                    arming, the new arm stays
 commit and a switch to that entry, one cycle the switch takes the previous
                                              whole profile
 commit and an automatic switch near it       the switch takes the old or the

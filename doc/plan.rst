@@ -147,7 +147,8 @@ Mode bits:
 - bits 3:1 NEXT: the profile that follows a one-shot profile
 - bit 4 RESTART: load the start phase at every start of this profile
 - bit 5 HOLD: one-shot only, stay in the final dwell instead of switching
-- bits 7:6 are stored and read back and have no effect
+- bits 7:6 read back from STAGE6 and have no effect. The bank and the
+  command staging do not keep them.
 
 Segments
 ~~~~~~~~
@@ -236,10 +237,12 @@ Mute and enable
 - ``bc_mute`` is set while idle, while CTRL.MUTE is set, and while the tiles
   are being stopped. Every lane of a muted cycle is 0, and mute acts on a
   cycle boundary, the same sample in all 64 lanes.
-- Clearing CTRL.ENABLE mutes first, waits 16 cycles for the tile pipelines to
-  drain, and then clears ``bc_enable``. The tiles' clock gates close and the
-  outputs hold 0. Setting CTRL.ENABLE raises ``bc_enable`` at once. The
-  accumulators keep running while the tiles are stopped.
+- Clearing CTRL.ENABLE mutes first, sends 16 muted words for the tile
+  pipelines to drain, and then clears ``bc_enable``. The tiles' clock gates
+  close and the outputs hold 0. Setting CTRL.ENABLE releases the mute and
+  raises ``bc_enable`` together. The accumulators keep running while the
+  tiles are stopped. STATUS.TILES_ON gives the enable as it enters the
+  broadcast, three edges ahead of stage B.
 - The tile pipeline advances only on an edge whose preceding cycle had
   ``bc_enable`` or the tile reset asserted, so enable and data travel
   together.
@@ -271,8 +274,10 @@ Core reset (``rst_n``)
 - After release ``cmd_ready`` rises only when both the early reset and the
   core reset have ended, and ``reg_ack`` only when the core has performed
   the access.
-- During the core reset stage B drives ``bc_enable = 1`` and ``bc_mute = 1``
-  and zero data, so the tile pipelines flush to zero.
+- During the core reset stage B drives ``bc_enable = 1``, ``bc_mute = 1`` and
+  the tile reset, so the tile pipelines flush to zero. Its data bits take no
+  reset. They are zero from the third cycle of the core reset, because the
+  accumulators hold zero.
 - Minimum length: ``rst_n`` low for 40 ``clk`` cycles and 8 ``reg_clk``
   cycles. This covers the synchronizers (3 cycles), the 16-cycle delay, a
   flush of stage A, stage B and the 12 tile stages, and three ``reg_clk``

@@ -1,0 +1,63 @@
+// Reset synchronizers for the core and register clocks.
+module rst_sync (
+  input  logic clk,
+  input  logic reg_clk,
+  input  logic rst_n,
+  input  logic reg_rst_n,
+  input  logic test_mode,
+  output logic early_rst_n,       // clk, clears cmd_ready
+  output logic core_rst_n,        // clk, 16 cycles after the early reset
+  output logic reg_core_rst_n,    // reg_clk copy of rst_n, blocks reg_ack
+  output logic reg_port_rst_n     // reg_clk, register port reset
+);
+
+  localparam int CORE_DELAY = 16;
+
+  // CORE CLOCK
+
+  logic early_sync_n;
+
+  sync_2ff u_early_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (rst_n),
+    .sync_out (early_sync_n)
+  );
+
+  // The delay applies to both edges, so the core leaves reset last and
+  // cmd_ready can rise only after it.
+  logic [CORE_DELAY-1:0] core_delay_n;
+
+  always_ff @(posedge clk) begin
+    core_delay_n <= {core_delay_n[CORE_DELAY-2:0], early_sync_n};
+  end
+
+  // REGISTER CLOCK
+
+  logic reg_core_sync_n;
+  logic reg_port_sync_n;
+
+  sync_2ff u_reg_core_sync (
+    .clk      (reg_clk),
+    .rst_n    (1'b1),
+    .async_in (rst_n),
+    .sync_out (reg_core_sync_n)
+  );
+
+  sync_2ff u_reg_port_sync (
+    .clk      (reg_clk),
+    .rst_n    (1'b1),
+    .async_in (reg_rst_n),
+    .sync_out (reg_port_sync_n)
+  );
+
+  // TEST BYPASS
+
+  // In test mode every internal reset comes straight from its pin, so that
+  // the tester controls it.
+  assign early_rst_n    = test_mode ? rst_n : early_sync_n;
+  assign core_rst_n     = test_mode ? rst_n : core_delay_n[CORE_DELAY-1];
+  assign reg_core_rst_n = test_mode ? rst_n : reg_core_sync_n;
+  assign reg_port_rst_n = test_mode ? reg_rst_n : reg_port_sync_n;
+
+endmodule
