@@ -1,0 +1,53 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at SS with 5% derates
+(setup) and at FF (hold), in ps. Records of the runs are beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um^2)
+     - cells
+   * - 001
+     - 5cda46a
+     - dds_tile
+     - synthesis, depths 128, 256, 512
+     - +4 (est.)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 1,535 at 256
+     - 10,358 / 11,243 / 12,642
+   * - 002
+     - db75d1e
+     - dds_tile
+     - global route
+     - +45.4
+     - 0
+     - not run
+     - 0
+     - not run
+     - 1,666 (synth)
+     - 13,103
+   * - 002
+     - db75d1e
+     - dds_top
+     - global route
+     - +49.6
+     - 0
+     - not run
+     - 50 tracks
+     - not run
+     - 2,492 (synth)
+     - 21,138
