@@ -26,7 +26,8 @@
       "+test=enable +seed=5",
       "+test=reset +seed=6",
       "+test=random +seed=7",
-      "+test=extremes +seed=8"
+      "+test=extremes +seed=8",
+      "+test=test_mode +seed=9"
     ]
   },
   "spec": "doc/plan.rst",

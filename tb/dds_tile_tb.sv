@@ -30,6 +30,9 @@ module dds_tile_tb;
   logic        bc_phase_reset;
   logic        bc_enable;
   logic [63:0] sample;
+  logic        scan_en;
+  logic        test_mode;
+  logic [3:0]  scan_in;
   logic [3:0]  scan_out;
 
   dds_tile dut (
@@ -44,9 +47,9 @@ module dds_tile_tb;
     .bc_phase_reset (bc_phase_reset),
     .bc_enable      (bc_enable),
     .sample         (sample),
-    .scan_en        (1'b0),
-    .test_mode      (1'b0),
-    .scan_in        (4'b0000),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
     .scan_out       (scan_out)
   );
 
@@ -70,6 +73,8 @@ module dds_tile_tb;
   int negative_full_scale;
   int ties_up;
   int ties_down;
+  int test_mode_captures;
+  int shift_edges;
 
   // SINE TABLE
   logic [ENTRY_W-1:0] sine_table [DEPTH];
@@ -289,10 +294,26 @@ module dds_tile_tb;
     @(posedge clk);
     #(settle_ns);
     cycles++;
+
+    // With scan_en at 1 a netlist shifts its chains instead of capturing, so
+    // only the movement of the output is judged and the pipeline is written off.
+    if (scan_en) begin
+      shift_edges++;
+      if (sample === sample_at_edge) begin
+        $display("sample held at %h with scan_en at 1 in cycle %0d", sample, cycles);
+        errors++;
+      end
+      sample_at_edge = sample;
+      clear_pipe();
+      return;
+    end
     sample_at_edge = sample;
 
-    if (word.enable || reset)
+    if (word.enable || reset || test_mode) begin
+      if (test_mode && !word.enable && !reset && pipe_known[LATENCY - 1])
+        test_mode_captures++;
       advance_pipe(word, reset);
+    end
     check_output();
   endtask
 
@@ -665,6 +686,53 @@ module dds_tile_tb;
     repeat (20) clock_word(random_word(), 1'b0);
   endtask
 
+  task automatic test_test_mode();
+    bc_word_t word;
+
+    chirp_phase = '0;
+    for (int n = 0; n < 8; n++) begin
+      reset_tile(12 + $urandom_range(3), 4'($urandom_range(15)), 1'b0);
+      new_profile();
+
+      // Test mode holds the gate open through stopped cycles.
+      test_mode = 1'b1;
+      for (int c = 0; c < 80; c++) begin
+        chirp_word($urandom_range(15) == 0, $urandom_range(15) == 0, word);
+        if ($urandom_range(1)) begin
+          if ($urandom_range(1))
+            word = garbage_word();
+          word.enable = 1'b0;
+        end
+        clock_word(word, 1'b0);
+      end
+      test_mode = 1'b0;
+
+      repeat (3) begin
+        word = garbage_word();
+        word.enable = 1'b0;
+        clock_word(word, 1'b0);
+      end
+
+      // Unmuted random words, so that every output word differs from the last.
+      repeat (LATENCY) begin
+        word = random_word();
+        word.mute = 1'b0;
+        clock_word(word, 1'b0);
+      end
+
+      // Scan enable alone, stopped, just before the next reset.
+      scan_en = 1'b1;
+      repeat (1 + $urandom_range(2)) begin
+        scan_in = 4'($urandom);
+        word = garbage_word();
+        word.enable = 1'b0;
+        clock_word(word, 1'b0);
+      end
+      scan_en = 1'b0;
+      scan_in = '0;
+    end
+  endtask
+
   // MAIN
   initial begin
     clk = 1'b0;
@@ -677,6 +745,9 @@ module dds_tile_tb;
     bc_mute = 1'b1;
     bc_phase_reset = 1'b0;
     bc_enable = 1'b1;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
     chirp_phase = '0;
     chirp_freq = '0;
     chirp_rate = '0;
@@ -693,6 +764,8 @@ module dds_tile_tb;
     negative_full_scale = 0;
     ties_up = 0;
     ties_down = 0;
+    test_mode_captures = 0;
+    shift_edges = 0;
     clear_pipe();
 
     period_ns = 1.0;
@@ -725,12 +798,13 @@ module dds_tile_tb;
     reset_tile(12, 4'($urandom_range(15)), 1'b1);
 
     case (test_name)
-      "workload": test_workload();
-      "random":   test_random();
-      "extremes": test_extremes();
-      "mute":     test_mute();
-      "enable":   test_enable();
-      "reset":    test_reset();
+      "workload":  test_workload();
+      "random":    test_random();
+      "extremes":  test_extremes();
+      "mute":      test_mute();
+      "enable":    test_enable();
+      "reset":     test_reset();
+      "test_mode": test_test_mode();
       default: $fatal(1, "BENCH FAIL unknown test %s", test_name);
     endcase
 
@@ -742,6 +816,7 @@ module dds_tile_tb;
              checked_cycles, nonzero_samples, reset_zero_checks, tone_checks, known_answers);
     $display("saturated %0d, at -32768 %0d, ties rounded up %0d positive and %0d negative",
              saturations, negative_full_scale, ties_up, ties_down);
+    $display("captured %0d stopped words in test mode, %0d edges with scan_en", test_mode_captures, shift_edges);
 
     // Each run must have exercised what it is named for.
     if (checked_cycles < cycles * 3 / 4)
@@ -756,6 +831,8 @@ module dds_tile_tb;
       missing = {missing, " rounding ties"};
     if (test_name == "mute" && (tone_checks < 16 || known_answers == 0))
       missing = {missing, " phase-reset tones"};
+    if (test_name == "test_mode" && (test_mode_captures < 100 || shift_edges < 8))
+      missing = {missing, " test-mode captures and shift edges"};
 
     if (errors > 0)
       $fatal(1, "BENCH FAIL %0d errors", errors);
