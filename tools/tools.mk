@@ -16,7 +16,15 @@ PNR = THREADS=$(THREADS) laypnr -threads $(THREADS) -no_splash -exit
 
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
 SIMULATE = poppy sim
+
+# Benches and netlists in four states from X, without the cell models'
+# delays. $(1) is the file list and $(2) the bench.
+SIMULATE_FILES = $(SIMULATE) -nospecify --timescale 1ns/1ps --threads 1 --build-threads 3 --top $(2) -f $(1)
+
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 EQUIVALENCE = eqcheck --config
 
 TOOL_VERSIONS = $(SYNTH_VERSION) $(PNR_VERSION)
+
+# The tile's equivalence job: reference, scan-free netlist copy and job file.
+PROVE_EQUIVALENCE = tools/equiv.sh
