@@ -54,13 +54,19 @@ FORCE:
 
 # TILE
 
-.PHONY: synth-tile floorplan-tile place-tile views-tile picture-tile early-tile
+.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile eco-tile final-tile gds-tile views-tile \
+  picture-tile early-tile equiv-place-tile equiv-tile utilization-tile vt-share-tile signoff-tile
 
 synth-tile: $(TILE)/synth/dds_tile.v
 floorplan-tile: $(TILE)/floorplan/dds_tile.odb
 place-tile: $(TILE)/place/dds_tile.odb
+cts-tile: $(TILE)/cts/dds_tile.odb
+route-tile: $(TILE)/route/dds_tile.odb
+eco-tile: $(TILE)/eco/dds_tile.odb
+final-tile: $(TILE)/final/dds_tile.def
+gds-tile: $(TILE)/final/dds_tile.gds
 views-tile: $(TILE)/views/dds_tile.lef $(TILE)/views/dds_tile_ss.lib $(TILE)/views/dds_tile_tt.lib $(TILE)/views/dds_tile_ff.lib
-picture-tile: $(TILE)/place/dds_tile.png
+picture-tile: $(TILE)/place/dds_tile.png $(TILE)/final/dds_tile.png
 
 $(TILE)/synth/inputs.sha: $(TILE_RTL) tools/synth.tcl constraints/dds_tile.func.sdc FORCE
 	$(call stamp,$(SYNTHESIZE))
@@ -83,10 +89,52 @@ $(TILE)/place/inputs.sha: $(TILE)/floorplan/dds_tile.odb constraints/dds_tile.fu
 $(TILE)/place/dds_tile.odb: $(TILE)/place/inputs.sha
 	$(PNR) flow/tile/place.tcl 2>&1 | tee $(@D)/place.log
 
-# The views are written one corner a session, from constraints without the
-# port drivers, which would otherwise be counted into every arc.
-$(TILE)/views/inputs.sha: $(TILE)/place/dds_tile.odb constraints/dds_tile.func.sdc flow/kit.tcl \
-    flow/tile/settings.tcl flow/tile/views.tcl FORCE
+# From the clock tree on, each stage loads the slow and the fast corner.
+TILE_LATE := $(FLOW_COMMON) flow/tile/settings.tcl flow/tile/common.tcl constraints/dds_tile.func.sdc
+
+$(TILE)/cts/inputs.sha: $(TILE)/place/dds_tile.odb $(TILE_LATE) flow/tile/cts.tcl FORCE
+	$(call stamp,$(PNR))
+
+$(TILE)/cts/dds_tile.odb: $(TILE)/cts/inputs.sha
+	$(PNR) flow/tile/cts.tcl 2>&1 | tee $(@D)/cts.log
+
+$(TILE)/route/inputs.sha: $(TILE)/cts/dds_tile.odb $(TILE_LATE) flow/tile/route.tcl FORCE
+	$(call stamp,$(PNR))
+
+$(TILE)/route/dds_tile.odb: $(TILE)/route/inputs.sha
+	$(PNR) flow/tile/route.tcl 2>&1 | tee $(@D)/route.log
+
+$(TILE)/eco/inputs.sha: $(TILE)/route/dds_tile.odb $(TILE_LATE) flow/tile/eco.tcl FORCE
+	$(call stamp,$(PNR))
+
+$(TILE)/eco/dds_tile.odb: $(TILE)/eco/inputs.sha
+	$(PNR) flow/tile/eco.tcl 2>&1 | tee $(@D)/eco.log
+
+$(TILE)/final/inputs.sha: $(TILE)/eco/dds_tile.odb $(TILE_LATE) flow/tile/finish.tcl FORCE
+	$(call stamp,$(PNR))
+
+TILE_FINAL := $(addprefix $(TILE)/final/dds_tile,.def .odb .v _power.v _ss.spef _tt.spef _ff.spef)
+
+$(TILE_FINAL) &: $(TILE)/final/inputs.sha
+	$(PNR) flow/tile/finish.tcl 2>&1 | tee $(@D)/finish.log
+
+# The GDS keeps the kit's cells as instances, on the platform's layer map.
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+$(TILE)/final/gds_inputs.sha: $(TILE)/final/dds_tile.def flow/gds.py FORCE
+	$(call stamp,python3 flow/gds.py)
+
+$(TILE)/final/dds_tile.gds: $(TILE)/final/gds_inputs.sha
+	python3 flow/gds.py --def $(@D)/dds_tile.def --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  --cells $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --out $@ 2>&1 | tee $(@D)/gds.log
+
+# The views are written from the final layout, one corner a session, from
+# constraints without the port drivers, which would otherwise be counted into
+# every arc.
+$(TILE)/views/inputs.sha: $(TILE)/final/dds_tile.odb $(TILE)/final/dds_tile_ss.spef $(TILE)/final/dds_tile_tt.spef \
+    $(TILE)/final/dds_tile_ff.spef constraints/dds_tile.func.sdc flow/kit.tcl flow/tile/settings.tcl flow/tile/views.tcl FORCE
 	$(call stamp,$(PNR))
 
 $(TILE)/views/dds_tile.lef $(TILE)/views/dds_tile_ss.lib $(TILE)/views/dds_tile_tt.lib $(TILE)/views/dds_tile_ff.lib &: \
@@ -100,8 +148,37 @@ $(TILE)/place/dds_tile.png: $(TILE)/place/dds_tile.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE)/place/dds_tile.def PICTURE=$@ \
 	  openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(@D)/picture.log
 
+$(TILE)/final/dds_tile.png: $(TILE)/final/dds_tile.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ \
+	  openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(@D)/picture.log
+
 early-tile: $(TILE)/place/dds_tile.odb
 	signoff run signoff/dds_tile.toml --early $(TILE)/place/dds_tile.def
+
+# Equivalence of the placed netlist (for CI) and of the final one with the RTL.
+equiv-place-tile: $(TILE)/place/dds_tile.odb
+	$(PROVE_EQUIVALENCE) dds_tile $(TILE)/place/dds_tile.v $(TILE)/equiv/place $(TILE)/synth/stages $(TILE_RTL)
+
+equiv-tile: $(TILE)/final/dds_tile.v
+	$(PROVE_EQUIVALENCE) dds_tile $< $(TILE)/equiv/final $(TILE)/synth/stages $(TILE_RTL)
+
+# Targets that sign-off does not measure.
+TILE_CELL_LEF := $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+utilization-tile: $(TILE)/final/dds_tile.def
+	python3 scripts/check_utilization.py --def $< --lef $(TILE_CELL_LEF) --target 62
+
+vt-share-tile: $(TILE)/final/dds_tile.def
+	python3 scripts/check_vt_share.py --def $< --limit 28
+
+# One whole sign-off run of the tile, then the own checks. Every part runs,
+# and the target fails if any part does.
+signoff-tile: $(TILE)/final/dds_tile.def $(TILE)/final/dds_tile.gds views-tile
+	status=0; \
+	signoff run signoff/dds_tile.toml --out $(TILE)/signoff || status=1; \
+	$(MAKE) --no-print-directory utilization-tile || status=1; \
+	$(MAKE) --no-print-directory vt-share-tile || status=1; \
+	exit $$status
 
 # TOP
 
@@ -189,6 +266,91 @@ check-floorplan-fault: $(TOP)/place/dds_top.odb
 	! python3 scripts/check_floorplan.py --level top --def $(TOP)/place/fault.def \
 	  --lef $(TILE)/views/dds_tile.lef --settings flow/top/settings.tcl
 
+# SCAN SHIFT AND FOUR-STATE RESET
+
+KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELL_MODELS := $(wildcard $(KIT_MODELS)/asap7sc7p5t_*.v) $(KIT_MODELS)/empty.v
+KIT_GATE_MODEL := $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+VERIF := $(BUILD)/verif
+
+.PHONY: scan-shift-tile scan-shift-tile-fault reset-x-tile reset-x-tile-fault reset-x-top reset-x-top-fault
+
+# Every chain of the tile netlist is traced, and a pattern is shifted
+# through all of them from X. TILE_GATES can name the final netlist.
+TILE_GATES ?= $(TILE)/place/dds_tile.v
+SCAN_TILE := $(VERIF)/scan_shift_tile
+
+scan-shift-tile: $(TILE)/place/dds_tile.odb
+	$(PYTHON_ENV) python3 scripts/scan_shift.py prepare --netlist $(TILE_GATES) --top dds_tile --chains 4 \
+	  --models $(KIT_CELL_MODELS) --out $(SCAN_TILE)
+	$(call SIMULATE_FILES,$(SCAN_TILE)/files.f,scan_shift_tb) 2>&1 | tee $(SCAN_TILE)/sim.log
+	$(PYTHON_ENV) python3 scripts/scan_shift.py verdict --out $(SCAN_TILE)
+
+# The shift must fail on a tile with two scan inputs crossed, and on one
+# whose clock gate ignores the scan enable.
+SCAN_FAULT := $(VERIF)/scan_shift_fault
+
+scan-shift-tile-fault: $(TILE)/place/dds_tile.odb
+	mkdir -p $(SCAN_FAULT)
+	sed -e 's/\.SI(scan_in\[1\])/.SI(scan_in[9])/' -e 's/\.SI(scan_in\[2\])/.SI(scan_in[1])/' \
+	  -e 's/\.SI(scan_in\[9\])/.SI(scan_in[2])/' $(TILE_GATES) > $(SCAN_FAULT)/crossed.v
+	! cmp -s $(TILE_GATES) $(SCAN_FAULT)/crossed.v
+	! $(PYTHON_ENV) python3 scripts/scan_shift.py prepare --netlist $(SCAN_FAULT)/crossed.v --top dds_tile \
+	  --chains 4 --models $(KIT_CELL_MODELS) --out $(SCAN_FAULT)/crossed > $(SCAN_FAULT)/crossed.log
+	grep -q 'traces back to scan_in' $(SCAN_FAULT)/crossed.log
+	sed -e '/u_clock_gate\.u_icg /,/;/s/\.SE([^)]*)/.SE()/' $(TILE_GATES) > $(SCAN_FAULT)/gate.v
+	! cmp -s $(TILE_GATES) $(SCAN_FAULT)/gate.v
+	$(PYTHON_ENV) python3 scripts/scan_shift.py prepare --netlist $(SCAN_FAULT)/gate.v --top dds_tile \
+	  --chains 4 --models $(KIT_CELL_MODELS) --out $(SCAN_FAULT)/gate
+	! $(call SIMULATE_FILES,$(SCAN_FAULT)/gate/files.f,scan_shift_tb) > $(SCAN_FAULT)/gate/sim.log 2>&1
+	grep -q 'SCAN FAIL' $(SCAN_FAULT)/gate/sim.log
+
+# The tile from X, on its RTL and on the placed netlist. Every reset in the
+# bench is at its minimum length, and an unknown output after the first fails.
+RESET_X_TILE := $(VERIF)/reset_x_tile
+
+reset-x-tile: $(TILE)/place/dds_tile.odb
+	mkdir -p $(RESET_X_TILE)
+	printf '%s\n' $(KIT_GATE_MODEL) $(TILE_RTL) tb/reset_x_tile_tb.sv > $(RESET_X_TILE)/rtl.f
+	$(call SIMULATE_FILES,$(RESET_X_TILE)/rtl.f,reset_x_tile_tb) 2>&1 | tee $(RESET_X_TILE)/rtl.log
+	grep -q 'RESET X PASS' $(RESET_X_TILE)/rtl.log
+	$(PYTHON_ENV) python3 scripts/gate_netlist.py --netlist $(TILE_GATES) --top dds_tile \
+	  --models $(KIT_CELL_MODELS) --out $(RESET_X_TILE)/cells.v
+	printf '%s\n' $(KIT_CELL_MODELS) $(RESET_X_TILE)/cells.v $(TILE_GATES) tb/reset_x_tile_tb.sv \
+	  > $(RESET_X_TILE)/netlist.f
+	$(call SIMULATE_FILES,$(RESET_X_TILE)/netlist.f,reset_x_tile_tb) 2>&1 | tee $(RESET_X_TILE)/netlist.log
+	grep -q 'RESET X PASS' $(RESET_X_TILE)/netlist.log
+
+# The check must fail on a tile whose clock gate does not open for reset.
+reset-x-tile-fault:
+	mkdir -p $(RESET_X_TILE)/fault
+	sed -e 's/(bc_enable | ~rst_n)/(bc_enable)/' rtl/dds_tile.sv > $(RESET_X_TILE)/fault/dds_tile.sv
+	! cmp -s rtl/dds_tile.sv $(RESET_X_TILE)/fault/dds_tile.sv
+	printf '%s\n' $(KIT_GATE_MODEL) $(patsubst rtl/dds_tile.sv,$(RESET_X_TILE)/fault/dds_tile.sv,$(TILE_RTL)) \
+	  tb/reset_x_tile_tb.sv > $(RESET_X_TILE)/fault/rtl.f
+	! $(call SIMULATE_FILES,$(RESET_X_TILE)/fault/rtl.f,reset_x_tile_tb) > $(RESET_X_TILE)/fault/rtl.log 2>&1
+	grep -q 'RESET X FAIL' $(RESET_X_TILE)/fault/rtl.log
+
+# The top from X with its 16 tiles as RTL.
+RESET_X_TOP := $(VERIF)/reset_x_top
+TOP_ALL_RTL := $(TILE_RTL) $(filter-out $(TILE_RTL),$(TOP_RTL))
+
+reset-x-top:
+	mkdir -p $(RESET_X_TOP)
+	printf '%s\n' $(KIT_GATE_MODEL) $(TOP_ALL_RTL) tb/reset_x_top_tb.sv > $(RESET_X_TOP)/rtl.f
+	$(call SIMULATE_FILES,$(RESET_X_TOP)/rtl.f,reset_x_top_tb) 2>&1 | tee $(RESET_X_TOP)/rtl.log
+	grep -q 'RESET X PASS' $(RESET_X_TOP)/rtl.log
+
+# The check must fail on a top whose read data register keeps no reset.
+reset-x-top-fault:
+	mkdir -p $(RESET_X_TOP)/fault
+	sed -e "s/reg_rdata <= '0;/reg_rdata <= reg_rdata;/" rtl/reg_if.sv > $(RESET_X_TOP)/fault/reg_if.sv
+	! cmp -s rtl/reg_if.sv $(RESET_X_TOP)/fault/reg_if.sv
+	printf '%s\n' $(KIT_GATE_MODEL) $(patsubst rtl/reg_if.sv,$(RESET_X_TOP)/fault/reg_if.sv,$(TOP_ALL_RTL)) \
+	  tb/reset_x_top_tb.sv > $(RESET_X_TOP)/fault/rtl.f
+	! $(call SIMULATE_FILES,$(RESET_X_TOP)/fault/rtl.f,reset_x_top_tb) > $(RESET_X_TOP)/fault/rtl.log 2>&1
+	grep -q 'RESET X FAIL' $(RESET_X_TOP)/fault/rtl.log
+
 # CONTINUOUS INTEGRATION
 
 # The tile is the main partition. Its flow stops on a constraint that
@@ -208,3 +370,4 @@ ci:
 .PHONY: clean
 clean:
 	rm -rf $(TILE) $(TOP) $(BUILD)/signoff
+

@@ -40,3 +40,13 @@ load_ff = 4.0
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# SCAN
+
+# Flops become scan flops at the floorplan and the four chains are stitched
+# after the first placement, so the layout is compared in functional mode.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the layout; the RTL reads no scan_in and ties scan_out low"

@@ -8,11 +8,13 @@ set slvt_allowed 0
 
 # FLOORPLAN
 
-# Core of 41.04 x 82.08 um (760 sites by 304 rows), 1:2. The die adds two
-# rows above and below and eight sites at each side.
+# Core of 39.744 x 79.38 um (736 sites by 294 rows), 1:2 within 0.2%. The
+# routed tile's cells and taps take 1,938.5 um2, 62% of this core. The die
+# adds two rows above and below and eight sites at each side, which keeps
+# its width a multiple of the top's 0.432 um placement grid.
 set site asap7sc7p5t
-set core_width 41.04
-set core_height 82.08
+set core_width 39.744
+set core_height 79.38
 set core_left 0.432
 set core_bottom 0.54
 set die_width [expr {$core_width + 2 * $core_left}]

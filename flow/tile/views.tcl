@@ -6,11 +6,12 @@ set_thread_count $threads
 set corner $::env(VIEW_CORNER)
 set view_name ${design}_[string tolower $corner]
 
-read_db $build_dir/place/$design.odb
+read_db $build_dir/final/$design.odb
 kit_read_liberty $corner
+set ::clock_tree_built 1
 read_sdc $build_dir/views/$design.views.sdc
-kit_wires $signal_layers $clock_layers
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build_dir/final/${design}_[string tolower $corner].spef
 
 write_timing_model -library_name $view_name -cell_name $design $build_dir/views/$view_name.lib
 

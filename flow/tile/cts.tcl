@@ -1,0 +1,112 @@
+source flow/tile/settings.tcl
+source flow/kit.tcl
+source flow/checks.tcl
+source flow/vt.tcl
+source flow/tile/common.tcl
+set_thread_count $threads
+
+read_db $build_dir/place/$design.odb
+read_corners
+kit_dont_use $slvt_allowed
+read_constraints $sdc
+kit_wires $signal_layers $clock_layers
+set block [ord::get_db_block]
+set report_dir $build_dir/cts
+file mkdir $report_dir
+
+# NAMES
+
+# The scan stitch names its output buffers after their ports, with bare
+# brackets. The sign-off timer reads those as bus indices and then finds no
+# parasitics for their nets, so the brackets go.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {(^|[^\\])[][]} $name]} {
+    $inst rename [string map {[ _ ] {}} $name]
+  }
+}
+
+# PORT BUFFERS
+
+# Every switching port meets a buffer before any logic. The buffers sit at
+# their pins, so the port budgets lose only a cell delay.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+detailed_placement
+
+# CLOCK TREE
+
+# The tree is estimated on M5 (19 ohm/um), where its trunks are routed, and
+# not with the platform's 51 ohm/um for clock wires.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -max_skew 20 \
+  -max_slew 45
+report_cts -out_file $report_dir/cts.rpt
+
+# TREE DEPTH
+
+# Every register hangs behind the one clock gate at the same number of
+# buffers, so that gated and port registers see the same insertion.
+set depths {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  set cells 0
+  set gates 0
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      incr gates
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      set net [[$driver findITerm A] getNet]
+    }
+    incr cells
+  }
+  dict incr depths "$gates gate, $cells cells"
+}
+dict for {depth count} $depths { puts "clock path of $depth: $count registers" }
+if {[dict size $depths] != 1 || ![string match "1 gate*" [lindex [dict keys $depths] 0]]} {
+  error "registers sit at unequal depths in the clock tree"
+}
+
+# PORT BUDGETS FROM THE TREE
+
+# The budgets now count from the mean arrival at the registers.
+set ::clock_tree_built 1
+read_constraints $sdc
+
+# REPAIR
+
+# Hold is repaired at FF with a margin for the flat timing of the top. Most
+# hold buffers go between one flop's QN and the next one's SI, since the
+# chains run between neighbours. scan_en keeps its buffer tree although it
+# is held by case analysis.
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup -setup_margin 15
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+
+estimate_parasitics -placement
+report_corners $report_dir/slack.rpt
+report_clock_skew > $report_dir/skew.rpt
+report_clock_skew -hold >> $report_dir/skew.rpt
+report_clock_latency >> $report_dir/skew.rpt
+report_design_area > $report_dir/area.rpt
+report_design_area
+
+write_db $report_dir/$design.odb
+write_def $report_dir/$design.def
+
+# CHECKS
+
+check_supplies $block {VDD VSS}
+check_constrained
+vt_check $block $slvt_share_limit $report_dir/vt.rpt

@@ -1,0 +1,103 @@
+#!/usr/bin/env python3
+
+import argparse
+import os
+import re
+import sys
+
+TOLERANCE_POINTS = 2.0       # either side of the target
+
+
+def read_lef(paths):
+    sites = {}
+    macros = {}
+    for path in paths:
+        kind = None
+        name = None
+        for line in open(path):
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] in ("SITE", "MACRO") and len(words) > 1 and name is None:
+                kind, name = words[0], words[1]
+                entry = {"class": "", "size": None}
+            elif name and words[0] == "CLASS":
+                entry["class"] = " ".join(words[1:])
+            elif name and words[0] == "SIZE":
+                entry["size"] = (float(words[1]), float(words[3]))
+            elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+                (sites if kind == "SITE" else macros)[name] = entry
+                kind = name = None
+    return sites, macros
+
+
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    rows = re.findall(r"^ROW\s+\S+\s+(\S+)\s+-?\d+\s+-?\d+\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M)
+    start = text.find("\nCOMPONENTS")
+    end = text.find("\nEND COMPONENTS")
+    if start < 0 or end < 0:
+        raise ValueError("no COMPONENTS section")
+    masters = re.findall(r"^\s*-\s+\S+\s+(\S+)", text[start:end], re.M)
+    return units, rows, masters
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True, help="cell LEF files, with the site")
+    parser.add_argument("--target", type=float, required=True, help="utilization in percent")
+    arguments = parser.parse_args()
+
+    for path in [arguments.def_file] + arguments.lef:
+        if not os.path.isfile(path):
+            print(f"FAIL {path} is missing")
+            return 1
+    sites, macros = read_lef(arguments.lef)
+    try:
+        units, rows, masters = read_def(arguments.def_file)
+    except (AttributeError, ValueError) as error:
+        print(f"FAIL {arguments.def_file} can't be read: {error}")
+        return 1
+
+    # The core is the sum of the rows, each as wide as its sites.
+    core = 0.0
+    for site, count_x, count_y, step_x, step_y in rows:
+        if site not in sites:
+            print(f"FAIL site {site} is in no LEF")
+            return 1
+        width, height = sites[site]["size"]
+        core += int(count_x) * int(count_y) * width * height
+    if core == 0.0:
+        print(f"FAIL {arguments.def_file} has no rows")
+        return 1
+
+    # Standard cells and taps count, fill and decaps (CORE SPACER) don't.
+    used = 0.0
+    counted = 0
+    unknown = sorted({master for master in masters if master not in macros})
+    if unknown:
+        print(f"FAIL {len(unknown)} masters are in no LEF (first {unknown[0]})")
+        return 1
+    for master in masters:
+        entry = macros[master]
+        if entry["class"].startswith("CORE SPACER"):
+            continue
+        used += entry["size"][0] * entry["size"][1]
+        counted += 1
+    if counted == 0:
+        print(f"FAIL {arguments.def_file} places no cell")
+        return 1
+
+    utilization = 100.0 * used / core
+    low = arguments.target - TOLERANCE_POINTS
+    high = arguments.target + TOLERANCE_POINTS
+    verdict = "PASS" if low <= utilization <= high else "FAIL"
+    print(f"{verdict} utilization {utilization:.1f}% ({counted} cells and taps, {used:.1f} um2 over a core of "
+          f"{core:.1f} um2), target {arguments.target:.0f}% within {TOLERANCE_POINTS:.0f} points")
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
