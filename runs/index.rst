@@ -51,3 +51,14 @@ One row for each run that decided something. Slack is at SS with 5% derates
      - not run
      - 2,492 (synth)
      - 21,138
+   * - 003
+     - e30d7e8
+     - dds_tile
+     - sign-off (run 5)
+     - +32.1
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 1,920 (cells)
+     - 15,278 with taps
