@@ -28,8 +28,8 @@ First round
      - Phase reset acts on P only. The tile uses 0 in place of ``bc_phase``
        in its base sum and keeps k*F + T(k-1)*R. The next P is
        64F + 2016R, by masking the P operand.
-     - ``test=phase_reset``; ``dds_tile_tb`` ``test=mute_reset``; model test
-       of the phase-reset cycle
+     - ``test=alignment``; ``dds_tile_tb`` ``test=mute``; model test of the
+       phase-reset cycle
    * - R2
      - Triangular profile with F0 = 0, R = 1, L = 1, D = 1. Zeroing only
        ``bc_rate`` in the dwell left P 2016 off or frozen, or lost the rate
@@ -47,8 +47,8 @@ First round
      - The early reset clears ``cmd_ready`` first. The rest of the core
        takes the reset 16 cycles later, and ``cmd_ready`` rises only when
        both have ended.
-     - ``test=resets`` (core reset with the command stream busy, a word in
-       the first cycle after ``cmd_ready`` rises)
+     - ``test=reset_core`` (core reset with the command stream busy, a word
+       in the first cycle after ``cmd_ready`` rises)
    * - R4
      - With four stage B banks a cut above group 1 carried 328 wires on M6
        in a 14 um strip of 218 tracks.
@@ -75,14 +75,14 @@ First round
      - Each port writes its own staging profile and commits it to the bank
        in one cycle. A switch in the commit cycle takes the previous whole
        profile. Command commits land before register commits.
-     - ``test=commit_race``; ``test=collisions``
+     - ``test=race``; ``test=ports``
    * - R7
      - A cmd_sync packet of 8 words waiting in the FIFO for the trigger put
        the first new sample at about edge 24.
      - medium
      - Packets commit as they complete, and ``cmd_sync`` only arms the
        entry after its commit.
-     - ``test=trigger_latency`` (FIGURE trigger_latency_cycles, 17)
+     - ``test=latency`` (FIGURE trigger_latency_cycles, 17)
    * - R8
      - A tangent table errs by about h^2/2, 2.47 LSB at 128 entries.
      - medium
@@ -126,14 +126,15 @@ Second round
        ``reg_ack``. The core logic takes the reset 16 cycles later, and a
        held request is carried out after the reset. The minimum reset
        length includes the delay.
-     - ``test=resets`` (core reset swept across a register transfer)
+     - ``test=reset_sweep`` (core reset swept across the 33 edges of a
+       register transfer)
    * - 2
      - A trigger during a cmd_sync packet could play the old profile and
        use up the arming, so the new profile never started.
      - medium
      - The entry is armed in the cycle after its commit at ``cmd_eop``. An
        earlier trigger sees the previous arming state.
-     - ``test=trigger_latency`` (trigger at the fourth word)
+     - ``test=latency`` (trigger at the fourth word)
    * - 3
      - ``sync_in`` had no stated latency. Acting one cycle early, the phase
        reset started the new chirp at 90 degrees.
@@ -141,4 +142,4 @@ Second round
      - ``sync_in`` has the latency of ``trig_in`` and acts on the first
        new-profile sample. A profile with RESTART starts at its start
        phase, any other at 0.
-     - ``test=phase_reset`` (trigger and sync together)
+     - ``test=alignment`` (trigger and sync together)

@@ -117,7 +117,7 @@ addr   name     access reset      fields
 ====== ======== ====== ========== ==============================================
 0x00   ID       RO     0x59444453 "YDDS"
 0x04   CTRL     RW     0x00000001 bit 0 ENABLE, bit 1 MUTE, bit 2 SYNC_EN
-0x08   STATUS   RO/W1C 0          see below
+0x08   STATUS   RO/W1C 0x00040000 see below
 0x0C   ARM      RW     0          bits 2:0 PROFILE, bit 8 ARMED
 0x10   COMMIT   WO     0          bits 2:0 PROFILE, bit 8 ARM
 0x14   BSN      RO     0          bits 15:0 the next expected ``cmd_bsn``
@@ -161,6 +161,10 @@ bits  name          meaning
   of ``rst_n`` is low, for any address. A ``reg_ack`` already high stays
   high until ``reg_req`` falls.
 - A write-1-to-clear in the same cycle as a new error leaves the bit set.
+- CTRL bits 31:3 read 0.
+- After ``rst_n`` falls, ``reg_ack`` can still rise for at most three
+  ``reg_clk`` edges, for an access that the core performed before its logic
+  took the reset. The bank is then cleared by the reset.
 - CTRL, STATUS, ARM, BSN and the bank belong to the core and are cleared by
   ``rst_n``.
 
@@ -208,7 +212,8 @@ word content
   ``cmd_eop``, are dropped and set FRAME_ERROR.
 - ``cmd_bsn``: the first packet after reset sets the sequence. Each later
   packet, dropped ones included, should carry the previous value plus 1,
-  modulo 2^16. A packet that
+  modulo 2^16. Only words with ``cmd_sop`` count. Stray words do not move
+  the sequence. A packet that
   does not sets BSN_ERROR, is processed normally, and the sequence continues
   from its value.
 
