@@ -409,6 +409,10 @@ run at 10.0 ns.
   eight chains of its own on ``clk`` and one on ``reg_clk``.
 - ASAP7's scan flop has only an inverted output, so chains invert. The
   shift simulation counts the inversions of each chain.
+- The resets have no test bypass. Every reset flop is a scan flop, so the
+  tester reaches the reset nets through the chains, and the reset pins meet
+  only their synchronizers in every mode. ``test_mode`` holds the tiles'
+  clock gates open.
 
 Power
 -----

@@ -40,7 +40,6 @@ module dds_top (
     .reg_clk        (reg_clk),
     .rst_n          (rst_n),
     .reg_rst_n      (reg_rst_n),
-    .test_mode      (test_mode),
     .early_rst_n    (early_rst_n),
     .core_rst_n     (core_rst_n),
     .reg_core_rst_n (reg_core_rst_n),

@@ -4,7 +4,6 @@ module rst_sync (
   input  logic reg_clk,
   input  logic rst_n,
   input  logic reg_rst_n,
-  input  logic test_mode,
   output logic early_rst_n,       // clk, clears cmd_ready
   output logic core_rst_n,        // clk, 16 cycles after the early reset
   output logic reg_core_rst_n,    // reg_clk copy of rst_n, blocks reg_ack
@@ -51,13 +50,14 @@ module rst_sync (
     .sync_out (reg_port_sync_n)
   );
 
-  // TEST BYPASS
+  // OUTPUTS
 
-  // In test mode every internal reset comes straight from its pin, so that
-  // the tester controls it.
-  assign early_rst_n    = test_mode ? rst_n : early_sync_n;
-  assign core_rst_n     = test_mode ? rst_n : core_delay_n[CORE_DELAY-1];
-  assign reg_core_rst_n = test_mode ? rst_n : reg_core_sync_n;
-  assign reg_port_rst_n = test_mode ? reg_rst_n : reg_port_sync_n;
+  // No test bypass: every reset flop is a scan flop, so the tester reaches
+  // the reset nets through the chains, and the raw pin meets only
+  // synchronizers in every mode.
+  assign early_rst_n    = early_sync_n;
+  assign core_rst_n     = core_delay_n[CORE_DELAY-1];
+  assign reg_core_rst_n = reg_core_sync_n;
+  assign reg_port_rst_n = reg_port_sync_n;
 
 endmodule
