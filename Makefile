@@ -359,7 +359,7 @@ reset-x-top-fault:
 .PHONY: ci-flow ci
 ci-flow: place-tile early-tile early-top
 
-CI_STEPS := model-test function-tile function-top ci-flow check-floorplan-tile check-floorplan-top \
+CI_STEPS := model-test function-tile function-top ci-flow equiv-place-tile check-floorplan-tile check-floorplan-top \
   check-floorplan-fault
 
 ci:
@@ -371,3 +371,5 @@ ci:
 clean:
 	rm -rf $(TILE) $(TOP) $(BUILD)/signoff
 
+include flow/top.mk
+include flow/handoff.mk

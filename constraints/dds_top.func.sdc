@@ -48,8 +48,9 @@ set_input_delay {*}$core -min 0 [get_ports {trig_in sync_in}]
 set_output_delay {*}$core -max 350 [get_ports {sample[*]}]
 set_output_delay {*}$core -min 0 [get_ports {sample[*]}]
 
-# Register port
-set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+# Register port. Addresses are byte addresses of words, and reg_addr[1:0]
+# drive nothing.
+set register_inputs [get_ports {reg_req reg_write reg_addr[7] reg_addr[6] reg_addr[5] reg_addr[4] reg_addr[3] reg_addr[2] reg_wdata[*]}]
 set_input_delay {*}$register -max 2500 $register_inputs
 set_input_delay {*}$register -min 0 $register_inputs
 set_output_delay {*}$register -max 2500 [get_ports {reg_ack reg_rdata[*]}]
@@ -71,11 +72,12 @@ set_output_delay {*}$register -min 0 [get_ports {scan_out[72]}]
 # RESETS
 
 # rst_n and reg_rst_n are asynchronous at the pins and reach only the first
-# stages of the reset synchronizers while the test bypass is held off. The
-# zero input delays only start their paths. One core cycle bounds the wire
+# stages of the reset synchronizers. The zero input delays only start their
+# paths, from the ideal clock edge, since a reference pin would add its
+# latency to a bound that ignores latency. One core cycle bounds the wire
 # from each pin, and hold has no meaning for them.
-set_input_delay 0 {*}$core [get_ports rst_n]
-set_input_delay 0 {*}$register [get_ports reg_rst_n]
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 

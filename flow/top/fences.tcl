@@ -43,11 +43,12 @@ fence $block port_strip EXCLUSIVE $core_left $core_bottom \
 
 # Each bank sits in the bottom rows of the strip, over its own tile's
 # broadcast pins.
+set bank_bottom [expr {$strip_bottom + $pin_escape_height}]
 for {set tile 0} {$tile < $tile_count} {incr tile} {
   set x0 [expr {$tile_x0 + $tile * $tile_pitch}]
   set flops [insts_named $block "u_bc_pipe.u_stage_b_${tile}.*"]
-  fence $block bank_$tile EXCLUSIVE $x0 $strip_bottom [expr {$x0 + $tile_width}] \
-    [expr {$strip_bottom + $bank_height}] $flops
+  fence $block bank_$tile EXCLUSIVE $x0 $bank_bottom [expr {$x0 + $tile_width}] \
+    [expr {$bank_bottom + $bank_height}] $flops
 }
 
 # STAGE A
@@ -55,7 +56,7 @@ for {set tile 0} {$tile < $tile_count} {incr tile} {
 # Stage A sits at the centre of the strip, just above the banks, so that the
 # trunk reaches the banks at both ends within one cycle.
 set centre_x [expr {$die_width / 2}]
-set stage_a_bottom [expr {$strip_bottom + $bank_height}]
+set stage_a_bottom [expr {$bank_bottom + $bank_height}]
 fence $block stage_a EXCLUSIVE [expr {$centre_x - $stage_a_width / 2}] $stage_a_bottom \
   [expr {$centre_x + $stage_a_width / 2}] [expr {$stage_a_bottom + $stage_a_height}] \
   [insts_named $block "u_bc_pipe.u_stage_a.*"]

@@ -14,7 +14,10 @@ add_pdn_stripe -grid top_grid -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid top_grid -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid top_grid -layer M7 -width $strap_m7_width -pitch $strap_m7_pitch -offset $strap_m7_offset
 add_pdn_stripe -grid top_grid -layer M8 -width $strap_m8_width -pitch $strap_m8_pitch -offset $strap_m8_offset
-add_pdn_stripe -grid top_grid -layer M9 -width $strap_m9_width -pitch $strap_m9_pitch -offset $strap_m9_offset
+foreach {net centre} $strap_m9_centres {
+  add_pdn_stripe -grid top_grid -layer M9 -width $strap_m9_width -pitch $strap_m9_pitch -nets $net \
+    -offset [expr {$bump_first_x + $centre - $core_left}]
+}
 
 add_pdn_connect -grid top_grid -layers {M1 M2}
 add_pdn_connect -grid top_grid -layers {M2 M7} -cut_pitch $cut_pitch_m6_m7

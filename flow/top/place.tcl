@@ -35,21 +35,73 @@ foreach inst [$block getInsts] {
   }
 }
 
-set chains {}
 set core_flops [lsort -command {apply {{a b} {
   expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
 }}} $core_flops]
 set per_chain [expr {int(ceil(double([llength $core_flops]) / $core_scan_chains))}]
+set chain_of {}
+set index 0
+foreach inst $core_flops {
+  dict set chain_of [$inst getName] [expr {$index / $per_chain}]
+  incr index
+}
+
+# A synchronizer's second stage joins the chain of its first stage, wherever
+# the split by place put it, so that scan_order can keep the pair together.
+foreach inst $core_flops {
+  if {[regexp {^(.*)stage1(\$.*)?$} [$inst getName] -> prefix]} {
+    foreach partner [dict keys $chain_of "${prefix}stage2*"] {
+      dict set chain_of $partner [dict get $chain_of [$inst getName]]
+    }
+  }
+}
+
+set chains {}
 for {set chain 0} {$chain < $core_scan_chains} {incr chain} {
-  lappend chains [expr {64 + $chain}] [lrange $core_flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+  set members [lmap inst $core_flops {
+    expr {[dict get $chain_of [$inst getName]] == $chain ? $inst : [continue]}
+  }]
+  lappend chains [expr {64 + $chain}] $members
 }
 lappend chains 72 $register_flops
 
+# Within a chain the flops go branch by branch of the clock tree to come (a
+# tap's banks, each clock gate of the profile bank, the rest of the centre),
+# so that most shift paths join flops behind one leaf. A hop between branches
+# needs hold buffers for the skew and derate of the branches that it joins.
+proc clock_branch {name} {
+  global tiles_per_tap
+  if {[regexp {u_stage_b_(\d+)\.} $name -> tile]} {
+    return "tap [expr {$tile / $tiles_per_tap}]"
+  }
+  if {[regexp {g_entry\\?\[(\d+)\\?\]\.stored} $name -> entry]} {
+    return "gate $entry"
+  }
+  return centre
+}
+
 set port_strip [$block findRegion port_strip]
 foreach {port members} $chains {
-  set ordered [scan_order $members [ord::microns_to_dbu $scan_band_height]]
+  set groups {}
+  foreach inst $members {
+    dict lappend groups [clock_branch [$inst getName]] $inst
+  }
+  set group_order [lsort -real -index 1 [lmap {branch insts} $groups {
+    list $branch [expr {[tcl::mathop::+ {*}[lmap inst $insts { lindex [$inst getLocation] 0 }]] / [llength $insts]}]
+  }]]
+  set ordered {}
+  foreach entry $group_order {
+    lappend ordered {*}[scan_order [dict get $groups [lindex $entry 0]] [ord::microns_to_dbu $scan_band_height]]
+  }
+  if {[string match *stage1* [[lindex $ordered end] getName]]} {
+    error "scan chain $port ends on the synchronizer stage [[lindex $ordered end] getName]"
+  }
   set length [scan_stitch $block "scan_in\[$port\]" "scan_out\[$port\]" $ordered]
-  $port_strip addInst [$block findInst "scan_out_buffer_scan_out\[$port\]"]
+  set buffer [$block findInst "scan_out_buffer_scan_out\[$port\]"]
+  $port_strip addInst $buffer
+  # A name with brackets that is no bus is lost on its way through a
+  # parasitics file, so the buffer takes the chain's number alone.
+  $buffer rename scan_out_buffer_$port
   puts "scan chain $port: $length flops"
 }
 
@@ -69,7 +121,9 @@ check_macros $block R0
 
 # GLOBAL ROUTE
 
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layers adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -verbose -allow_congestion -congestion_report_file $report_dir/congestion.rpt
 estimate_parasitics -global_routing
 global_connect

@@ -4,6 +4,7 @@ set netlist $build_dir/synth/dds_top.v
 set sdc constraints/dds_top.func.sdc
 set tile_lef build/dds_tile/views/dds_tile.lef
 set tile_lib build/dds_tile/views/dds_tile_ss.lib
+set tile_lib_fast build/dds_tile/views/dds_tile_ff.lib
 set threads 8
 if {[info exists ::env(THREADS)]} { set threads $::env(THREADS) }
 set slvt_allowed 0
@@ -12,8 +13,10 @@ set slvt_allowed 0
 
 # Sixteen tiles in one row, 4.32 um apart, with 5.184 um of rows at either
 # end. Under the tiles runs a port-buffer strip of 3.24 um, above them the
-# control strip of 21.6 um. Positions are multiples of 0.432 um across (site
-# and M5 track) and of rows up, as are the tile's own sides.
+# control strip of 24.84 um. Positions are multiples of 0.432 um across (site
+# and M5 track) and of rows up, as are the tile's own sides. The strip grew
+# from 21.6 um once the profile bank's gated trees joined the control logic
+# at its centre, where global routing ran short of horizontal tracks.
 set site asap7sc7p5t
 set tile_count 16
 set tile_lef_handle [open $tile_lef]
@@ -22,7 +25,7 @@ close $tile_lef_handle
 set channel_width 4.32
 set row_end_width 5.184
 set port_strip_height 3.24
-set control_strip_height 21.6
+set control_strip_height 24.84
 set core_left 1.296
 set core_bottom 1.08
 set core_width [expr {$tile_count * $tile_width + ($tile_count - 1) * $channel_width + 2 * $row_end_width}]
@@ -35,9 +38,15 @@ set tile_y [expr {$core_bottom + $port_strip_height}]
 set strip_bottom [expr {$tile_y + $tile_height}]
 
 # Stage B bank fences above each tile, and stage A at the centre above them.
-set bank_height 3.24
+# Two rows above the tiles stay without rows, rails and cells, so that the
+# wires into the tiles' north pins pass under the M7 straps' via stacks. The
+# fences are 16 rows tall: at 12 rows the trunk's 164 bits, running along the
+# banks to their flops, left the bank band and stage A short of horizontal
+# tracks in global routing.
+set pin_escape_height 0.54
+set bank_height 4.32
 set stage_a_width 43.2
-set stage_a_height 3.24
+set stage_a_height 4.32
 
 # PINS
 
@@ -52,20 +61,35 @@ set north_pin_pitch 16                  ;# tracks between control pins
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set macro_halo_x [expr {$channel_width / 2}]
-set macro_halo_y 0.27                  ;# one row, so no rail touches a tile
+set macro_halo_y $pin_escape_height
 
 # POWER GRID
 
+# With the 16 tiles drawing 7.2 mW each, straps of 1.6 um on M8 every
+# 21.6 um and on M9, and M7 every 10.8 um, dropped 2.5% on VDD and 3.1% on
+# VSS, over the top's 2.5%. M8 and M9 now take their widest straps (2 um),
+# and M8 is twice as dense.
 set rail_width 0.018
 set strap_m7_width 0.544
 set strap_m7_pitch 10.8
 set strap_m7_offset 2.0
-set strap_m8_width 1.6
-set strap_m8_pitch 21.6
-set strap_m8_offset 4.0
-set strap_m9_width 1.6
-set strap_m9_pitch 43.2
-set strap_m9_offset 8.0
+set strap_m8_width 2.0
+set strap_m8_pitch 10.8
+set strap_m8_offset 1.0
+# M9 runs under the bump columns of the supply pattern: 16 um bumps at a
+# 50 um pitch in two rows, VDD and VSS alternating along each row and between
+# them, so every column holds one bump of each rail. The 15 columns are
+# centred on the die, and the rows sit 25 um either side of its middle. Each
+# column has a VSS strap west of its centre and a VDD strap east of it, both
+# under both bumps, and each bump feeds the strap of its own rail.
+set bump_pitch 50.0
+set bump_size 16.0
+set bump_columns 15
+set bump_first_x [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
+set bump_rows_y [list [expr {$die_height / 2 - $bump_pitch / 2}] [expr {$die_height / 2 + $bump_pitch / 2}]]
+set strap_m9_width 2.0
+set strap_m9_pitch $bump_pitch
+set strap_m9_centres {VSS -3.0 VDD 3.0}   ;# from the column's centre
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 set supply_pin_layer M9
@@ -76,11 +100,34 @@ set slvt_share_limit 28.0
 set port_buffer BUFx2_ASAP7_75t_L
 set core_scan_chains 8
 set scan_band_height 2.7
-set place_density 0.55
+set place_density 0.35                  ;# the strip away from the centre is nearly empty
 set place_seed 1
+
+# CLOCK TREE
+
+# The trunk runs along the strip from a root buffer at its centre through one
+# buffer in each half to one tap over each group of four tiles. The taps sit
+# in the channel column between the group's second and third tile, just
+# above the banks, and the trunk runs four rows above stage A.
+set tiles_per_tap 4
+set trunk_root_cell BUFx16f_ASAP7_75t_L
+set trunk_cell BUFx12f_ASAP7_75t_L
+set tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set tree_max_slew 45
+set tree_max_skew 20
+set balance_cell BUFx4_ASAP7_75t_L
+set balance_step 15                     ;# ps, one balance buffer at SS
+set setup_margin 15
+set hold_margin 5
+set eco_setup_margin 10
+set eco_hold_margin 3
 
 # GLOBAL ROUTE
 
+# M2 keeps a quarter of its tracks back for pin access. Above it less is
+# held back, since the straps' via stacks at every rail already take their
+# tracks out of the capacity, and the overflow of the centre lay in the
+# columns of those stacks.
 set signal_layers M1-M7
 set clock_layers M4-M7
-set layer_adjustment 0.25
+set layer_adjustments {M2 0.25 M3-M7 0.15}

@@ -1,0 +1,122 @@
+# SLOW AND FAST CORNERS
+
+# Repair sees setup at SS and hold at FF in one session, the tiles by their
+# own view of each corner.
+proc read_corners {} {
+  global lib_dir tile_lib tile_lib_fast
+  define_corners slow fast
+  foreach {corner tag tile_view} [list slow SS $tile_lib fast FF $tile_lib_fast] {
+    foreach vt {LVT RVT SLVT} {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    }
+    read_liberty -corner $corner $tile_view
+  }
+}
+
+# SLACK BY CORNER
+
+proc report_corners {report} {
+  close [open $report w]
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      report_checks -path_delay $side -scenes $corner -format end -group_path_count 5 >> $report
+      report_tns -$side >> $report
+    }
+  }
+}
+
+proc worst_slacks {} {
+  set found {}
+  foreach scene {slow fast} {
+    foreach side {max min} {
+      with_output_to_variable text {report_checks -path_delay $side -scenes $scene -format slack_only}
+      set slacks [regexp -all -inline -line {^\S.*\s(-?[0-9]+\.[0-9]+)$} $text]
+      set values [lmap {line value} $slacks { set value }]
+      lappend found [expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : "none"}]
+    }
+  }
+  return $found
+}
+
+# CLOCK ARRIVAL BY GROUP
+
+# Latency of the rising edge at a clock pin, midway between early and late,
+# and the clock's name.
+proc clock_arrival {pin scene {clock_name ""}} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {![regexp {\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> clock early late]} {
+    return ""
+  }
+  if {$clock_name ne ""} {
+    upvar $clock_name found_clock
+    set found_clock $clock
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Latency at the clock pins of the top's own registers, by the part of the
+# design that they belong to, and at the tiles' clock pins. A tile's
+# registers arrive later than its pin by the insertion in the tile's view.
+proc report_clock_groups {report} {
+  set block [ord::get_db_block]
+  set handle [open $report w]
+  foreach scene {slow fast} {
+    set groups {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      set name [$inst getName]
+      if {[$master isBlock]} {
+        set pin [get_pins $name/clk]
+        set group tile_pins
+      } elseif {[string match SDFH* [$master getName]]} {
+        set pin [get_pins $name/CLK]
+        if {[regexp {^u_bc_pipe\.u_stage_b_(\d+)\.} $name -> tile]} {
+          set group "banks_[expr {$tile / 4}]"
+        } elseif {[string match u_bc_pipe.u_stage_a.* $name]} {
+          set group stage_a
+        } elseif {[string match u_profile_bank.* $name]} {
+          set group profile_bank
+        } else {
+          set group other
+        }
+      } else {
+        continue
+      }
+      set arrival [clock_arrival $pin $scene clock]
+      if {$arrival eq ""} continue
+      if {$clock eq "reg_clk"} {
+        set group reg_clk
+      }
+      dict lappend groups $group $arrival
+    }
+    puts $handle "corner $scene"
+    foreach group [lsort [dict keys $groups]] {
+      set values [dict get $groups $group]
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      puts $handle [format "  %-14s %5d pins  min %7.1f  mean %7.1f  max %7.1f ps" $group [llength $values] $low $mean $high]
+    }
+  }
+  close $handle
+}
+
+# FILL
+
+# Fill goes in ahead of the detailed route, so that the router sees it.
+# Decaps added after routing can break spacing to the wires. Each gap takes
+# the implant of its neighbours, so fill comes in all three flavours.
+proc place_fill {} {
+  set fill_cells {}
+  foreach vt_tag {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fill_cells ${cell}_ASAP7_75t_$vt_tag
+    }
+  }
+  filler_placement $fill_cells
+  global_connect
+}

@@ -1,0 +1,74 @@
+source flow/top/settings.tcl
+source flow/kit.tcl
+source flow/checks.tcl
+source flow/vt.tcl
+source flow/top/common.tcl
+set_thread_count $threads
+
+read_db $build_dir/route/$design.odb
+read_corners
+kit_dont_use $slvt_allowed
+set ::clock_tree_built 1
+read_constraints $sdc
+kit_wires $signal_layers $clock_layers
+set block [ord::get_db_block]
+set report_dir $build_dir/eco
+file mkdir $report_dir
+
+unset_case_analysis [get_ports scan_en]
+set_multicycle_path 10 -setup -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
+
+# EXTRACTED TIMING
+
+proc extract_and_read {report_dir design} {
+  global platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $report_dir/$design.spef
+  read_spef -corner slow $report_dir/$design.spef
+  read_spef -corner fast $report_dir/$design.spef
+}
+
+extract_and_read $report_dir $design
+report_corners $report_dir/slack_before.rpt
+lassign [worst_slacks] setup_slow hold_slow setup_fast hold_fast
+set setup [expr {min($setup_slow, $setup_fast)}]
+set hold [expr {min($hold_slow, $hold_fast)}]
+with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
+puts [format "routed top: setup %.1f ps, hold %.1f ps, limits %s" $setup $hold \
+  [expr {[string trim $limits] eq "" ? "met" : "missed"}]]
+
+# ECO ROUND
+
+# A round runs only where the routed top misses a margin, so that a clean
+# layout reaches the final stage unchanged. Its margins are those of the
+# earlier stages, since the repairs on global routes read some hold paths
+# 10 ps better and some worse than the extraction does.
+if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || [string trim $limits] ne ""} {
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+  detailed_placement
+  global_route -end_incremental
+  place_fill
+  detailed_route \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -output_drc $report_dir/drc.rpt \
+    -verbose 1
+
+  extract_and_read $report_dir $design
+  report_corners $report_dir/slack_after.rpt
+  puts "after the round, worst slack, setup and hold at slow, then at fast: [worst_slacks]"
+}
+
+write_db $report_dir/$design.odb
+
+# CHECKS
+
+check_placement -verbose
+if {[file exists $report_dir/drc.rpt] && [file size $report_dir/drc.rpt] > 0} {
+  error "the ECO route left violations, see $report_dir/drc.rpt"
+}

@@ -1,0 +1,59 @@
+source flow/top/settings.tcl
+source flow/kit.tcl
+source flow/checks.tcl
+source flow/vt.tcl
+source flow/top/common.tcl
+set_thread_count $threads
+
+read_db $build_dir/cts/$design.odb
+read_corners
+kit_dont_use $slvt_allowed
+set ::clock_tree_built 1
+read_constraints $sdc
+kit_wires $signal_layers $clock_layers
+set block [ord::get_db_block]
+set report_dir $build_dir/route
+file mkdir $report_dir
+
+# As in the clock tree stage, shift paths keep their hold repair and the
+# scan enable's paths get the ten cycles of the shift mode.
+unset_case_analysis [get_ports scan_en]
+set_multicycle_path 10 -setup -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
+
+# GLOBAL ROUTE
+
+foreach {layers adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -congestion_report_file $report_dir/congestion.rpt
+estimate_parasitics -global_routing
+report_corners $report_dir/slack_global_before.rpt
+
+# REPAIR ON GLOBAL ROUTES
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_corners $report_dir/slack_global.rpt
+puts "worst slack, setup and hold at slow, then at fast: [worst_slacks]"
+
+# FILL
+
+place_fill
+check_placement -verbose
+
+# DETAILED ROUTE
+
+detailed_route \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] \
+  -output_drc $report_dir/drc.rpt \
+  -verbose 1
+check_antennas -report_file $report_dir/antenna.rpt
+
+write_db $report_dir/$design.odb

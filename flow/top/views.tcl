@@ -1,0 +1,21 @@
+source flow/top/settings.tcl
+source flow/kit.tcl
+set_thread_count $threads
+
+# One corner a session, so that each model holds that corner's delays alone.
+set corner $::env(VIEW_CORNER)
+set view_name ${design}_[string tolower $corner]
+
+read_db $build_dir/final/$design.odb
+kit_read_liberty $corner
+read_liberty build/dds_tile/views/dds_tile_[string tolower $corner].lib
+set ::clock_tree_built 1
+read_sdc $build_dir/views/$design.views.sdc
+set_propagated_clock [all_clocks]
+read_spef $build_dir/final/${design}_[string tolower $corner].spef
+
+write_timing_model -library_name $view_name -cell_name $design $build_dir/views/$view_name.lib
+
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
+}
