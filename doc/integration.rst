@@ -29,8 +29,8 @@ file                                content
 Outline and pins
 ----------------
 
-- The die is 748.224 x 110.16 um. The tiles' row runs east to west across
-  the middle, with the control strip above it.
+- The die is 727.488 x 110.7 um. The tiles stand in one row across the
+  middle, with the control strip above it.
 - Command, trigger, sync, register, clock and reset pins are on the north
   edge, ``clk`` at its centre. The 1,024 sample pins are on the south edge
   in the serializer's order, ``sample[0]`` furthest west, each under its

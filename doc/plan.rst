@@ -335,8 +335,11 @@ Tile
 - The tile core is 1:2, width to height. It is sized from the synthesized
   area (1,665.7 um^2), plus 116 um^2 for the scan flops, 15% for the clock
   tree, hold buffers and repair, and 22 um^2 of taps: 2,071 um^2, which is
-  62% of a 41.04 x 82.08 um core. The die is 41.904 x 83.16 um. Placement
-  reaches 54%, which leaves 8 points for the tree and repair.
+  62% of a 41.04 x 82.08 um core. The routed tile grew less than that
+  allowance and filled only 57.5%, so the core was shrunk to
+  39.744 x 79.38 um (736 sites by 294 rows), where it reaches 61.5% (run
+  003). The die is 40.608 x 80.46 um, a multiple of the top's 0.432 um
+  placement grid across.
 - Input registers and the base arithmetic sit in the north band, the four
   lanes in columns in lane order (lane 0 west), and the output registers
   along the south edge under their pins.
@@ -349,20 +352,24 @@ Tile
 Top
 ~~~
 
-- The 16 tiles stand in one row, all R0, 46.224 um apart, with 4.32 um
+- The 16 tiles stand in one row, all R0, 44.928 um apart, with 4.32 um
   channels (limit 10 um) under hard placement blockages and 5.184 um of rows
   at either end.
-- The control strip above the tiles is 21.6 um tall. A 14 um strip, the
-  first cut, overflowed global routing by 2,854 tracks. The strip height was
-  set from the overflow at 18.4, 21.6 and 24.8 um (run 002).
-- Each stage B bank is fenced in a 3.24 um band directly above its tile's
+- The control strip above the tiles is 24.84 um tall. A 14 um strip, the
+  first cut, overflowed global routing by 2,854 tracks at placement (run
+  002), and 21.6 um still overflowed by 213 to 930 tracks once the clock
+  tree was in, because the control logic and the profile bank's eight gated
+  clock trees meet at the strip's centre (run 005).
+- Each stage B bank is fenced in a 4.32 um band directly above its tile's
   ``bc_`` pins. Stage A is fenced at the centre of the strip. The control
   units sit at the centre under their north pins. They are not fenced,
   because a region keeps every other cell out and emptied the strip's
   centre.
+- Two empty rows (0.54 um) above the tiles let the tile pins escape past
+  the M7 via stacks of the power grid.
 - A port-buffer strip of 3.24 um runs under the tiles, with each sample pin
   directly below its tile pin.
-- The die is 748.224 x 110.16 um. Signal routing uses M1 to M7. M8 and M9
+- The die is 727.488 x 110.7 um. Signal routing uses M1 to M7. M8 and M9
   carry power only.
 
 Port budgets of the tile
@@ -418,13 +425,17 @@ Power
 -----
 
 - Tile: rails on M1 and M2, straps on M5 and M6, supply pins on M6.
-- Top: straps on M7 (0.544 um every 10.8 um), M8 (1.6 um every 21.6 um) and
-  M9 (1.6 um every 43.2 um).
+- Top: straps on M7 (0.544 um every 10.8 um) and M8 (2 um every 10.8 um).
+  M9 runs under the bump columns, one 2 um strap for each rail in each
+  column, VSS 3 um west of the column's centre and VDD 3 um east.
 - The 3% static drop is shared between the levels, because their drops add:
   0.5% in the tile and 2.5% at the top.
 - For the drop analysis the top is fed at a bump pattern on M9: bumps of
-  16 um at a 50 um pitch along two rows, VDD and VSS alternating. Each bump
-  feeds the M9 straps under its pad.
+  16 um at a 50 um pitch in 15 columns centred on the die, with one row
+  25 um above and one 25 um below the die's mid-height. Every column holds
+  one bump of each rail, and each bump feeds the M9 strap of its rail under
+  its pad. An earlier grid with M9 straps every 43.2 um left 10 of the 15
+  bumps of each rail over no strap.
 
 Threshold voltage
 -----------------
