@@ -286,6 +286,18 @@ scan-shift-tile: $(TILE)/place/dds_tile.odb
 	$(call SIMULATE_FILES,$(SCAN_TILE)/files.f,scan_shift_tb) 2>&1 | tee $(SCAN_TILE)/sim.log
 	$(PYTHON_ENV) python3 scripts/scan_shift.py verdict --out $(SCAN_TILE)
 
+# The top's 73 chains: the tiles' own chains run through their final
+# netlists, the top's nine through its own flops, both clocks at 10 ns.
+SCAN_TOP := $(VERIF)/scan_shift_top
+
+.PHONY: scan-shift-top
+scan-shift-top: $(TOP)/final/dds_top.v $(TILE)/final/dds_tile.v
+	$(PYTHON_ENV) python3 scripts/scan_shift.py prepare --netlist $(TOP)/final/dds_top.v \
+	  --netlist $(TILE)/final/dds_tile.v --top dds_top --chains 73 --clock clk --clock reg_clk \
+	  --models $(KIT_CELL_MODELS) --out $(SCAN_TOP)
+	$(call SIMULATE_FILES,$(SCAN_TOP)/files.f,scan_shift_tb) 2>&1 | tee $(SCAN_TOP)/sim.log
+	$(PYTHON_ENV) python3 scripts/scan_shift.py verdict --out $(SCAN_TOP)
+
 # The shift must fail on a tile with two scan inputs crossed, and on one
 # whose clock gate ignores the scan enable.
 SCAN_FAULT := $(VERIF)/scan_shift_fault

@@ -34,7 +34,7 @@ handoff: gds-tile views-tile gds-top views-top
 
 # Both levels from the RTL to GDS, the whole sign-off of each, and the
 # project's own checks of the targets that sign-off does not measure.
-OWN_CHECKS := utilization-tile vt-share-tile equiv-tile scan-shift-tile reset-x-tile reset-x-top \
+OWN_CHECKS := utilization-tile vt-share-tile equiv-tile scan-shift-tile scan-shift-top reset-x-tile reset-x-top \
   flat-timing skew-tiles ir-levels check-channels-top
 
 .PHONY: signoff
