@@ -235,8 +235,8 @@ model-test:
 
 # FUNCTION AT EACH LEVEL
 
-# Bench runs on the RTL, and mutants once the benches pass.
-FUNCTION_CHECKS := lock,design,bench,mutants
+# Bench runs on the RTL, mutants, and coverage from the RTL freeze on.
+FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: function-tile function-top
 function-tile:

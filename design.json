@@ -33,7 +33,7 @@
     "inc": [],
     "data": ["model/sine_table.hex"],
     "timescale": "1ns/1ps",
-    "seconds": 5,
+    "seconds": 8,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=switching +seed=2",

@@ -253,6 +253,7 @@ module dds_top_tb;
   logic [2:0]  ctrl_model = 3'b001;
   longint      ctrl_changed = 0;
   logic        reg_busy = 1'b0;
+  int          reg_hold_cycles = 0;     // reg_clk cycles that reg_req stays high after reg_ack is seen
 
   // command side model
   packet_t   cmd_packets[$];
@@ -269,6 +270,8 @@ module dds_top_tb;
   logic      bsn_error_model = 1'b0;
   logic      bsn_error_unknown = 1'b0;
   logic      frame_error_model = 1'b0;
+  int        commit_first = 1;          // edges after the eop word's negedge where its commit may act
+  int        commit_last = 6;
 
   // scoreboard status per edge, {running, profile, armed, arm_profile}
   logic [7:0] status_ring [0:255][0:7];
@@ -754,7 +757,11 @@ module dds_top_tb;
       logic [1023:0] expected;
       logic          match_old;
       logic          match_new;
-      expected = expected_samples(candidates[i].history[OUTPUT_DELAY]);
+      // A closed gate needs no expected samples. Skipping them keeps long
+      // stretches with the tiles stopped cheap.
+      expected = '0;
+      if ((allow_old && !old_closed) || (in_window && !new_closed))
+        expected = expected_samples(candidates[i].history[OUTPUT_DELAY]);
       match_old = allow_old && (old_closed ? got == '0 : got == expected);
       match_new = in_window && (new_closed ? got == '0 : got == expected);
       if (match_old || match_new) begin
@@ -815,6 +822,18 @@ module dds_top_tb;
 
   // PORT MONITORS
 
+  // Every output comes from a register of its clock, so it may change only
+  // in the time step of that clock's rising edge. The samples are checked
+  // at the falling edge, which alone would not see a tile clocked on the
+  // wrong edge.
+  always @(sample or cmd_ready) begin
+    if (judging && clk !== 1'b1) fail("sample or cmd_ready changed away from a rising edge of clk");
+  end
+
+  always @(reg_ack or reg_rdata) begin
+    if (judging && reg_clk !== 1'b1) fail("reg_ack or reg_rdata changed away from a rising edge of reg_clk");
+  end
+
   // cmd_ready is low through a core reset and high at every other time.
   always @(negedge clk) begin
     if (judging) begin
@@ -874,7 +893,7 @@ module dds_top_tb;
         word_edges.push_back(cycle + 1);
         if (w.trigger_after >= 0) plan_pulse(1'b1, 1'b0, cycle + 1 + w.trigger_after);
         if (w.commit) begin
-          if (open_event(EV_CMD_COMMIT, cycle + 1, cycle + 6, w.index, w.sync, w.profile, 32'h0) < 0)
+          if (open_event(EV_CMD_COMMIT, cycle + commit_first, cycle + commit_last, w.index, w.sync, w.profile, 32'h0) < 0)
             fail("bench: no free event slot");
           last_eop_edge = cycle + 1;
           if (bsn_started && w.bsn != bsn_next) begin
@@ -1148,6 +1167,11 @@ module dds_top_tb;
     end
     hi = cycle;
     rdata = reg_rdata;
+    for (int i = 0; i < reg_hold_cycles; i++) begin
+      @(negedge reg_clk);
+      if (!reg_ack) fail("reg_ack fell while reg_req was still high");
+      if (rdata != reg_rdata) fail("reg_rdata changed while reg_ack was high");
+    end
     reg_req = 1'b0;
     if (verbose) $display("register %s %h: request after edge %0d, acknowledge seen after edge %0d",
                           write ? "write" : "read", addr, lo - 1, hi);
@@ -1199,6 +1223,7 @@ module dds_top_tb;
   reg_request_t reg_requests[$];
   int           reg_issued = 0;
   int           reg_finished = 0;
+  event         reg_finish;
   logic [31:0]  reg_result_data = '0;
   logic         reg_result_done = 1'b0;
 
@@ -1214,6 +1239,7 @@ module dds_top_tb;
         reg_result_data = rdata;
         reg_result_done = done;
         reg_finished++;
+        ->reg_finish;
       end
     end
   end
@@ -1224,7 +1250,9 @@ module dds_top_tb;
     ticket = reg_issued;
     reg_issued++;
     reg_requests.push_back({write, addr, wdata});
-    wait (reg_finished > ticket);
+    // A wait on an expression with the ticket in it costs a trigger at
+    // every call site, and over a hundred of them slow every edge.
+    while (reg_finished <= ticket) @(reg_finish);
     rdata = reg_result_data;
     done = reg_result_done;
   endtask
@@ -1382,6 +1410,9 @@ module dds_top_tb;
 
   // Both resets at their minimum length from whatever state the simulator
   // starts in. Outputs are judged once the reset has flushed the tiles.
+  // The releases are forked off with join_none, because with line coverage
+  // the simulator splits a fork and join here into functions that lose
+  // their join counter, and the bench does not compile.
   task automatic power_on_reset();
     fork
       begin
@@ -1393,11 +1424,10 @@ module dds_top_tb;
         repeat (8) @(negedge reg_clk);
         reg_rst_n = 1'b1;
       end
-      begin
-        wait_until_edge(38);
-        judging = 1'b1;
-      end
-    join
+    join_none
+    wait_until_edge(38);
+    judging = 1'b1;
+    while (!rst_n || !reg_rst_n) @(negedge clk);
     wait_ready();
   endtask
 
@@ -1707,6 +1737,164 @@ module dds_top_tb;
     pulse(1'b0, 1'b1, sampled);
     reg_write_word(ADDR_CTRL, CTRL_ENABLE | CTRL_SYNC_EN);
     wait_edges(40);
+
+    test_lane_carries();
+  endtask
+
+  // LANE PHASE CARRIES
+
+  // Only phase bits 47:28 reach the sine, so a wrong low bit in a lane's
+  // base or offset shows only where it moves the carry into bit 28. Each
+  // profile here puts chosen lanes exactly on a 2^28 step, one unit below
+  // it or at it, with top bits and amplitude where one step changes the
+  // rounded sample. Below a step, every 0 bit of base and offset is
+  // tested, at a step every 1 bit.
+
+  function automatic logic [47:0] inverse_48(logic [47:0] value);
+    logic [47:0] result;
+    result = value;
+    repeat (5) result = result * (48'd2 - value * result);
+    return result;
+  endfunction
+
+  // T(k-1), the rate multiple in the phase of sample k
+  function automatic logic [47:0] rate_multiple(int k);
+    return 48'(k * (k - 1) / 2);
+  endfunction
+
+  function automatic logic [47:0] serial_phase(logic [47:0] phase, logic [47:0] freq, logic [47:0] rate, int k);
+    for (int i = 0; i < k; i++) begin
+      phase = phase + freq;
+      freq = freq + rate;
+    end
+    return phase;
+  endfunction
+
+  function automatic logic step_changes_sample(logic [47:0] phase, logic [15:0] amplitude, logic down);
+    logic [47:0] moved;
+    moved = down ? phase - 48'h1000_0000 : phase + 48'h1000_0000;
+    return sine_sample(phase, amplitude) != sine_sample(moved, amplitude);
+  endfunction
+
+  function automatic logic [47:0] sensitive_phase(logic [15:0] amplitude, logic at_step, logic [27:0] low);
+    logic [47:0] phase;
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      phase = {20'($urandom), low};
+      if (step_changes_sample(phase, amplitude, at_step)) return phase;
+    end
+    return phase;
+  endfunction
+
+  function automatic logic [15:0] carry_amplitude();
+    logic [15:0] amplitude;
+    amplitude = 16'($urandom_range(16'h1000, 16'h7fff));
+    return ($urandom % 2) ? -amplitude : amplitude;
+  endfunction
+
+  // Lanes first and second, one odd and the other 2 mod 4 or both odd and
+  // 2 apart mod 4, so that the two phase equations solve for F and R. One
+  // lane sits below its step and the other at it. With both at a step, F
+  // and R would have 16 low zero bits like the start phase, and so would
+  // base and offset.
+  task automatic carry_pair(input int first, input int second, input logic first_at_step, output profile_t p);
+    logic [15:0] amplitude;
+    logic [47:0] start;
+    logic [47:0] target_1;
+    logic [47:0] target_2;
+    logic [47:0] determinant;
+    logic [47:0] inverse;
+    logic [47:0] freq;
+    logic [47:0] rate;
+    amplitude = carry_amplitude();
+    start = {32'($urandom), 16'h0};
+    target_1 = sensitive_phase(amplitude, first_at_step, first_at_step ? 28'h0 : 28'hfff_ffff);
+    target_2 = sensitive_phase(amplitude, !first_at_step, first_at_step ? 28'hfff_ffff : 28'h0);
+    determinant = 48'(first) * rate_multiple(second) - 48'(second) * rate_multiple(first);
+    if (!determinant[0]) fail($sformatf("bench: lanes %0d and %0d give no carry profile", first, second));
+    inverse = inverse_48(determinant);
+    freq = (rate_multiple(second) * (target_1 - start) - rate_multiple(first) * (target_2 - start)) * inverse;
+    rate = (48'(first) * (target_2 - start) - 48'(second) * (target_1 - start)) * inverse;
+    if (serial_phase(start, freq, rate, first) != target_1 || serial_phase(start, freq, rate, second) != target_2 ||
+        !step_changes_sample(target_1, amplitude, first_at_step) || !step_changes_sample(target_2, amplitude, !first_at_step))
+      fail($sformatf("bench: carry profile for lanes %0d and %0d misses its targets", first, second));
+    p = make_profile(freq, rate, 1, 0, amplitude, start[47:16], 8'h0);
+  endtask
+
+  // Lane 0 of a tile has no offset and an even phase, so it goes as close
+  // below a step as the parity of 4t*F + T(4t-1)*R allows.
+  task automatic carry_lane_0(input int tile, output profile_t p);
+    logic [15:0] amplitude;
+    logic [47:0] start;
+    logic [47:0] target;
+    logic [47:0] freq;
+    logic [47:0] rate;
+    logic [47:0] rest;
+    int          k;
+    int          shift;
+    amplitude = carry_amplitude();
+    k = 4 * tile;
+    rate = {16'($urandom), 32'($urandom)} | 48'h1;
+    if (tile == 0) begin
+      start = sensitive_phase(amplitude, 1'b0, 28'hfff_0000);
+      target = start;
+      freq = {16'($urandom), 32'($urandom)};
+    end else begin
+      start = {32'($urandom), 16'h0};
+      target = sensitive_phase(amplitude, 1'b0, 28'(29'h1000_0000 - 29'(2 * (tile & -tile))));
+      shift = 0;
+      while (((k >> shift) & 1) == 0) shift++;
+      rest = target - start - rate_multiple(k) * rate;
+      if ((rest & ((48'h1 << shift) - 48'h1)) != 0) fail($sformatf("bench: no carry profile for lane 0 of tile %0d", tile));
+      freq = (rest >> shift) * inverse_48(48'(k >> shift));
+    end
+    if (serial_phase(start, freq, rate, k) != target || !step_changes_sample(target, amplitude, 1'b0))
+      fail($sformatf("bench: carry profile for lane 0 of tile %0d misses its target", tile));
+    p = make_profile(freq, rate, 1, 0, amplitude, start[47:16], 8'h0);
+  endtask
+
+  // The profile repeats itself every cycle, and each packet replaces it, so
+  // every carry profile plays for about eight cycles.
+  task automatic test_lane_carries();
+    localparam int ENTRY = 7;
+    profile_t profiles[$];
+    profile_t p;
+    int       shift;
+    for (int round = 0; round < 8; round++) begin
+      shift = 5 * round + 3;
+      for (int at_step = 0; at_step < 2; at_step++) begin
+        for (int t = 0; t < 8; t++) begin
+          carry_pair(4 * t + 2, 4 * ((t + shift) % 16) + 1, 1'(at_step), p);
+          profiles.push_back(p);
+          carry_pair(4 * (t + 8) + 2, 4 * ((t + 8 + shift) % 16) + 3, 1'(at_step), p);
+          profiles.push_back(p);
+          carry_pair(4 * ((t + 8 + shift) % 16) + 1, 4 * ((t + shift) % 16) + 3, 1'(at_step), p);
+          profiles.push_back(p);
+        end
+      end
+      for (int t = 0; t < 16 && round % 2 == 0; t++) begin
+        carry_lane_0(t, p);
+        profiles.push_back(p);
+      end
+    end
+    foreach (profiles[i]) begin
+      profiles[i].mode = next_is(ENTRY) | RESTART;
+      if (verbose) $display("CARRY P %h F %h R %h A %h", {profiles[i].phase_offset, 16'h0}, profiles[i].start_freq,
+                            profiles[i].rate, profiles[i].amplitude);
+    end
+
+    play(ENTRY, profiles[0], 10);
+    expect_running(ENTRY, "carry profiles");
+
+    // The commit window is narrowed to the specified bank write and the
+    // edge after it, so the scoreboard forks in two at each packet, not six.
+    commit_first = 5;
+    commit_last = 6;
+    for (int i = 1; i < profiles.size(); i++) queue_packet(ENTRY, profiles[i], 1'b0, bsn_next + 16'(i - 1));
+    wait_commands_sent();
+    wait_edges(30);
+    commit_first = 1;
+    commit_last = 6;
+    $display("lane carries: %0d profiles with lanes on a 2^28 step", profiles.size());
   endtask
 
   // TEST: COMMITS RACING SWITCHES
@@ -1888,6 +2076,25 @@ module dds_top_tb;
       trigger_and_wait(25);
     end
 
+    // The requester may keep reg_req high for a while after it sees reg_ack.
+    // The access must still be carried out once, so a core access that is
+    // started again shows as an acknowledge with no request.
+    for (int round = 0; round < 32; round++) begin
+      reg_hold_cycles = 1 + round % 3;
+      case (round % 8)
+        0: reg_check(ADDR_STATUS);
+        1: reg_write_word(ADDR_ARM, {23'h0, 1'(round % 4 == 1), 5'h0, 3'(round)});
+        2: reg_check(ADDR_ARM);
+        3: reg_write_word(8'(ADDR_STAGE0 + 4 * (round % 7)), $urandom);
+        4: reg_check(8'(ADDR_STAGE0 + 4 * (round % 7)));
+        5: reg_check(ADDR_BSN);
+        6: reg_check(ADDR_ID);
+        default: reg_write_word(ADDR_CTRL, CTRL_ENABLE);
+      endcase
+    end
+    reg_hold_cycles = 0;
+    reg_check(ADDR_CTRL);
+
     // register COMMIT with ARM
     stage_profile(make_profile(48'h0111_0000_0000, 48'h0000_4000_0000, 3, 3, 16'h7123, 32'h0, TRI));
     reg_commit(0, 1'b1);
@@ -2038,7 +2245,10 @@ module dds_top_tb;
           register_reset(8);
         end
       join
-      // first reg_clk cycle after the reset
+      // First reg_clk cycle after the reset. The core's read data still
+      // holds CTRL from the round before, so a STATUS read that is answered
+      // before the core has performed it shows.
+      reg_check(ADDR_STATUS);
       for (int i = 0; i < 7; i++) reg_check(8'(ADDR_STAGE0 + 4 * i));
       reg_check(ADDR_CTRL);
       stage_profile(chirp(3 + offset, 1, TRI));
@@ -2058,6 +2268,25 @@ module dds_top_tb;
     reg_check(ADDR_CTRL);
     for (int i = 0; i < 7; i++) reg_check(8'(ADDR_STAGE0 + 4 * i));
     wait_ready();
+
+    // Both resets again, the core pin released up to 6 ns before or after
+    // reg_rst_n in 1 ns steps, so that in some round the register port
+    // runs while the core still sits in its delayed reset. A core register
+    // read presented in the first reg_clk cycle after reg_rst_n must wait
+    // for the core.
+    for (int lag = 0; lag < 7; lag++) begin
+      fork
+        begin
+          wait_edges(lag);
+          core_reset(40);
+        end
+        begin
+          register_reset(8);
+          reg_check(ADDR_CTRL);
+        end
+      join
+      wait_ready();
+    end
     play(4, chirp(4, 4, TRI | RESTART), 30);
 
     // overlapping, register port first
@@ -2137,6 +2366,50 @@ module dds_top_tb;
       wait_edges($urandom_range(0, 20));
     end
     wait_edges(40);
+    reg_check(ADDR_STATUS);
+
+    // ramps longer than 2^17 cycles
+    test_long_segments();
+  endtask
+
+  function automatic logic all_in_segment(logic [2:0] segment, int left);
+    foreach (candidates[i]) begin
+      if (candidates[i].segment != segment || candidates[i].count > 24'(left)) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Runs until the given segment has the given number of cycles left. The
+  // bench sleeps through long stretches, because a wait of one edge at a
+  // time costs more simulation time than the design.
+  task automatic wait_segment(input logic [2:0] segment, input int left);
+    int guard;
+    guard = 0;
+    while (!all_in_segment(segment, left)) begin
+      if (candidates[0].segment == segment && candidates[0].count > 24'(left + 100)) begin
+        #(real'(int'(candidates[0].count) - left - 50) * clk_period);
+      end
+      @(negedge clk);
+      guard++;
+      if (guard > 1000) fail($sformatf("segment %0d never reaches its end", segment));
+    end
+  endtask
+
+  // Triangles with 131,075-cycle ramps, bit 17 set in the length. The up
+  // ramp takes its length from the bank entry and the down ramp from the
+  // working copy, through the dwell branch in the first profile and straight
+  // after the up ramp in the second. The tiles are stopped through most of
+  // the up ramp and run across its end, so the reversal is checked at its
+  // cycle in all 64 lanes.
+  task automatic test_long_segments();
+    for (int dwell = 2; dwell >= 0; dwell -= 2) begin
+      play(2, make_profile(48'h0100_0000_0000, 48'h0000_0040_0000, 24'h02_0003, dwell, 16'h7fff, 32'h0, TRI | RESTART), 40);
+      reg_write_word(ADDR_CTRL, 32'h0);
+      wait_segment(SEG_UP, 200);
+      reg_write_word(ADDR_CTRL, CTRL_ENABLE);
+      wait_edges(300);
+      if (!all_in_segment(SEG_DOWN, 24'h02_0003)) fail($sformatf("long up ramp, dwell %0d, not followed by the down ramp", dwell));
+    end
     reg_check(ADDR_STATUS);
   endtask
 
@@ -2219,7 +2492,7 @@ module dds_top_tb;
       if (a > 0 && (entry >> SLOPE_W) < (sine_table[a-1] >> SLOPE_W)) fail("sine table values not increasing");
     end
 
-    watchdog_ns = 200000;
+    watchdog_ns = test_name == "enable" ? 400000 : 200000;
     fork
       begin
         #(watchdog_ns * 1.0);
