@@ -62,3 +62,25 @@ One row for each run that decided something. Slack is at SS with 5% derates
      - 0
      - 1,920 (cells)
      - 15,278 with taps
+   * - 004
+     - 1ee114f
+     - dds_tile
+     - SIGNOFF PASS
+     - +32.1
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 1,920 (cells)
+     - 15,278 with taps
+   * - 005
+     - 61bc627
+     - dds_top
+     - SIGNOFF PASS
+     - +84.0
+     - 0
+     - +7.9
+     - 2 tracks (global route)
+     - 0
+     - 4,300 (cells)
+     - 30,944
