@@ -2,7 +2,13 @@ Runs
 ====
 
 One row for each run that decided something. Slack is at SS with 5% derates
-(setup) and at FF (hold), in ps. Records of the runs are beside this file.
+(setup) and at the worst corner (hold), in ps. Records of the runs are
+beside this file, and ``signoff.csv`` holds the recorded sign-off figures.
+
+RTL freeze: commit 1ee114f, after the reset bypass was removed for the top's
+crossing check (run 005). Both benches then covered 100% of lines and
+branches. A later RTL change needs a reason from a report, a review or a
+failing test.
 
 .. list-table::
    :header-rows: 1
