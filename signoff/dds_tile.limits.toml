@@ -20,3 +20,12 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# OUTLINE
+
+# The die at 62% utilization of the core by the routed cells and taps
+# (1,938.5 um2 at the RTL freeze), with a 1:2 core and a ring of two rows
+# and eight sites.
+[[goal]]
+figure = "die_area_um2"
+max = 3240

@@ -79,3 +79,12 @@ min = 64
 [[goal]]
 figure = "bench_max_trigger_latency_cycles"
 max = 20
+
+# OUTLINE
+
+# Sixteen tiles at their 62% outline in one row with 4.32 um channels, the
+# control strip above them and the port-buffer strip below, with 0.5% for
+# the strip.
+[[goal]]
+figure = "die_area_um2"
+max = 80400
