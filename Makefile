@@ -166,7 +166,7 @@ equiv-tile: $(TILE)/final/dds_tile.v
 TILE_CELL_LEF := $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 utilization-tile: $(TILE)/final/dds_tile.def
-	python3 scripts/check_utilization.py --def $< --lef $(TILE_CELL_LEF) --target 62
+	python3 scripts/check_utilization.py --def $< --lef $(TILE_CELL_LEF) --target 62.0
 
 vt-share-tile: $(TILE)/final/dds_tile.def
 	python3 scripts/check_vt_share.py --def $< --limit 28

@@ -337,9 +337,13 @@ Tile
   tree, hold buffers and repair, and 22 um^2 of taps: 2,071 um^2, which is
   62% of a 41.04 x 82.08 um core. The routed tile grew less than that
   allowance and filled only 57.5%, so the core was shrunk to
-  39.744 x 79.38 um (736 sites by 294 rows), where it reaches 61.5% (run
-  003). The die is 40.608 x 80.46 um, a multiple of the top's 0.432 um
-  placement grid across.
+  39.744 x 79.38 um, where it reached 61.5% (run 003). The 62% is a floor
+  for die cost, so the core was shrunk once more, to 39.312 x 78.84 um (728
+  sites by 292 rows, 1:2 within 0.3%), where the routed cells and taps
+  fill 62.7% (run 006). Its width is the next step down the top's
+  0.432 um grid. One more step (38.88 um) would need 64% at 1:2.
+- The die is 40.176 x 79.92 um (3,210.9 um^2): the core with two rows
+  above and below and eight sites at either side.
 - Input registers and the base arithmetic sit in the north band, the four
   lanes in columns in lane order (lane 0 west), and the output registers
   along the south edge under their pins.

@@ -5,9 +5,6 @@ import os
 import re
 import sys
 
-TOLERANCE_POINTS = 2.0       # either side of the target
-
-
 def read_lef(paths):
     sites = {}
     macros = {}
@@ -47,7 +44,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="cell LEF files, with the site")
-    parser.add_argument("--target", type=float, required=True, help="utilization in percent")
+    parser.add_argument("--target", type=float, required=True, help="lowest utilization in percent")
     arguments = parser.parse_args()
 
     for path in [arguments.def_file] + arguments.lef:
@@ -90,12 +87,11 @@ def main():
         print(f"FAIL {arguments.def_file} places no cell")
         return 1
 
+    # The target is a floor for die cost, so only a core that is too large fails.
     utilization = 100.0 * used / core
-    low = arguments.target - TOLERANCE_POINTS
-    high = arguments.target + TOLERANCE_POINTS
-    verdict = "PASS" if low <= utilization <= high else "FAIL"
-    print(f"{verdict} utilization {utilization:.1f}% ({counted} cells and taps, {used:.1f} um2 over a core of "
-          f"{core:.1f} um2), target {arguments.target:.0f}% within {TOLERANCE_POINTS:.0f} points")
+    verdict = "PASS" if utilization >= arguments.target else "FAIL"
+    print(f"{verdict} utilization {utilization:.2f}% ({counted} cells and taps, {used:.1f} um2 over a core of "
+          f"{core:.1f} um2), at least {arguments.target:.1f}%")
     return 0 if verdict == "PASS" else 1
 
 

@@ -8,13 +8,14 @@ set slvt_allowed 0
 
 # FLOORPLAN
 
-# Core of 39.744 x 79.38 um (736 sites by 294 rows), 1:2 within 0.2%. The
-# routed tile's cells and taps take 1,938.5 um2, 62% of this core. The die
-# adds two rows above and below and eight sites at each side, which keeps
-# its width a multiple of the top's 0.432 um placement grid.
+# Core of 39.312 x 78.84 um (728 sites by 292 rows), 1:2 within 0.3%. The
+# routed cells and taps fill 62.7% of it, and 62% is a floor for die cost.
+# The next width down the top's 0.432 um grid (38.88 um) would need 64% at
+# 1:2. The die adds two rows above and below and eight sites at each side,
+# which keeps its width on that grid.
 set site asap7sc7p5t
-set core_width 39.744
-set core_height 79.38
+set core_width 39.312
+set core_height 78.84
 set core_left 0.432
 set core_bottom 0.54
 set die_width [expr {$core_width + 2 * $core_left}]
