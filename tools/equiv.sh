@@ -1,9 +1,23 @@
 #!/usr/bin/env bash
 set -euo pipefail
+usage="usage: $0 [--clock NAME]... [--blackbox MODULE]... [--expect-difference] TOP NETLIST FOLDER STAGES RTL..."
+clocks=()
+boxes=()
+expect_difference=0
+while [ $# -gt 0 ]; do
+  case $1 in
+    --clock) clocks+=("$2"); shift 2 ;;
+    --blackbox) boxes+=("$2"); shift 2 ;;
+    --expect-difference) expect_difference=1; shift ;;
+    --*) echo "$usage" >&2; exit 2 ;;
+    *) break ;;
+  esac
+done
 if [ $# -lt 5 ]; then
-  echo "usage: $0 TOP NETLIST FOLDER STAGES RTL..." >&2
+  echo "$usage" >&2
   exit 2
 fi
+[ ${#clocks[@]} -gt 0 ] || clocks=(clk)
 top=$1
 netlist=$2
 folder=$3
@@ -30,14 +44,21 @@ done
 # REFERENCE AND CANDIDATE
 
 # The chains are stitched in the layout alone, so scan_out leaves both sides
-# and scan_en is held at 0.
-lib_flags=()
-for lib in "${libs[@]}"; do lib_flags+=(--lib "$lib"); done
-gatesyn ref --top "$top" "${lib_flags[@]}" --remove-port scan_out \
+# and scan_en is held at 0. A black box is compared at its pins.
+ref_flags=()
+for lib in "${libs[@]}"; do ref_flags+=(--lib "$lib"); done
+for box in "${boxes[@]}"; do ref_flags+=(--blackbox "$box"); done
+gatesyn ref --top "$top" "${ref_flags[@]}" --remove-port scan_out \
   --findings "$folder/in/findings.txt" -o "$folder/in/ref.v" "$@"
 python3 "$(dirname "$0")/equiv_candidate.py" "$netlist" "$folder/in/net.v" scan_out
 
+# JOB
+
+# With more than one clock the control rule is turned off, as eqcheck
+# requires. Pulses and crossings between the clocks are then left to the
+# sign-off crossing check.
 lib_list=$(printf "'%s', " "${libs[@]}")
+clock_list=$(printf "'%s', " "${clocks[@]}")
 cat > "$folder/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -48,13 +69,30 @@ liberty_files: [${lib_list%, }]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk']
+clock: [${clock_list%, }]
 constants: {scan_en: 0}
 hints: ['in/stages']
+threads: ${THREADS:-4}
 budget_wall_s: 3600
 report_json: report.json
 log_file: eqcheck.log
 JOB
+[ ${#clocks[@]} -eq 1 ] || echo "control_rule: off" >> "$folder/job.yaml"
 
 cd "$folder"
-eqcheck --config job.yaml
+if [ $expect_difference -eq 0 ]; then
+  exec eqcheck --config job.yaml
+fi
+
+# FAULT RUN
+
+# A changed netlist passes only when a difference is found. No answer
+# (exit 2) or a refused job says nothing about the check.
+status=0
+eqcheck --config job.yaml || status=$?
+if [ $status -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' eqcheck.log; then
+  echo "$netlist: not equivalent, as expected"
+  exit 0
+fi
+echo "$netlist: expected not equivalent (exit 1), eqcheck ended with exit $status" >&2
+exit 1

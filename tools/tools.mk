@@ -26,5 +26,8 @@ EQUIVALENCE = eqcheck --config
 
 TOOL_VERSIONS = $(SYNTH_VERSION) $(PNR_VERSION)
 
-# The tile's equivalence job: reference, scan-free netlist copy and job file.
-PROVE_EQUIVALENCE = tools/equiv.sh
+# The equivalence job: reference, scan-free netlist copy and job file.
+PROVE_EQUIVALENCE = THREADS=$(THREADS) tools/equiv.sh
+
+# The top's job, on both clocks, with the tiles compared at their pins.
+PROVE_EQUIVALENCE_TOP = $(PROVE_EQUIVALENCE) --clock clk --clock reg_clk --blackbox dds_tile
