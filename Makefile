@@ -219,6 +219,24 @@ $(TOP)/place/dds_top.png: $(TOP)/place/dds_top.odb $(TILE)/views/dds_tile.lef fl
 early-top: $(TOP)/place/dds_top.odb views-tile
 	signoff run signoff/dds_top.toml --early $(TOP)/place/dds_top.def
 
+# Equivalence of the final netlist with the RTL, the 16 tiles as black boxes.
+# The tile's source gives only the ports of the box.
+.PHONY: equiv-top equiv-top-fault
+equiv-top: $(TOP)/final/dds_top.v
+	$(PROVE_EQUIVALENCE_TOP) dds_top $< $(TOP)/equiv/final $(TOP)/synth/stages $(TOP_RTL)
+
+# The job must find a difference in a netlist whose stage B mute flop for
+# tile 5 has its data and scan inputs swapped.
+EQUIV_TOP_FAULT := $(TOP)/equiv/fault
+
+equiv-top-fault: $(TOP)/final/dds_top.v
+	mkdir -p $(EQUIV_TOP_FAULT)
+	sed -e '/u_bc_pipe\.u_stage_b_5\.mute_out\$$_DFF_P_ /,/;/{s/\.D(/.SWAP(/;s/\.SI(/.D(/;s/\.SWAP(/.SI(/}' \
+	  $< > $(EQUIV_TOP_FAULT)/swapped.v
+	! cmp -s $< $(EQUIV_TOP_FAULT)/swapped.v
+	$(PROVE_EQUIVALENCE_TOP) --expect-difference dds_top $(EQUIV_TOP_FAULT)/swapped.v $(EQUIV_TOP_FAULT)/job \
+	  $(TOP)/synth/stages $(TOP_RTL)
+
 # MODEL
 
 PYTHON_ENV := OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 PYTHONPYCACHEPREFIX=$(BUILD)/model/pycache
@@ -276,11 +294,12 @@ VERIF := $(BUILD)/verif
 .PHONY: scan-shift-tile scan-shift-tile-fault reset-x-tile reset-x-tile-fault reset-x-top reset-x-top-fault
 
 # Every chain of the tile netlist is traced, and a pattern is shifted
-# through all of them from X. TILE_GATES can name the final netlist.
-TILE_GATES ?= $(TILE)/place/dds_tile.v
+# through all of them from X. TILE_GATES can name another netlist of the
+# tile, such as the placed one.
+TILE_GATES ?= $(TILE)/final/dds_tile.v
 SCAN_TILE := $(VERIF)/scan_shift_tile
 
-scan-shift-tile: $(TILE)/place/dds_tile.odb
+scan-shift-tile: $(TILE_GATES)
 	$(PYTHON_ENV) python3 scripts/scan_shift.py prepare --netlist $(TILE_GATES) --top dds_tile --chains 4 \
 	  --models $(KIT_CELL_MODELS) --out $(SCAN_TILE)
 	$(call SIMULATE_FILES,$(SCAN_TILE)/files.f,scan_shift_tb) 2>&1 | tee $(SCAN_TILE)/sim.log
@@ -302,10 +321,10 @@ scan-shift-top: $(TOP)/final/dds_top.v $(TILE)/final/dds_tile.v
 # whose clock gate ignores the scan enable.
 SCAN_FAULT := $(VERIF)/scan_shift_fault
 
-scan-shift-tile-fault: $(TILE)/place/dds_tile.odb
+scan-shift-tile-fault: $(TILE_GATES)
 	mkdir -p $(SCAN_FAULT)
-	sed -e 's/\.SI(scan_in\[1\])/.SI(scan_in[9])/' -e 's/\.SI(scan_in\[2\])/.SI(scan_in[1])/' \
-	  -e 's/\.SI(scan_in\[9\])/.SI(scan_in[2])/' $(TILE_GATES) > $(SCAN_FAULT)/crossed.v
+	sed -e 's/(scan_in\[1\])/(scan_in[9])/' -e 's/(scan_in\[2\])/(scan_in[1])/' \
+	  -e 's/(scan_in\[9\])/(scan_in[2])/' $(TILE_GATES) > $(SCAN_FAULT)/crossed.v
 	! cmp -s $(TILE_GATES) $(SCAN_FAULT)/crossed.v
 	! $(PYTHON_ENV) python3 scripts/scan_shift.py prepare --netlist $(SCAN_FAULT)/crossed.v --top dds_tile \
 	  --chains 4 --models $(KIT_CELL_MODELS) --out $(SCAN_FAULT)/crossed > $(SCAN_FAULT)/crossed.log
@@ -317,11 +336,11 @@ scan-shift-tile-fault: $(TILE)/place/dds_tile.odb
 	! $(call SIMULATE_FILES,$(SCAN_FAULT)/gate/files.f,scan_shift_tb) > $(SCAN_FAULT)/gate/sim.log 2>&1
 	grep -q 'SCAN FAIL' $(SCAN_FAULT)/gate/sim.log
 
-# The tile from X, on its RTL and on the placed netlist. Every reset in the
+# The tile from X, on its RTL and on the final netlist. Every reset in the
 # bench is at its minimum length, and an unknown output after the first fails.
 RESET_X_TILE := $(VERIF)/reset_x_tile
 
-reset-x-tile: $(TILE)/place/dds_tile.odb
+reset-x-tile: $(TILE_GATES)
 	mkdir -p $(RESET_X_TILE)
 	printf '%s\n' $(KIT_GATE_MODEL) $(TILE_RTL) tb/reset_x_tile_tb.sv > $(RESET_X_TILE)/rtl.f
 	$(call SIMULATE_FILES,$(RESET_X_TILE)/rtl.f,reset_x_tile_tb) 2>&1 | tee $(RESET_X_TILE)/rtl.log
@@ -343,15 +362,22 @@ reset-x-tile-fault:
 	! $(call SIMULATE_FILES,$(RESET_X_TILE)/fault/rtl.f,reset_x_tile_tb) > $(RESET_X_TILE)/fault/rtl.log 2>&1
 	grep -q 'RESET X FAIL' $(RESET_X_TILE)/fault/rtl.log
 
-# The top from X with its 16 tiles as RTL.
+# The top from X, on the RTL of both levels, then on the final netlists of
+# the top and its 16 tiles.
 RESET_X_TOP := $(VERIF)/reset_x_top
 TOP_ALL_RTL := $(TILE_RTL) $(filter-out $(TILE_RTL),$(TOP_RTL))
+TOP_GATES := $(TOP)/final/dds_top.v $(TILE)/final/dds_tile.v
 
-reset-x-top:
+reset-x-top: $(TOP_GATES)
 	mkdir -p $(RESET_X_TOP)
 	printf '%s\n' $(KIT_GATE_MODEL) $(TOP_ALL_RTL) tb/reset_x_top_tb.sv > $(RESET_X_TOP)/rtl.f
 	$(call SIMULATE_FILES,$(RESET_X_TOP)/rtl.f,reset_x_top_tb) 2>&1 | tee $(RESET_X_TOP)/rtl.log
 	grep -q 'RESET X PASS' $(RESET_X_TOP)/rtl.log
+	$(PYTHON_ENV) python3 scripts/gate_netlist.py $(addprefix --netlist ,$(TOP_GATES)) --top dds_top \
+	  --models $(KIT_CELL_MODELS) --out $(RESET_X_TOP)/cells.v
+	printf '%s\n' $(KIT_CELL_MODELS) $(RESET_X_TOP)/cells.v $(TOP_GATES) tb/reset_x_top_tb.sv > $(RESET_X_TOP)/netlist.f
+	$(call SIMULATE_FILES,$(RESET_X_TOP)/netlist.f,reset_x_top_tb) 2>&1 | tee $(RESET_X_TOP)/netlist.log
+	grep -q 'RESET X PASS' $(RESET_X_TOP)/netlist.log
 
 # The check must fail on a top whose read data register keeps no reset.
 reset-x-top-fault:

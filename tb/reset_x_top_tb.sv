@@ -97,8 +97,9 @@ module reset_x_top_tb;
         report_unknown($sformatf("reg_rdata (%h)", reg_rdata));
       if ($isunknown(cmd_ready))
         report_unknown("cmd_ready");
-      if ($isunknown(scan_out))
-        report_unknown($sformatf("scan_out (%h)", scan_out));
+      // With scan_en low a scan output shows the last flop of its chain,
+      // and a chain can end on a data flop that keeps no reset (the
+      // staging profile), so scan_out is no control output here.
       for (int lane = 0; lane < 64; lane++)
         if ($isunknown(sample[16 * lane +: 16]))
           report_unknown($sformatf("sample %0d (%h)", lane, sample[16 * lane +: 16]));
