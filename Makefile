@@ -172,10 +172,13 @@ vt-share-tile: $(TILE)/final/dds_tile.def
 	python3 scripts/check_vt_share.py --def $< --limit 28
 
 # One whole sign-off run of the tile, then the own checks. Every part runs,
-# and the target fails if any part does.
+# and the target fails if any part does. A recorded run passes --record in
+# SIGNOFF_FLAGS.
+SIGNOFF_FLAGS ?=
+
 signoff-tile: $(TILE)/final/dds_tile.def $(TILE)/final/dds_tile.gds views-tile
 	status=0; \
-	signoff run signoff/dds_tile.toml --out $(TILE)/signoff || status=1; \
+	signoff run signoff/dds_tile.toml $(SIGNOFF_FLAGS) --out $(TILE)/signoff || status=1; \
 	$(MAKE) --no-print-directory utilization-tile || status=1; \
 	$(MAKE) --no-print-directory vt-share-tile || status=1; \
 	exit $$status

@@ -90,3 +90,24 @@ proc check_macros {block orientation} {
     error "$illegal macro placement faults"
   }
 }
+
+# ROUTING
+
+# Global routing keeps the gcell edges that it leaves over capacity as
+# markers in the database. The markers of an earlier route are dropped first,
+# so that the count is the last route's.
+proc clear_route_markers {block} {
+  set category [$block findMarkerCategory "Global route"]
+  if {$category ne "NULL" && $category ne ""} {
+    odb::dbMarkerCategory_destroy $category
+  }
+}
+
+proc check_route_overflow {block} {
+  set category [$block findMarkerCategory "Global route"]
+  if {$category eq "NULL" || $category eq ""} return
+  set count [$category getMarkerCount]
+  if {$count > 0} {
+    error "global routing left $count gcell edges over capacity"
+  }
+}

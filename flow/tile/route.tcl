@@ -19,17 +19,20 @@ file mkdir $report_dir
 
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_layers
 set_global_routing_layer_adjustment $route_bottom_layer-$route_top_layer $layer_adjustment
+clear_route_markers $block
 global_route -verbose -congestion_report_file $report_dir/congestion.rpt
 estimate_parasitics -global_routing
 
 # REPAIR ON GLOBAL ROUTES
 
+clear_route_markers $block
 global_route -start_incremental
 repair_design -case_ports
 repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 15
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+check_route_overflow $block
 estimate_parasitics -global_routing
 report_corners $report_dir/slack_global.rpt
 

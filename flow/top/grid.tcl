@@ -20,7 +20,11 @@ foreach {net centre} $strap_m9_centres {
 }
 
 add_pdn_connect -grid top_grid -layers {M1 M2}
-add_pdn_connect -grid top_grid -layers {M2 M7} -cut_pitch $cut_pitch_m6_m7
+# The stacks from the M7 straps down to the rails put their M3 to M6 pads on
+# the routing tracks. Off the tracks each pad took two horizontal tracks, and
+# in the strap columns at the strip's centre global routing ran one or two
+# tracks short.
+add_pdn_connect -grid top_grid -layers {M2 M7} -cut_pitch $cut_pitch_m6_m7 -ongrid {M3 M4 M5 M6}
 add_pdn_connect -grid top_grid -layers {M7 M8}
 add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 

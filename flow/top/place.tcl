@@ -107,7 +107,7 @@ foreach {port members} $chains {
 
 # TIMING-DRIVEN PLACEMENT
 
-global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
+global_placement -timing_driven -routability_driven -incremental -density $place_density -random_seed $place_seed
 
 estimate_parasitics -placement
 repair_design -case_ports

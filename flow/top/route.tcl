@@ -26,18 +26,21 @@ set_false_path -hold -from [get_ports scan_en]
 foreach {layers adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
+clear_route_markers $block
 global_route -congestion_report_file $report_dir/congestion.rpt
 estimate_parasitics -global_routing
 report_corners $report_dir/slack_global_before.rpt
 
 # REPAIR ON GLOBAL ROUTES
 
+clear_route_markers $block
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+check_route_overflow $block
 estimate_parasitics -global_routing
 report_corners $report_dir/slack_global.rpt
 puts "worst slack, setup and hold at slow, then at fast: [worst_slacks]"
