@@ -401,7 +401,7 @@ reset-x-top-fault:
 ci-flow: place-tile early-tile early-top
 
 CI_STEPS := model-test function-tile function-top ci-flow equiv-place-tile check-floorplan-tile check-floorplan-top \
-  check-floorplan-fault
+  check-floorplan-fault check-bump-sources bump-sources-fault
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)

@@ -60,6 +60,9 @@ $(TOP)/final/dds_top.png: $(TOP)/final/dds_top.def $(TILE)/views/dds_tile.lef fl
 FLAT := $(TOP)/flat
 STA := sta -no_splash -threads $(THREADS) -exit
 
+# The tool include names the flat timer, and OpenSTA stands in without it.
+FLAT_TIMER ?= $(STA)
+
 # Flat timing reads the netlists and parasitics of both levels' sign-off runs.
 FLAT_RUNS := FLAT_TOP_RUN=$(TOP)/signoff FLAT_TILE_RUN=$(TILE)/signoff
 FLAT_INPUTS := scripts/flat_design.tcl constraints/dds_top.func.sdc
@@ -68,7 +71,7 @@ FLAT_INPUTS := scripts/flat_design.tcl constraints/dds_top.func.sdc
 flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl
 	mkdir -p $(FLAT)
 	status=0; for corner in SS FF; do \
-	  $(FLAT_RUNS) FLAT_CORNER=$$corner FLAT_REPORT=$(FLAT)/timing_$$corner.rpt $(STA) scripts/flat_timing.tcl \
+	  $(FLAT_RUNS) FLAT_CORNER=$$corner FLAT_REPORT=$(FLAT)/timing_$$corner.rpt $(FLAT_TIMER) scripts/flat_timing.tcl \
 	    > $(FLAT)/timing_$$corner.log 2>&1 || status=1; \
 	  tail -1 $(FLAT)/timing_$$corner.rpt; \
 	done; exit $$status
@@ -78,7 +81,7 @@ flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl
 flat-timing-fault: $(FLAT_INPUTS) scripts/flat_timing.tcl
 	mkdir -p $(FLAT)/fault
 	! $(FLAT_RUNS) FLAT_CORNER=SS FLAT_REPORT=$(FLAT)/fault/timing_SS.rpt FLAT_EXTRA_SDC=tests/cases/flat_timing_fault.sdc \
-	  $(STA) scripts/flat_timing.tcl > $(FLAT)/fault/timing_SS.log 2>&1
+	  $(FLAT_TIMER) scripts/flat_timing.tcl > $(FLAT)/fault/timing_SS.log 2>&1
 	grep -q 'FAIL u_tile_5 bc_freq: no setup path' $(FLAT)/fault/timing_SS.rpt
 	grep -q 'FAIL u_tile_9 bc_mute: setup slack -' $(FLAT)/fault/timing_SS.rpt
 
@@ -127,6 +130,34 @@ check-channels-top-fault: $(TOP)/final/dds_top.def
 	  > $(TOP)/final/fault/check.log
 	grep -q 'channel between u_tile_7 and u_tile_8 is 12.32 um' $(TOP)/final/fault/check.log
 
+# SUPPLY BUMPS
+
+# The sign-off's drop analysis feeds the top at the bumps of the supply
+# pattern, which signoff/dds_top.power.toml lists. They follow the die, so
+# the list is written from the floorplan and checked against it.
+BUMP_SOURCES := signoff/dds_top.power.toml
+
+.PHONY: bump-sources check-bump-sources bump-sources-fault
+bump-sources: $(TOP)/floorplan/dds_top.odb
+	python3 scripts/bump_sources.py --settings flow/top/settings.tcl --def $(TOP)/floorplan/dds_top.def --out $(BUMP_SOURCES)
+
+check-bump-sources: $(TOP)/floorplan/dds_top.odb
+	python3 scripts/bump_sources.py --settings flow/top/settings.tcl --def $(TOP)/floorplan/dds_top.def \
+	  --out $(TOP)/floorplan/power.toml
+	cmp $(TOP)/floorplan/power.toml $(BUMP_SOURCES) || \
+	  { echo "FAIL $(BUMP_SOURCES) does not match the floorplan: run make bump-sources"; exit 1; }
+
+# The list must fail on bumps whose rails are swapped, since their points
+# then lie on the other rail's straps.
+bump-sources-fault: $(TOP)/floorplan/dds_top.odb
+	mkdir -p $(TOP)/floorplan/fault
+	sed -e 's/^set strap_m9_centres {VSS -3.0 VDD 3.0}/set strap_m9_centres {VSS 3.0 VDD -3.0}/' \
+	  flow/top/settings.tcl > $(TOP)/floorplan/fault/settings.tcl
+	! cmp -s flow/top/settings.tcl $(TOP)/floorplan/fault/settings.tcl
+	! python3 scripts/bump_sources.py --settings $(TOP)/floorplan/fault/settings.tcl --def $(TOP)/floorplan/dds_top.def \
+	  --out $(TOP)/floorplan/fault/power.toml > $(TOP)/floorplan/fault/bump_sources.log
+	grep -q 'lie on no M9 strap of their rail' $(TOP)/floorplan/fault/bump_sources.log
+
 # SIGN-OFF
 
 # One whole sign-off run of the top, then the own checks across the levels,
@@ -134,7 +165,8 @@ check-channels-top-fault: $(TOP)/final/dds_top.def
 # part runs, and the target fails if any part does.
 signoff-top: $(TOP_FINAL) $(TOP)/final/dds_top.gds
 	status=0; \
-	signoff run signoff/dds_top.toml --out $(TOP)/signoff || status=1; \
+	$(MAKE) --no-print-directory check-bump-sources || status=1; \
+	signoff run signoff/dds_top.toml $(SIGNOFF_FLAGS) --out $(TOP)/signoff || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory skew-tiles || status=1; \
 	$(MAKE) --no-print-directory ir-levels || status=1; \

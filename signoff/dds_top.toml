@@ -1,4 +1,4 @@
-include = "signoff/dds_top.limits.toml"
+include = ["signoff/dds_top.limits.toml", "signoff/dds_top.power.toml"]
 design = "design.json"
 
 [files]
@@ -67,73 +67,6 @@ reason = "register addresses are byte addresses of 32-bit words, and the interfa
 # SUPPLY BUMPS
 
 # The drop is analysed with the top fed at the supply bumps of the
-# specification, as flow/top/settings.tcl places them: 16 um bumps at a 50 um
-# pitch in two rows 25 um either side of the die's middle, VDD and VSS
-# alternating, 15 columns centred on the die. Each bump feeds the M9 strap of
-# its own rail under its pad, here at ten points along the strap. Each tile
-# draws the power of its own sign-off run, which its [[macro]] report names.
-[power]
-sources.VDD = [
-  ["M9", 16.744, 23.15], ["M9", 16.744, 24.75], ["M9", 16.744, 26.35], ["M9", 16.744, 27.95], ["M9", 16.744, 29.55],
-  ["M9", 16.744, 31.15], ["M9", 16.744, 32.75], ["M9", 16.744, 34.35], ["M9", 16.744, 35.95], ["M9", 16.744, 37.55],
-  ["M9", 66.744, 73.15], ["M9", 66.744, 74.75], ["M9", 66.744, 76.35], ["M9", 66.744, 77.95], ["M9", 66.744, 79.55],
-  ["M9", 66.744, 81.15], ["M9", 66.744, 82.75], ["M9", 66.744, 84.35], ["M9", 66.744, 85.95], ["M9", 66.744, 87.55],
-  ["M9", 116.744, 23.15], ["M9", 116.744, 24.75], ["M9", 116.744, 26.35], ["M9", 116.744, 27.95], ["M9", 116.744, 29.55],
-  ["M9", 116.744, 31.15], ["M9", 116.744, 32.75], ["M9", 116.744, 34.35], ["M9", 116.744, 35.95], ["M9", 116.744, 37.55],
-  ["M9", 166.744, 73.15], ["M9", 166.744, 74.75], ["M9", 166.744, 76.35], ["M9", 166.744, 77.95], ["M9", 166.744, 79.55],
-  ["M9", 166.744, 81.15], ["M9", 166.744, 82.75], ["M9", 166.744, 84.35], ["M9", 166.744, 85.95], ["M9", 166.744, 87.55],
-  ["M9", 216.744, 23.15], ["M9", 216.744, 24.75], ["M9", 216.744, 26.35], ["M9", 216.744, 27.95], ["M9", 216.744, 29.55],
-  ["M9", 216.744, 31.15], ["M9", 216.744, 32.75], ["M9", 216.744, 34.35], ["M9", 216.744, 35.95], ["M9", 216.744, 37.55],
-  ["M9", 266.744, 73.15], ["M9", 266.744, 74.75], ["M9", 266.744, 76.35], ["M9", 266.744, 77.95], ["M9", 266.744, 79.55],
-  ["M9", 266.744, 81.15], ["M9", 266.744, 82.75], ["M9", 266.744, 84.35], ["M9", 266.744, 85.95], ["M9", 266.744, 87.55],
-  ["M9", 316.744, 23.15], ["M9", 316.744, 24.75], ["M9", 316.744, 26.35], ["M9", 316.744, 27.95], ["M9", 316.744, 29.55],
-  ["M9", 316.744, 31.15], ["M9", 316.744, 32.75], ["M9", 316.744, 34.35], ["M9", 316.744, 35.95], ["M9", 316.744, 37.55],
-  ["M9", 366.744, 73.15], ["M9", 366.744, 74.75], ["M9", 366.744, 76.35], ["M9", 366.744, 77.95], ["M9", 366.744, 79.55],
-  ["M9", 366.744, 81.15], ["M9", 366.744, 82.75], ["M9", 366.744, 84.35], ["M9", 366.744, 85.95], ["M9", 366.744, 87.55],
-  ["M9", 416.744, 23.15], ["M9", 416.744, 24.75], ["M9", 416.744, 26.35], ["M9", 416.744, 27.95], ["M9", 416.744, 29.55],
-  ["M9", 416.744, 31.15], ["M9", 416.744, 32.75], ["M9", 416.744, 34.35], ["M9", 416.744, 35.95], ["M9", 416.744, 37.55],
-  ["M9", 466.744, 73.15], ["M9", 466.744, 74.75], ["M9", 466.744, 76.35], ["M9", 466.744, 77.95], ["M9", 466.744, 79.55],
-  ["M9", 466.744, 81.15], ["M9", 466.744, 82.75], ["M9", 466.744, 84.35], ["M9", 466.744, 85.95], ["M9", 466.744, 87.55],
-  ["M9", 516.744, 23.15], ["M9", 516.744, 24.75], ["M9", 516.744, 26.35], ["M9", 516.744, 27.95], ["M9", 516.744, 29.55],
-  ["M9", 516.744, 31.15], ["M9", 516.744, 32.75], ["M9", 516.744, 34.35], ["M9", 516.744, 35.95], ["M9", 516.744, 37.55],
-  ["M9", 566.744, 73.15], ["M9", 566.744, 74.75], ["M9", 566.744, 76.35], ["M9", 566.744, 77.95], ["M9", 566.744, 79.55],
-  ["M9", 566.744, 81.15], ["M9", 566.744, 82.75], ["M9", 566.744, 84.35], ["M9", 566.744, 85.95], ["M9", 566.744, 87.55],
-  ["M9", 616.744, 23.15], ["M9", 616.744, 24.75], ["M9", 616.744, 26.35], ["M9", 616.744, 27.95], ["M9", 616.744, 29.55],
-  ["M9", 616.744, 31.15], ["M9", 616.744, 32.75], ["M9", 616.744, 34.35], ["M9", 616.744, 35.95], ["M9", 616.744, 37.55],
-  ["M9", 666.744, 73.15], ["M9", 666.744, 74.75], ["M9", 666.744, 76.35], ["M9", 666.744, 77.95], ["M9", 666.744, 79.55],
-  ["M9", 666.744, 81.15], ["M9", 666.744, 82.75], ["M9", 666.744, 84.35], ["M9", 666.744, 85.95], ["M9", 666.744, 87.55],
-  ["M9", 716.744, 23.15], ["M9", 716.744, 24.75], ["M9", 716.744, 26.35], ["M9", 716.744, 27.95], ["M9", 716.744, 29.55],
-  ["M9", 716.744, 31.15], ["M9", 716.744, 32.75], ["M9", 716.744, 34.35], ["M9", 716.744, 35.95], ["M9", 716.744, 37.55],
-]
-sources.VSS = [
-  ["M9", 10.744, 73.15], ["M9", 10.744, 74.75], ["M9", 10.744, 76.35], ["M9", 10.744, 77.95], ["M9", 10.744, 79.55],
-  ["M9", 10.744, 81.15], ["M9", 10.744, 82.75], ["M9", 10.744, 84.35], ["M9", 10.744, 85.95], ["M9", 10.744, 87.55],
-  ["M9", 60.744, 23.15], ["M9", 60.744, 24.75], ["M9", 60.744, 26.35], ["M9", 60.744, 27.95], ["M9", 60.744, 29.55],
-  ["M9", 60.744, 31.15], ["M9", 60.744, 32.75], ["M9", 60.744, 34.35], ["M9", 60.744, 35.95], ["M9", 60.744, 37.55],
-  ["M9", 110.744, 73.15], ["M9", 110.744, 74.75], ["M9", 110.744, 76.35], ["M9", 110.744, 77.95], ["M9", 110.744, 79.55],
-  ["M9", 110.744, 81.15], ["M9", 110.744, 82.75], ["M9", 110.744, 84.35], ["M9", 110.744, 85.95], ["M9", 110.744, 87.55],
-  ["M9", 160.744, 23.15], ["M9", 160.744, 24.75], ["M9", 160.744, 26.35], ["M9", 160.744, 27.95], ["M9", 160.744, 29.55],
-  ["M9", 160.744, 31.15], ["M9", 160.744, 32.75], ["M9", 160.744, 34.35], ["M9", 160.744, 35.95], ["M9", 160.744, 37.55],
-  ["M9", 210.744, 73.15], ["M9", 210.744, 74.75], ["M9", 210.744, 76.35], ["M9", 210.744, 77.95], ["M9", 210.744, 79.55],
-  ["M9", 210.744, 81.15], ["M9", 210.744, 82.75], ["M9", 210.744, 84.35], ["M9", 210.744, 85.95], ["M9", 210.744, 87.55],
-  ["M9", 260.744, 23.15], ["M9", 260.744, 24.75], ["M9", 260.744, 26.35], ["M9", 260.744, 27.95], ["M9", 260.744, 29.55],
-  ["M9", 260.744, 31.15], ["M9", 260.744, 32.75], ["M9", 260.744, 34.35], ["M9", 260.744, 35.95], ["M9", 260.744, 37.55],
-  ["M9", 310.744, 73.15], ["M9", 310.744, 74.75], ["M9", 310.744, 76.35], ["M9", 310.744, 77.95], ["M9", 310.744, 79.55],
-  ["M9", 310.744, 81.15], ["M9", 310.744, 82.75], ["M9", 310.744, 84.35], ["M9", 310.744, 85.95], ["M9", 310.744, 87.55],
-  ["M9", 360.744, 23.15], ["M9", 360.744, 24.75], ["M9", 360.744, 26.35], ["M9", 360.744, 27.95], ["M9", 360.744, 29.55],
-  ["M9", 360.744, 31.15], ["M9", 360.744, 32.75], ["M9", 360.744, 34.35], ["M9", 360.744, 35.95], ["M9", 360.744, 37.55],
-  ["M9", 410.744, 73.15], ["M9", 410.744, 74.75], ["M9", 410.744, 76.35], ["M9", 410.744, 77.95], ["M9", 410.744, 79.55],
-  ["M9", 410.744, 81.15], ["M9", 410.744, 82.75], ["M9", 410.744, 84.35], ["M9", 410.744, 85.95], ["M9", 410.744, 87.55],
-  ["M9", 460.744, 23.15], ["M9", 460.744, 24.75], ["M9", 460.744, 26.35], ["M9", 460.744, 27.95], ["M9", 460.744, 29.55],
-  ["M9", 460.744, 31.15], ["M9", 460.744, 32.75], ["M9", 460.744, 34.35], ["M9", 460.744, 35.95], ["M9", 460.744, 37.55],
-  ["M9", 510.744, 73.15], ["M9", 510.744, 74.75], ["M9", 510.744, 76.35], ["M9", 510.744, 77.95], ["M9", 510.744, 79.55],
-  ["M9", 510.744, 81.15], ["M9", 510.744, 82.75], ["M9", 510.744, 84.35], ["M9", 510.744, 85.95], ["M9", 510.744, 87.55],
-  ["M9", 560.744, 23.15], ["M9", 560.744, 24.75], ["M9", 560.744, 26.35], ["M9", 560.744, 27.95], ["M9", 560.744, 29.55],
-  ["M9", 560.744, 31.15], ["M9", 560.744, 32.75], ["M9", 560.744, 34.35], ["M9", 560.744, 35.95], ["M9", 560.744, 37.55],
-  ["M9", 610.744, 73.15], ["M9", 610.744, 74.75], ["M9", 610.744, 76.35], ["M9", 610.744, 77.95], ["M9", 610.744, 79.55],
-  ["M9", 610.744, 81.15], ["M9", 610.744, 82.75], ["M9", 610.744, 84.35], ["M9", 610.744, 85.95], ["M9", 610.744, 87.55],
-  ["M9", 660.744, 23.15], ["M9", 660.744, 24.75], ["M9", 660.744, 26.35], ["M9", 660.744, 27.95], ["M9", 660.744, 29.55],
-  ["M9", 660.744, 31.15], ["M9", 660.744, 32.75], ["M9", 660.744, 34.35], ["M9", 660.744, 35.95], ["M9", 660.744, 37.55],
-  ["M9", 710.744, 73.15], ["M9", 710.744, 74.75], ["M9", 710.744, 76.35], ["M9", 710.744, 77.95], ["M9", 710.744, 79.55],
-  ["M9", 710.744, 81.15], ["M9", 710.744, 82.75], ["M9", 710.744, 84.35], ["M9", 710.744, 85.95], ["M9", 710.744, 87.55],
-]
+# specification, which signoff/dds_top.power.toml lists from the floorplan.
+# Each tile draws the power of its own sign-off run, which its [[macro]]
+# report names.
