@@ -12,6 +12,13 @@ SYNTHESIZE = SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl
 PNR_VERSION := $(shell laypnr -version 2>/dev/null)
 PNR = THREADS=$(THREADS) laypnr -threads $(THREADS) -no_splash -exit
 
+# FLAT TIMING
+
+# Joint inputs stay off in the flat run, as in the sign-off timer. With the
+# tile index strapped, laypnr counts inputs that hold one constant as
+# switching together, which added up to 129 ps to false carry paths.
+FLAT_TIMER = FLAT_TIMER_SETUP='set_joint_inputs 0' laypnr -threads $(THREADS) -no_splash -exit
+
 # SIMULATION AND EQUIVALENCE
 
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
