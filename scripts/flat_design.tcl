@@ -47,3 +47,11 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(FLAT_EXTRA_SDC)]} {
   read_sdc $::env(FLAT_EXTRA_SDC)
 }
+
+# TIMER SETTINGS
+
+# Settings of the timer itself come from the make include (FLAT_TIMER_SETUP),
+# so that this script keeps to SDC and OpenSTA commands.
+if {[info exists ::env(FLAT_TIMER_SETUP)]} {
+  eval $::env(FLAT_TIMER_SETUP)
+}
