@@ -356,7 +356,7 @@ Tile
 Top
 ~~~
 
-- The 16 tiles stand in one row, all R0, 44.928 um apart, with 4.32 um
+- The 16 tiles stand in one row, all R0, 44.496 um apart, with 4.32 um
   channels (limit 10 um) under hard placement blockages and 5.184 um of rows
   at either end.
 - The control strip above the tiles is 24.84 um tall. A 14 um strip, the
@@ -373,8 +373,12 @@ Top
   the M7 via stacks of the power grid.
 - A port-buffer strip of 3.24 um runs under the tiles, with each sample pin
   directly below its tile pin.
-- The die is 727.488 x 110.7 um. Signal routing uses M1 to M7. M8 and M9
-  carry power only.
+- The die is 720.576 x 110.16 um (79,375.7 um^2), from the tile's die of
+  run 006. Signal routing uses M1 to M7. M8 and M9 carry power only.
+- The power grid's stacks from the M7 straps to the rails keep their M3 to
+  M6 pads on the routing tracks. Off the tracks, each pad took two
+  horizontal tracks, and at the strip's centre the strap columns came out
+  of global routing one or two tracks short (run 007).
 
 Port budgets of the tile
 ~~~~~~~~~~~~~~~~~~~~~~~~
