@@ -200,7 +200,8 @@ word content
 
 - The packet fills the command port's own staging profile and commits it to
   the bank entry at its ``cmd_eop`` word, in one cycle. The bank is written
-  at the fourth edge after the ``cmd_eop`` word is transferred. Header bits
+  at the fourth edge after the one that takes the ``cmd_eop`` word (edge
+  T + 4, where edge T ends the transfer cycle). Header bits
   23:3 are ignored.
 - With ``cmd_sync`` on the header word, the entry is armed in the cycle after
   the commit. A trigger decided before that cycle sees the previous arming

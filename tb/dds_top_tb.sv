@@ -26,6 +26,8 @@ module dds_top_tb;
 
   localparam int EVENT_SLOTS = 6;
   localparam int OUTPUT_DELAY = 14;     // accumulator edge to sample edge
+  localparam int COMMIT_DELAY = 4;      // eop transfer edge to bank write edge
+  localparam int COMMIT_TO_SAMPLE = 16; // bank write edge to the first sample that reads it
 
   // One possible state of the core. Register and command effects whose
   // exact cycle is open fork the scoreboard into several of these.
@@ -39,6 +41,7 @@ module dds_top_tb;
     logic [2:0]             reg_arm_profile;
     logic                   switch_wait;
     logic [2:0]             switch_profile;
+    profile_t               switch_entry;       // bank entry as the switch decision read it
     logic                   running;
     logic [2:0]             profile;
     logic [47:0]            work_rate;
@@ -270,12 +273,15 @@ module dds_top_tb;
   logic      bsn_error_model = 1'b0;
   logic      bsn_error_unknown = 1'b0;
   logic      frame_error_model = 1'b0;
-  int        commit_first = 1;          // edges after the eop word's negedge where its commit may act
-  int        commit_last = 6;
 
   // scoreboard status per edge, {running, profile, armed, arm_profile}
   logic [7:0] status_ring [0:255][0:7];
   int         status_count [0:255];
+
+  // Through long stretches of one segment with the tiles stopped, the
+  // scoreboard counts edges and then moves every state on in one step.
+  logic   leaping = 1'b0;
+  longint leap_edges = 0;
 
   // planned trig_in and sync_in per edge
   logic [1:0] pulse_plan [longint];
@@ -287,6 +293,11 @@ module dds_top_tb;
   longint window_cycles = 0;
   logic   counting = 1'b0;
   int     worst_latency = -1;
+
+  // A test that reads the samples itself can hold back a mismatch until
+  // it has printed its own findings.
+  logic  holding = 1'b0;
+  string held_error = "";
 
   // expected words of recent cycles
   word_t         cache_key [4];
@@ -440,9 +451,7 @@ module dds_top_tb;
     return finished;
   endfunction
 
-  function automatic void start_profile(inout state_t s, input logic [2:0] index, inout word_t w);
-    profile_t p;
-    p = s.bank[index];
+  function automatic void start_profile(inout state_t s, input logic [2:0] index, input profile_t p, inout word_t w);
     s.running = 1'b1;
     s.profile = index;
     s.work_rate = p.rate;
@@ -462,8 +471,17 @@ module dds_top_tb;
     return 48'h0;
   endfunction
 
+  function automatic logic switch_due(state_t s);
+    state_t probe;
+    probe = s;
+    if (!s.running || s.segment == SEG_FLAT || s.count > 1) return 1'b0;
+    return next_segment(probe);
+  endfunction
+
   // One core edge. The trigger event was sampled two edges ago and the
-  // sync event three edges ago.
+  // sync event three edges ago. A switch is decided one edge before the
+  // accumulators take it, and reads its entry as the bank stands before
+  // that decision, so a commit at the deciding edge is not seen.
   function automatic state_t step_state(state_t c, logic trig_event, logic sync_event);
     state_t n;
     word_t  w;
@@ -486,13 +504,13 @@ module dds_top_tb;
 
     // switches and segments
     if (c.switch_wait) begin
-      start_profile(n, c.switch_profile, next);
+      start_profile(n, c.switch_profile, c.switch_entry, next);
       loaded = 1'b1;
     end else if (c.running && c.segment != SEG_FLAT) begin
       if (c.count > 1) begin
         n.count = c.count - 1;
       end else if (next_segment(n)) begin
-        start_profile(n, c.work_mode[3:1], next);
+        start_profile(n, c.work_mode[3:1], c.switch_entry, next);
         loaded = 1'b1;
       end
     end
@@ -505,7 +523,13 @@ module dds_top_tb;
     // trigger decision and arming
     n.switch_wait = trig_event && c.armed;
     n.switch_profile = c.arm_profile;
-    if (n.switch_wait) n.armed = 1'b0;
+    n.switch_entry = '0;
+    if (n.switch_wait) begin
+      n.armed = 1'b0;
+      n.switch_entry = c.bank[c.arm_profile];
+    end else if (switch_due(n)) begin
+      n.switch_entry = c.bank[n.work_mode[3:1]];
+    end
     if (c.cmd_arm_wait) begin
       n.armed = 1'b1;
       n.arm_profile = c.cmd_arm_profile;
@@ -719,10 +743,14 @@ module dds_top_tb;
       sync_events[0] = 1'b0;
     end
 
-    scoreboard_step();
+    if (leaping) begin
+      leap_edges++;
+    end else begin
+      scoreboard_step();
+      record_status();
+    end
     if (cycle == core_clear_at) take_core_reset();
     if (core_hold && rst_n && cycle >= core_rise + 20) core_hold = 1'b0;
-    record_status();
   end
 
   // OUTPUT CHECK
@@ -774,8 +802,10 @@ module dds_top_tb;
     end
 
     if (kept.size() == 0) begin
-      report_mismatch(got, old_closed);
-      fail("sample word matches no expected state");
+      if (!holding || held_error == "") report_mismatch(got, old_closed);
+      if (!holding) fail("sample word matches no expected state");
+      if (held_error == "") held_error = $sformatf("sample word at edge %0d matches no expected state", cycle);
+      kept = candidates;
     end
     candidates = kept;
     if (in_window && any_new && !any_old && !gate_switched) begin
@@ -893,7 +923,8 @@ module dds_top_tb;
         word_edges.push_back(cycle + 1);
         if (w.trigger_after >= 0) plan_pulse(1'b1, 1'b0, cycle + 1 + w.trigger_after);
         if (w.commit) begin
-          if (open_event(EV_CMD_COMMIT, cycle + commit_first, cycle + commit_last, w.index, w.sync, w.profile, 32'h0) < 0)
+          if (open_event(EV_CMD_COMMIT, cycle + 1 + COMMIT_DELAY, cycle + 1 + COMMIT_DELAY, w.index, w.sync,
+                         w.profile, 32'h0) < 0)
             fail("bench: no free event slot");
           last_eop_edge = cycle + 1;
           if (bsn_started && w.bsn != bsn_next) begin
@@ -922,6 +953,11 @@ module dds_top_tb;
       pulse_plan.delete(cycle + 1);
     end
   end
+
+  task automatic release_held();
+    holding = 1'b0;
+    if (held_error != "") fail(held_error);
+  endtask
 
   task automatic wait_edges(input int count);
     repeat (count) @(negedge clk);
@@ -1285,6 +1321,105 @@ module dds_top_tb;
     reg_write_word(ADDR_ARM, {23'h0, 1'b1, 5'h0, 3'(index)});
   endtask
 
+  // REGISTER REQUEST TIMING
+
+  // With the port idle, the first reg_clk edge that sees reg_req takes the
+  // request. request_edge is the count of clk edges before that reg_clk
+  // edge, exact as long as the two clocks never share an edge.
+  longint request_edge = -1;
+  real    request_time = 0.0;
+  int     request_count = 0;
+  logic   request_previous = 1'b0;
+  int     register_delay = -1;          // request_edge to the first sample of a core register write
+
+  always @(posedge reg_clk) begin
+    if (reg_req && !request_previous) begin
+      request_edge = cycle;
+      request_time = $realtime;
+      request_count++;
+    end
+    request_previous = reg_req;
+  end
+
+  task automatic wait_request_taken(input int requests_seen);
+    int guard;
+    guard = 0;
+    while (request_count == requests_seen) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 100) fail("bench: register request never taken");
+    end
+  endtask
+
+  // WATCHED WORDS
+
+  // A one-cycle profile that names itself as NEXT restarts in every cycle,
+  // so each sample word shows the entry as that cycle's automatic switch
+  // read it.
+  function automatic profile_t restarting_tone(int entry, logic [47:0] freq, logic [15:0] amplitude,
+                                               logic [31:0] phase_offset);
+    return make_profile(freq, 48'h0, 0, 0, amplitude, phase_offset, next_is(entry) | RESTART);
+  endfunction
+
+  function automatic logic [1023:0] tone_samples(profile_t p);
+    word_t w;
+    w = '0;
+    w.phase = {p.phase_offset, 16'h0};
+    w.freq = p.start_freq;
+    w.amp = p.amplitude;
+    return word_samples(w);
+  endfunction
+
+  logic [1023:0] watched [3];
+  longint        watch_first [3];       // first edge with the word on sample, -1 for none
+  int            watch_last = -1;       // word on sample at the last edge, -1 for none
+  logic          watching = 1'b0;
+
+  always @(negedge clk) begin
+    if (watching) begin
+      watch_last = -1;
+      for (int i = 0; i < 3; i++) begin
+        if (sample == watched[i]) begin
+          watch_last = i;
+          if (watch_first[i] < 0) watch_first[i] = cycle;
+        end
+      end
+    end
+  end
+
+  function automatic void watch(profile_t first, profile_t second, profile_t third);
+    watched[0] = tone_samples(first);
+    watched[1] = tone_samples(second);
+    watched[2] = tone_samples(third);
+    foreach (watch_first[i]) watch_first[i] = -1;
+    watch_last = -1;
+    watching = 1'b1;
+  endfunction
+
+  // Edges from the taking of a COMMIT request to the first sample that
+  // plays the committed entry. A CTRL write takes the same path into the
+  // controller, so the figure also times mute and unmute. Leaves the entry
+  // restarting itself with the staged profile.
+  task automatic measure_register_delay(input int entry, input profile_t base, input profile_t staged);
+    real offset;
+    int  requests_seen;
+    play(entry, base, 20);
+    stage_profile(staged);
+    watch(base, staged, staged);
+    requests_seen = request_count;
+    reg_commit(entry, 1'b0);
+    wait_edges(COMMIT_TO_SAMPLE + 6);
+    watching = 1'b0;
+    if (request_count != requests_seen + 1) fail("bench: COMMIT request not seen");
+    offset = request_time / clk_period - 0.5;
+    offset = offset - $floor(offset);
+    if (offset < 0.02 || offset > 0.98) fail("bench: reg_clk and clk edges coincide, so register timing is not exact");
+    if (watch_first[1] < 0) fail("register COMMIT never reached the samples");
+    register_delay = int'(watch_first[1] - request_edge);
+    $display("register delay: COMMIT taken after edge %0d, entry %0d on sample from edge %0d, %0d edges",
+             request_edge, entry, watch_first[1], register_delay);
+  endtask
+
   // TRIGGER AND SYNC
 
   function automatic void plan_pulse(logic trig, logic sync, longint target);
@@ -1579,6 +1714,9 @@ module dds_top_tb;
     for (int i = 0; i < 6; i++) plan_pulse(1'b1, 1'b0, cycle + 2 + i);
     wait_edges(38);
     expect_running(0, "held trigger");
+
+    // a reversal after 2^18 + 3 cycles
+    long_triangle(24'h04_0003, 0);
   endtask
 
   // TEST: TRIGGER LATENCY
@@ -1649,26 +1787,126 @@ module dds_top_tb;
 
   // TEST: LANE ALIGNMENT AND PHASE RESET
 
-  task automatic alignment_report(input string what, input longint at);
-    $display("ALIGN %s: 64 lanes on the new state at edge %0d", what, at);
+  // For each event, every lane's first sample that differs from the old
+  // state carried on is printed beside the same for the model. A sample is
+  // numbered 64 * edge + lane, where edge counts the rising edges of clk
+  // from time 0 up to the one that put the word on sample.
+  typedef enum {
+    ALIGN_WORDS,
+    ALIGN_MUTE_ON,
+    ALIGN_MUTE_OFF
+  } align_kind_t;
+
+  localparam int ALIGN_BEFORE = 3;
+  localparam int ALIGN_LENGTH = 8;
+
+  longint aligned_edge;                 // earliest first new sample of the last event
+
+  // the next cycle of the same segment
+  function automatic word_t carry_on(word_t w);
+    word_t n;
+    n = w;
+    n.phase = (w.phase_reset ? 48'h0 : w.phase) + {w.freq[41:0], 6'h0} + 48'd2016 * w.rate;
+    n.freq = w.freq + {w.rate[41:0], 6'h0};
+    n.phase_reset = 1'b0;
+    return n;
+  endfunction
+
+  task automatic model_word(output word_t w);
+    w = candidates[0].history[OUTPUT_DELAY];
+    foreach (candidates[i]) begin
+      if (candidates[i].history[OUTPUT_DELAY] != w) fail("bench: the model's word on sample is not settled");
+    end
+  endtask
+
+  // The model changes every lane in the cycle of the event, except that
+  // the first unchanged lanes may not depend on it in that cycle (lanes 0
+  // and 1 of a reversal have phases P and P + F in either ramp).
+  task automatic align_event(input string name, input longint at, input align_kind_t kind, input int unchanged,
+                             output logic [1023:0] word_at);
+    logic [1023:0] seen [ALIGN_LENGTH];
+    logic [1023:0] model [ALIGN_LENGTH];
+    logic [1023:0] old [ALIGN_LENGTH];
+    word_t         w;
+    word_t         carried;
+    longint        start;
+    int            failures;
+    logic          model_aligned;
+
+    start = at - ALIGN_BEFORE;
+    if (cycle >= start) fail($sformatf("bench: alignment window for %s starts too late", name));
+    wait_until_edge(start);
+    holding = 1'b1;
+    for (int i = 0; i < ALIGN_LENGTH; i++) begin
+      if (i > 0) @(negedge clk);
+      model_word(w);
+      carried = i == 0 ? w : carry_on(carried);
+      seen[i] = sample;
+      case (kind)
+        ALIGN_MUTE_ON: begin
+          old[i] = expected_samples(w);
+          model[i] = cycle >= at ? '0 : old[i];
+        end
+        ALIGN_MUTE_OFF: begin
+          old[i] = '0;
+          model[i] = cycle >= at ? expected_samples(w) : '0;
+        end
+        default: begin
+          old[i] = word_samples(carried);
+          model[i] = expected_samples(w);
+        end
+      endcase
+    end
+    word_at = seen[ALIGN_BEFORE];
+
+    failures = 0;
+    model_aligned = 1'b1;
+    aligned_edge = -1;
+    for (int k = 0; k < lane_count; k++) begin
+      longint first;
+      longint expected;
+      logic   agrees;
+      first = -1;
+      expected = -1;
+      agrees = 1'b1;
+      for (int i = 0; i < ALIGN_LENGTH; i++) begin
+        if (first < 0 && seen[i][16*k +: 16] != old[i][16*k +: 16]) first = start + i;
+        if (expected < 0 && model[i][16*k +: 16] != old[i][16*k +: 16]) expected = start + i;
+        if (seen[i][16*k +: 16] != model[i][16*k +: 16]) agrees = 1'b0;
+      end
+      if (expected != at + (k < unchanged ? 1 : 0)) model_aligned = 1'b0;
+      if (first >= 0 && (aligned_edge < 0 || first < aligned_edge)) aligned_edge = first;
+      if (!agrees || first < 0 || first != expected) failures++;
+      $display("ALIGN event=%s lane=%0d first=%0d model=%0d %s", name, k, first < 0 ? first : 64 * first + k,
+               expected < 0 ? expected : 64 * expected + k, (agrees && first >= 0 && first == expected) ? "PASS" : "FAIL");
+    end
+    $display("alignment %s: event at edge %0d, %0d of %0d lanes on the model's sample", name, at, lane_count - failures,
+             lane_count);
+    if (failures != 0) fail($sformatf("%s: %0d lanes do not change on the model's sample", name, failures));
+    release_held();
+    if (!model_aligned) fail($sformatf("bench: the model's samples for %s do not all change at edge %0d", name, at));
   endtask
 
   task automatic test_alignment();
-    profile_t tone;
-    profile_t ramp;
-    profile_t restarted;
-    longint   sampled;
+    profile_t      tone;
+    profile_t      ramp;
+    profile_t      reversing;
+    profile_t      plain;
+    profile_t      restarted;
+    longint        sampled;
+    int            requests_seen;
     logic [1023:0] word;
-    word_t    reference;
+    word_t         reference;
 
     reg_write_word(ADDR_CTRL, CTRL_ENABLE | CTRL_SYNC_EN);
+    measure_register_delay(7, restarting_tone(7, 48'h0400_0000_0000, 16'h7fff, 32'h0200_0000),
+                           restarting_tone(7, 48'h0c00_0000_0000, 16'h5000, 32'ha000_0000));
 
     // phase reset at a tone
     tone = make_profile(48'h0400_0000_0000, 48'h0, 0, 0, 16'h7fff, 32'h1234_0000, TRI | RESTART);
     play(0, tone, 40);
     pulse(1'b0, 1'b1, sampled);
-    wait_until_edge(sampled + 17);
-    word = sample;
+    align_event("phase_reset", sampled + 17, ALIGN_WORDS, 0, word);
     if (lane(word, 16) != 16'sd32767 || lane(word, 0) != 16'sd0 || lane(word, 48) != -16'sd32767)
       fail($sformatf("phase reset at a tone: samples 0, 16, 48 are %0d %0d %0d",
                      lane(word, 0), lane(word, 16), lane(word, 48)));
@@ -1676,18 +1914,44 @@ module dds_top_tb;
     reference.freq = 48'h0400_0000_0000;
     reference.amp = 16'h7fff;
     if (word != word_samples(reference)) fail("phase reset at a tone: samples are not A*sin(2*pi*k/64)");
-    alignment_report("phase reset at a tone", sampled + 17);
     wait_edges(20);
 
-    // phase reset in mid-ramp, up and down
-    ramp = make_profile(48'h0123_4567_89ab, 48'h0001_2345_6789, 20, 0, 16'h7fff, 32'h0, TRI);
-    play(1, ramp, 12);
+    // profile switch from the tone
+    ramp = make_profile(48'h0777_0000_0000, -48'h0000_2000_0000, 40, 0, 16'h5555, 32'h1111_0000, TRI | RESTART);
+    queue_packet(4, ramp, 1'b1, bsn_next);
+    wait_commands_sent();
+    wait_edges(8);
+    trigger(sampled);
+    align_event("switch", sampled + 17, ALIGN_WORDS, 0, word);
+    $display("FIGURE trigger_latency_cycles %0d", aligned_edge - sampled);
+
+    // sync alone in mid-ramp, up and then down
     pulse(1'b0, 1'b1, sampled);
+    align_event("sync_only", sampled + 17, ALIGN_WORDS, 0, word);
     wait_edges(30);
     pulse(1'b0, 1'b1, sampled);
     wait_edges(30);
 
-    // trigger and sync together, with and without RESTART
+    // reversal at the end of a six-cycle up ramp
+    reversing = make_profile(48'h0234_5678_9abc, 48'h0012_3456_789b, 6, 0, 16'h7fff, 32'h0abc_0000, TRI | RESTART);
+    queue_packet(2, reversing, 1'b1, bsn_next);
+    wait_commands_sent();
+    wait_edges(8);
+    trigger(sampled);
+    align_event("reversal", sampled + 17 + 6, ALIGN_WORDS, 2, word);
+    wait_edges(20);
+
+    // trigger and sync together from a tone: without RESTART the new
+    // profile starts at phase 0, with RESTART at its start phase
+    play(5, make_profile(48'h0500_0000_0000, 48'h0, 0, 0, 16'h6000, 32'h3000_0000, TRI | RESTART), 30);
+    plain = make_profile(48'h0300_0000_0000, 48'h0000_1000_0000, 30, 0, 16'h7fff, 32'h4000_0000, TRI);
+    queue_packet(3, plain, 1'b1, bsn_next);
+    wait_commands_sent();
+    wait_edges(8);
+    pulse(1'b1, 1'b1, sampled);
+    align_event("sync_trigger", sampled + 17, ALIGN_WORDS, 0, word);
+    if (lane(word, 0) != 16'sd0) fail($sformatf("trigger with sync, no RESTART: sample 0 is %0d", lane(word, 0)));
+    wait_edges(20);
     restarted = make_profile(48'h0300_0000_0000, 48'h0000_1000_0000, 30, 0, 16'h7fff, 32'h4000_0000, TRI | RESTART);
     queue_packet(2, restarted, 1'b1, bsn_next);
     wait_commands_sent();
@@ -1695,42 +1959,33 @@ module dds_top_tb;
     pulse(1'b1, 1'b1, sampled);
     wait_until_edge(sampled + 17);
     if (lane(sample, 0) != 16'sd32767) fail($sformatf("trigger with sync and RESTART: sample 0 is %0d", lane(sample, 0)));
-    alignment_report("switch with sync, RESTART", sampled + 17);
     wait_edges(20);
-    queue_packet(3, make_profile(48'h0300_0000_0000, 48'h0000_1000_0000, 30, 0, 16'h7fff, 32'h4000_0000, TRI), 1'b1, bsn_next);
-    wait_commands_sent();
-    wait_edges(8);
-    pulse(1'b1, 1'b1, sampled);
-    wait_until_edge(sampled + 17);
-    if (lane(sample, 0) != 16'sd0) fail($sformatf("trigger with sync, no RESTART: sample 0 is %0d", lane(sample, 0)));
-    alignment_report("switch with sync, no RESTART", sampled + 17);
-    wait_edges(20);
-
-    // profile switch alignment
-    queue_packet(4, make_profile(48'h0777_0000_0000, -48'h0000_2000_0000, 40, 0, 16'h5555, 32'h1111_0000, TRI | RESTART), 1'b1, bsn_next);
-    wait_commands_sent();
-    wait_edges(8);
-    trigger(sampled);
-    wait_until_edge(sampled + 17);
-    alignment_report("profile switch", sampled + 17);
-    wait_edges(10);
 
     // sync ignored with SYNC_EN clear
     reg_write_word(ADDR_CTRL, CTRL_ENABLE);
     pulse(1'b0, 1'b1, sampled);
     wait_edges(25);
 
-    // mute and unmute
-    sampled = cycle;
-    reg_write_word(ADDR_CTRL, CTRL_ENABLE | CTRL_MUTE);
-    wait_edges(30);
-    if (last_gate_switch <= sampled) fail("mute never reached the samples");
-    alignment_report("mute", last_gate_switch);
-    sampled = cycle;
-    reg_write_word(ADDR_CTRL, CTRL_ENABLE | CTRL_SYNC_EN);
-    wait_edges(30);
-    if (last_gate_switch <= sampled) fail("unmute never reached the samples");
-    alignment_report("unmute", last_gate_switch);
+    // Mute and unmute on a tone with no zero sample. The register delay
+    // measured above gives the edge at which the core takes each write.
+    play(6, make_profile(48'h0400_0000_0000, 48'h0, 0, 0, 16'h7fff, 32'h0200_0000, TRI | RESTART), 30);
+    requests_seen = request_count;
+    fork
+      reg_write_word(ADDR_CTRL, CTRL_ENABLE | CTRL_MUTE | CTRL_SYNC_EN);
+      begin
+        wait_request_taken(requests_seen);
+        align_event("mute_on", request_edge + register_delay, ALIGN_MUTE_ON, 0, word);
+      end
+    join
+    wait_edges(10);
+    requests_seen = request_count;
+    fork
+      reg_write_word(ADDR_CTRL, CTRL_ENABLE | CTRL_SYNC_EN);
+      begin
+        wait_request_taken(requests_seen);
+        align_event("mute_off", request_edge + register_delay, ALIGN_MUTE_OFF, 0, word);
+      end
+    join
 
     // phase reset while muted, seen after unmute
     reg_write_word(ADDR_CTRL, CTRL_ENABLE | CTRL_MUTE | CTRL_SYNC_EN);
@@ -1885,15 +2140,9 @@ module dds_top_tb;
     play(ENTRY, profiles[0], 10);
     expect_running(ENTRY, "carry profiles");
 
-    // The commit window is narrowed to the specified bank write and the
-    // edge after it, so the scoreboard forks in two at each packet, not six.
-    commit_first = 5;
-    commit_last = 6;
     for (int i = 1; i < profiles.size(); i++) queue_packet(ENTRY, profiles[i], 1'b0, bsn_next + 16'(i - 1));
     wait_commands_sent();
     wait_edges(30);
-    commit_first = 1;
-    commit_last = 6;
     $display("lane carries: %0d profiles with lanes on a 2^28 step", profiles.size());
   endtask
 
@@ -1934,6 +2183,100 @@ module dds_top_tb;
       reg_commit(3, 1'b0);
     end
     wait_edges(40);
+
+    test_commit_collision();
+  endtask
+
+  // COMMAND AND REGISTER COMMITS IN ONE CYCLE
+
+  // Both ports commit to an entry that restarts itself every cycle, so the
+  // samples show the edge at which each commit reached the bank. Every
+  // round starts on the same reg_clk phase, so the register commit lands
+  // at the same edge of the round, and the command packet moves one edge
+  // later each round. The timing model is checked on every round where the
+  // two commits are apart, and must put both on one edge in some round.
+  task automatic test_commit_collision();
+    localparam int ENTRY = 6;
+    localparam int REQUEST_LEAD = 5;    // edges from the start of a round to the COMMIT request
+    profile_t base;
+    profile_t from_command;
+    profile_t from_register;
+    profile_t other;
+    longint   command_edge;
+    longint   register_edge;
+    longint   offset;
+    int       requests_seen;
+    int       collisions;
+    int       expected_last;
+
+    base = restarting_tone(ENTRY, 48'h0400_0000_0000, 16'h7fff, 32'h0200_0000);
+    from_command = restarting_tone(ENTRY, 48'h0800_0000_0000, 16'h6000, 32'h5000_0000);
+    from_register = restarting_tone(ENTRY, 48'h0c00_0000_0000, 16'h5000, 32'ha000_0000);
+    other = make_profile(48'h0100_0000_0000, 48'h0, 0, 0, 16'h7fff, 32'h0, HOLD);
+    measure_register_delay(ENTRY, base, from_register);
+
+    collisions = 0;
+    for (int lead = 0; lead < 8; lead++) begin
+      queue_packet(ENTRY, base, 1'b0, bsn_next);
+      wait_commands_sent();
+      wait_edges(COMMIT_TO_SAMPLE + 8);
+      @(posedge reg_clk);
+      @(negedge clk);
+      word_edges.delete();
+      requests_seen = request_count;
+      watch(base, from_command, from_register);
+      holding = 1'b1;
+      fork
+        begin
+          wait_edges(lead);
+          queue_packet(ENTRY, from_command, 1'b0, bsn_next);
+          wait_commands_sent();
+        end
+        begin
+          wait_edges(REQUEST_LEAD);
+          reg_commit(ENTRY, 1'b0);
+        end
+      join
+      wait_edges(COMMIT_TO_SAMPLE + 6);
+      watching = 1'b0;
+      if (request_count != requests_seen + 1) fail("bench: COMMIT request not seen");
+
+      command_edge = word_edges[7] + COMMIT_DELAY;
+      register_edge = request_edge + register_delay - COMMIT_TO_SAMPLE;
+      offset = command_edge - register_edge;
+      $display("commit race %0d: command bank edge %0d, register bank edge %0d (model), offset %0d, %s",
+               lead, command_edge, register_edge, offset,
+               $sformatf("command on sample from %0d, register from %0d", watch_first[1], watch_first[2]));
+      if (offset == 0) begin
+        collisions++;
+        if (watch_first[1] >= 0 || watch_last != 2)
+          fail($sformatf("command and register commits to entry %0d both at edge %0d: %s %0d, the register's must stay",
+                         ENTRY, command_edge, "the command's profile played from edge", watch_first[1]));
+      end else if (watch_first[1] != command_edge + COMMIT_TO_SAMPLE) begin
+        fail($sformatf("command commit on sample from edge %0d, expected %0d from its eop word at edge %0d",
+                       watch_first[1], command_edge + COMMIT_TO_SAMPLE, word_edges[7]));
+      end
+      if (watch_first[2] != register_edge + COMMIT_TO_SAMPLE)
+        fail($sformatf("register commit on sample from edge %0d, the timing model gives %0d",
+                       watch_first[2], register_edge + COMMIT_TO_SAMPLE));
+      expected_last = offset > 0 ? 1 : 2;
+      if (watch_last != expected_last)
+        fail($sformatf("commits %0d edges apart: the %s profile must stay", offset, offset > 0 ? "command's" : "register's"));
+      release_held();
+
+      // The entry is then left and triggered. The register's profile must play.
+      if (offset == 0) begin
+        $display("COLLISION entry %0d edge %0d: register profile from edge %0d, command profile never on sample",
+                 ENTRY, command_edge, watch_first[2]);
+        play(0, other, OUTPUT_DELAY + 6);
+        expect_running(0, "leaving the collided entry");
+        reg_arm(ENTRY);
+        trigger_and_wait(OUTPUT_DELAY + 6);
+        expect_running(ENTRY, "collided entry");
+        if (sample != tone_samples(from_register)) fail("triggered entry after the collision does not play the register's profile");
+      end
+    end
+    if (collisions == 0) fail("no round put the command and register commits on one edge");
   endtask
 
   // TEST: BOTH PORTS
@@ -2368,13 +2711,52 @@ module dds_top_tb;
     wait_edges(40);
     reg_check(ADDR_STATUS);
 
-    // ramps longer than 2^17 cycles
-    test_long_segments();
+    // Upper length and dwell bits, then a ramp of 2^i + 3 cycles for each
+    // length bit i from 6 to 17. The switching run has the one for bit 18.
+    test_upper_bits();
+    for (int bit_index = 6; bit_index < 18; bit_index++) long_triangle((24'h1 << bit_index) + 24'd3, bit_index % 3);
+    reg_check(ADDR_STATUS);
   endtask
 
   function automatic logic all_in_segment(logic [2:0] segment, int left);
     foreach (candidates[i]) begin
       if (candidates[i].segment != segment || candidates[i].count > 24'(left)) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // The state after the given number of edges in its segment, with no
+  // event, trigger or sync in between. Phase and frequency follow the
+  // serial recurrence in closed form over 64 samples an edge.
+  function automatic state_t leap(state_t c, longint edges);
+    state_t n;
+    word_t  w;
+    longint steps;
+    n = c;
+    w = c.history[0];
+    for (int j = 0; j <= OUTPUT_DELAY; j++) begin
+      steps = 64 * (edges - j);
+      n.history[j] = w;
+      if (steps > 0) begin
+        n.history[j].phase = (w.phase_reset ? 48'h0 : w.phase) + 48'(steps) * w.freq +
+                             48'(steps * (steps - 1) / 2) * w.rate;
+        n.history[j].freq = w.freq + 48'(steps) * w.rate;
+        n.history[j].phase_reset = 1'b0;
+      end
+    end
+    n.count = c.count - 24'(edges);
+    return n;
+  endfunction
+
+  function automatic logic leap_allowed(logic [2:0] segment, int left);
+    if (!gate_closed || gate_windows.size() != 0 || pulse_plan.num() != 0 || trig_events != 0 || sync_events != 0)
+      return 1'b0;
+    foreach (events[i]) begin
+      if (events[i].active) return 1'b0;
+    end
+    foreach (candidates[i]) begin
+      if (!candidates[i].running || candidates[i].switch_wait || candidates[i].segment != segment ||
+          candidates[i].count <= 24'(left + 100)) return 1'b0;
     end
     return 1'b1;
   endfunction
@@ -2386,31 +2768,74 @@ module dds_top_tb;
     int guard;
     guard = 0;
     while (!all_in_segment(segment, left)) begin
-      if (candidates[0].segment == segment && candidates[0].count > 24'(left + 100)) begin
+      if (leap_allowed(segment, left)) begin
+        leap_edges = 0;
+        leaping = 1'b1;
         #(real'(int'(candidates[0].count) - left - 50) * clk_period);
+        @(negedge clk);
+        leaping = 1'b0;
+        foreach (candidates[i]) candidates[i] = leap(candidates[i], leap_edges);
+      end else begin
+        @(negedge clk);
       end
-      @(negedge clk);
       guard++;
       if (guard > 1000) fail($sformatf("segment %0d never reaches its end", segment));
     end
   endtask
 
-  // Triangles with 131,075-cycle ramps, bit 17 set in the length. The up
-  // ramp takes its length from the bank entry and the down ramp from the
-  // working copy, through the dwell branch in the first profile and straight
-  // after the up ramp in the second. The tiles are stopped through most of
-  // the up ramp and run across its end, so the reversal is checked at its
-  // cycle in all 64 lanes.
-  task automatic test_long_segments();
-    for (int dwell = 2; dwell >= 0; dwell -= 2) begin
-      play(2, make_profile(48'h0100_0000_0000, 48'h0000_0040_0000, 24'h02_0003, dwell, 16'h7fff, 32'h0, TRI | RESTART), 40);
+  // A triangle whose up ramp of 2^i + 3 cycles ends on time only if the
+  // counter borrows into bit i correctly. The up ramp takes its length from
+  // the bank entry and the down ramp from the working copy, which without
+  // bit i would end the down ramp after three cycles. Through most of a
+  // long up ramp the tiles are stopped, and they run across its end, so
+  // the reversal is checked at its cycle in all 64 lanes.
+  task automatic long_triangle(input logic [23:0] length, input int dwell);
+    play(2, make_profile(48'h0100_0000_0000, 48'h0000_0040_0000, length, dwell, 16'h7fff, 32'h0, TRI | RESTART), 40);
+    if (length > 24'd1000) begin
       reg_write_word(ADDR_CTRL, 32'h0);
       wait_segment(SEG_UP, 200);
       reg_write_word(ADDR_CTRL, CTRL_ENABLE);
-      wait_edges(300);
-      if (!all_in_segment(SEG_DOWN, 24'h02_0003)) fail($sformatf("long up ramp, dwell %0d, not followed by the down ramp", dwell));
     end
-    reg_check(ADDR_STATUS);
+    wait_segment(SEG_DOWN, int'(length) - 20);
+    wait_edges(OUTPUT_DELAY + 20);
+    if (!all_in_segment(SEG_DOWN, int'(length) - 20))
+      fail($sformatf("up ramp of %0d cycles, dwell %0d, not followed by the down ramp", length, dwell));
+    $display("long triangle: up ramp of %0d cycles and dwell %0d, down ramp on time", length, dwell);
+  endtask
+
+  // Segments of 2^19 cycles and more do not fit a run, so bits 18 to 23 of
+  // lengths and dwells are also set one at a time in segments that the
+  // next trigger cuts short. A lost or stuck bit, or a compare or zero test
+  // that ignores one, changes the first cycles of one of these segments.
+  task automatic test_upper_bits();
+    profile_t p;
+    logic [23:0] single;
+    logic [47:0] freq;
+    logic [47:0] rate;
+    for (int bit_index = 18; bit_index < 24; bit_index++) begin
+      single = 24'h1 << bit_index;
+      for (int kind = 0; kind < 6; kind++) begin
+        freq = 48'h0100_0000_0000 + 48'(kind) * 48'h0210_0000_0000 + 48'(bit_index) * 48'h0001_2345_0000;
+        rate = 48'h0003_0000_0000 + 48'(kind) * 48'h0000_1111_0000;
+        case (kind)
+          0: p = make_profile(freq, rate, single, 2, 16'h7fff, 32'h0, TRI | RESTART);       // ramp of bit i alone
+          1: p = make_profile(freq, rate, single + 1, 2, 16'h7000, 32'h0, TRI | RESTART);   // not a one-cycle ramp
+          2: p = make_profile(freq, rate, single + 3, 2, 16'h6000, 32'h0, TRI | RESTART);   // 2^i + 2 left, not 2
+          3: p = make_profile(freq, rate, 2, single, 16'h5000, 32'h0, TRI | RESTART);       // dwell of bit i alone
+          4: p = make_profile(freq, rate, 1, single + 1, 16'h7fff, 32'h0, TRI | RESTART);   // not a one-cycle dwell
+          default: p = make_profile(freq, rate, 0, single, 16'h7000, 32'h0, next_is(0) | RESTART);  // one-shot, dwell first
+        endcase
+        if (kind % 2 == 0) begin
+          play(kind, p, 40);
+        end else begin
+          stage_profile(p);
+          reg_commit(kind, 1'b1);
+          trigger_and_wait(40);
+        end
+        expect_running(kind, "upper length and dwell bits");
+      end
+    end
+    $display("upper bits: lengths and dwells with bits 18 to 23 set one at a time, through both ports");
   endtask
 
   // TEST: RANDOM TRAFFIC
@@ -2492,7 +2917,8 @@ module dds_top_tb;
       if (a > 0 && (entry >> SLOPE_W) < (sine_table[a-1] >> SLOPE_W)) fail("sine table values not increasing");
     end
 
-    watchdog_ns = test_name == "enable" ? 400000 : 200000;
+    watchdog_ns = 200000;
+    if (test_name == "enable" || test_name == "switching") watchdog_ns = 400000;
     fork
       begin
         #(watchdog_ns * 1.0);
