@@ -1,68 +1,426 @@
 Integration notes
 =================
 
-Yungas-DDS is delivered as one hard macro, ``dds_top``, which contains the
-16 tiles as hardened instances. The chip sees only the top. These notes give
-what the integrator needs beyond the port list of the interface document.
+Yungas-DDS is one hard macro, ``dds_top``, that produces 64 samples of a
+linear-FM chirp every cycle of a 1.0 GHz core clock for one channel of the
+DAC. It contains a control strip (register port, command stream, profiles,
+ramp controller and accumulators) and 16 hardened tiles ``dds_tile`` in one
+row, each of which computes four lanes. The chip sees only ``dds_top``. The
+tile views are delivered as well, for reference and for flat timing.
+
+The ports, registers and the command packet are specified in the Yungas-DDS
+interface, and the arithmetic, resets and latency in the Yungas-DDS
+specification. These notes give what is needed to place the macro, connect
+it and sign it off in the chip.
+
+Figures name the run that made them. Run 010 is ``make signoff`` from a
+clean checkout of the layouts of release 1.0.
 
 Views
 -----
 
-``make handoff`` builds every view from a clean checkout into
-``build/handoff/``. Nothing there is committed.
+``make handoff`` checks the views and gathers them into ``build/handoff/``
+(``make handoff RUN=NNN`` names the recorded run). Nothing there is
+committed. ``MANIFEST.txt`` lists every file with its size, SHA-256, the run
+and the commit that made it. A commit with ``-dirty`` was made from a
+checkout with changes.
 
-=================================== =========================================
-file                                content
-=================================== =========================================
-``dds_top.gds``                     layout, tiles and kit cells as instances
-``dds_top.lef``                     abstract: outline, pins, obstructions
-``dds_top_ss.lib`` and ``_tt``,     timing views, one corner each
-``_ff``
-``dds_top.v``                       final netlist of the top
-``dds_top_ss.spef`` and ``_tt``,    extracted parasitics of the top
-``_ff``
-``dds_top.func.sdc``,               constraints of the two modes
-``dds_top.shift.sdc``
-``dds_tile.*``                      the same views of the tile
-=================================== =========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
 
-Outline and pins
-----------------
+   * - file
+     - content
+   * - ``dds_top.gds``
+     - layout, with the tiles and kit cells as cells
+   * - ``dds_top.lef``
+     - abstract: outline, pins, obstructions
+   * - ``dds_top_ss.lib``, ``dds_top_tt.lib``, ``dds_top_ff.lib``
+     - timing model of the functional mode, one corner each
+   * - ``dds_top.v``
+     - final netlist
+   * - ``dds_top_ss.spef``, ``dds_top_tt.spef``, ``dds_top_ff.spef``
+     - extracted parasitics
+   * - ``dds_top.func.sdc``, ``dds_top.shift.sdc``
+     - constraints of the functional and the scan shift mode
+   * - ``dds_top_flat_timing_SS.rpt``, ``dds_top_flat_timing_FF.rpt``
+     - flat timing of the broadcast, mute and phase reset into all 16 tiles
+   * - ``dds_top_lane_alignment.txt``
+     - alignment of the 64 lanes after each event
+   * - ``dds_tile.*``
+     - the same views of the tile
+   * - ``MANIFEST.txt``
+     - size, SHA-256, run and commit of every file
 
-- The die is 727.488 x 110.7 um. The tiles stand in one row across the
-  middle, with the control strip above it.
-- Command, trigger, sync, register, clock and reset pins are on the north
-  edge, ``clk`` at its centre. The 1,024 sample pins are on the south edge
-  in the serializer's order, ``sample[0]`` furthest west, each under its
-  tile. ``scan_in`` is on the north edge and ``scan_out`` on the south.
-- Signal pins are on M5. The macro uses M1 to M7 for signals. M8 and M9
-  carry power only, and the supply pins are on M9.
+Before gathering, ``make check-views`` checks at both levels that:
 
-Clocks and resets
------------------
+- the timing models were written from the functional SDC without its
+  ``set_driving_cell`` line, because the chip supplies its own drivers
+- each corner's session read only that corner's libraries and parasitics,
+  and every delay arc is faster at FF than at TT and at TT than at SS
+- the GDS has a pin shape at every LEF pin rectangle and at no other place,
+  and each pin's label lies on one of its rectangles
+- the LEF size is the GDS boundary, and the LEF obstructions cover every
+  drawn metal shape of the GDS
 
-- ``clk`` is 1.0 GHz and ``reg_clk`` 200 MHz, asynchronous to each other.
-  Both must run during either reset.
-- Port budgets count from the mean clock arrival at the port registers,
-  which the timing views include.
-- ``rst_n`` must stay low for at least 40 ``clk`` cycles and 8 ``reg_clk``
-  cycles, and ``reg_rst_n`` for at least 8 ``reg_clk`` cycles. Both are
-  synchronized inside and may change at any time.
-- ``cmd_ready`` rises some 20 cycles after ``rst_n`` rises. The sequencer
-  must wait for it.
+Outline
+-------
+
+The tile die is 40.176 x 79.92 um (run 010). The top is sized from it:
+
+- width: 16 tiles of 40.176 um, 15 channels of 4.32 um, 5.184 um of rows at
+  either end and a 1.296 um margin at each side, 720.576 um in all
+- height: a 3.24 um port-buffer strip, the 79.92 um tile, the 24.84 um
+  control strip and a 1.08 um margin at top and bottom, 110.16 um in all
+
+The die is therefore 720.576 x 110.16 um (79,378.7 um^2), with its origin at
+the lower left corner. Tile t (instance ``u_tile_t``) is placed R0 at
+x = 6.48 + 44.496 t um, y = 4.32 um. The lanes run west to east in R0, so
+a mirror about the y axis (MY or R180) reverses their order at the
+serializer.
+
+The LEF closes M1 to M9 over the whole die. The chip routes nothing over the
+macro and connects to it only at its pins.
+
+Pins
+----
+
+Signal pins are M5 rectangles of 0.024 x 0.288 um at the die edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - pins
+     - edge
+     - position
+   * - ``clk``
+     - north
+     - centre of the die
+   * - register port, ``reg_clk``, ``reg_rst_n``
+     - north
+     - west of ``clk``, every 16th M5 track
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[72]``
+     - north
+     - just west of ``clk``
+   * - ``trig_in``, ``sync_in``, command stream
+     - north
+     - east of ``clk``, every 16th M5 track
+   * - ``scan_in[4t+c]``
+     - north
+     - above chain c of tile t
+   * - ``scan_in[71:64]``
+     - north
+     - above each eighth of the strip
+   * - ``sample[1023:0]``
+     - south
+     - under the tiles, in serializer order
+   * - ``scan_out[4t+c]``
+     - south
+     - after lane c of tile t
+   * - ``scan_out[71:64]``, ``scan_out[72]``
+     - south
+     - under the even channels 0 to 14, and channel 7
+   * - ``VDD``, ``VSS``
+     - M9
+     - straps across the die, see Power
+
+From west to east the north control group runs ``reg_clk``, ``reg_rst_n``,
+``reg_req``, ``reg_write``, ``reg_ack``, ``reg_addr[0]`` to ``[7]``,
+``reg_wdata[0]`` to ``[31]``, ``reg_rdata[0]`` to ``[31]``, ``scan_in[72]``,
+``scan_en``, ``test_mode``, ``rst_n``, ``clk``, ``trig_in``, ``sync_in``,
+``cmd_ready``, ``cmd_valid``, ``cmd_sop``, ``cmd_eop``, ``cmd_sync``,
+``cmd_data[0]`` to ``[31]`` and ``cmd_bsn[0]`` to ``[15]``. It spans
+298.092 to 402.54 um, with ``clk`` at 360.3 um (run 010).
+
+Sample order
+~~~~~~~~~~~~
+
+The serializer takes lanes k = 0 to 63 from west to east. Lane k is sample k
+of the cycle, k = 0 first in time, on ``sample[16k+15:16k]``, bit 0 furthest
+west. It is lane j = k mod 4 of tile t = k div 4, and each sample pin lies
+directly below its tile's pin. A lane's 16 pins are 0.384 um apart, the
+lanes of one tile 9.84 um apart and the tiles 44.496 um apart.
+``sample[0]`` is at x = 8.748 um and ``sample[1023]`` at 711.42 um (run
+010).
+
+==== =========== ========== ======================== =====================
+tile instance    lanes k    sample bits              scan chains
+==== =========== ========== ======================== =====================
+0    u_tile_0    0 to 3     ``sample[63:0]``         ``scan_in/out[3:0]``
+1    u_tile_1    4 to 7     ``sample[127:64]``       ``scan_in/out[7:4]``
+2    u_tile_2    8 to 11    ``sample[191:128]``      ``scan_in/out[11:8]``
+3    u_tile_3    12 to 15   ``sample[255:192]``      ``scan_in/out[15:12]``
+4    u_tile_4    16 to 19   ``sample[319:256]``      ``scan_in/out[19:16]``
+5    u_tile_5    20 to 23   ``sample[383:320]``      ``scan_in/out[23:20]``
+6    u_tile_6    24 to 27   ``sample[447:384]``      ``scan_in/out[27:24]``
+7    u_tile_7    28 to 31   ``sample[511:448]``      ``scan_in/out[31:28]``
+8    u_tile_8    32 to 35   ``sample[575:512]``      ``scan_in/out[35:32]``
+9    u_tile_9    36 to 39   ``sample[639:576]``      ``scan_in/out[39:36]``
+10   u_tile_10   40 to 43   ``sample[703:640]``      ``scan_in/out[43:40]``
+11   u_tile_11   44 to 47   ``sample[767:704]``      ``scan_in/out[47:44]``
+12   u_tile_12   48 to 51   ``sample[831:768]``      ``scan_in/out[51:48]``
+13   u_tile_13   52 to 55   ``sample[895:832]``      ``scan_in/out[55:52]``
+14   u_tile_14   56 to 59   ``sample[959:896]``      ``scan_in/out[59:56]``
+15   u_tile_15   60 to 63   ``sample[1023:960]``     ``scan_in/out[63:60]``
+==== =========== ========== ======================== =====================
 
 Power
 -----
 
-- The grid is fed from bumps on M9, as the specification's Power section
-  states. The static drop is within 2.5% at the top and 0.5% in each tile at
-  the workload's power.
-- There is one supply, VDD, and one ground, VSS.
+There is one supply, ``VDD``, and one ground, ``VSS``. The supply pins are
+the top's M9 straps, 2 um wide and running north to south across the core.
+There are 15 of each rail, one pair under each bump column, with ``VSS``
+centred 3 um west of the column's centre and ``VDD`` 3 um east of it.
 
-Test
-----
+The grid below them has rails on M1 and M2, straps of 0.544 um every
+10.8 um on M7 and of 2 um every 10.8 um on M8. Each tile's M6 straps, its
+supply pins, join the M7 straps that cross it.
 
-- Scan is full, with 73 chains: four for each tile, eight for the top's
-  ``clk`` registers and one for its ``reg_clk`` registers. In shift mode
-  ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns.
-- ``scan_en`` and ``test_mode`` must be 0 in functional operation.
+The static drop was analysed with the macro fed from this bump pattern on
+M9, and the chip's bumps must match it or the drop must be analysed again:
+
+- bumps of 16 um at a 50 um pitch, in 15 columns centred on the die
+- two rows, 25 um below and 25 um above the die's mid-height
+- one bump of each rail in every column, ``VDD`` in the lower row of the
+  even columns (0, 2 ... 14) and in the upper row of the odd ones
+- each bump feeds the M9 strap of its own rail under its pad
+
+At the 720.576 x 110.16 um die the column centres are at
+x = 10.288 + 50 n um (n = 0 to 14) and the rows at y = 30.08 and 80.08 um.
+``signoff/dds_top.power.toml`` lists the points at which the analysis fed
+each bump, and ``make bump-sources`` writes it from the floorplan.
+
+The 3% limit on static drop is shared out between the levels, because their
+drops add: 0.5% in the tile and 2.5% at the top.
+
+====================================== ============== =========
+figure                                 value          run
+====================================== ============== =========
+power at the workload, TT              125.3 mW       010
+of it in the 16 tiles                  114.7 mW       010
+one tile at the workload, TT           7.17 mW        010
+static drop in the tile, VDD and VSS   0.32%, 0.33%   010
+static drop at the top, VDD and VSS    1.40%, 1.32%   010
+static drop of both levels, the same   1.73%, 1.65%   010
+====================================== ============== =========
+
+The workload is the top testbench's sustained chirp, which also measures the
+throughput of 64 samples a cycle.
+
+Clocks and timing
+-----------------
+
+``clk`` and ``reg_clk`` are asynchronous to each other. Every crossing
+between them is inside the macro, through two-flop synchronizers, so the
+chip needs no relation between the two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 12 15 15 43
+
+   * - clock
+     - period
+     - setup uncertainty
+     - hold uncertainty
+     - mean arrival at the port registers, SS, TT, FF (run 010)
+   * - clk
+     - 1.0 ns
+     - 30 ps
+     - 10 ps
+     - 389, 288, 230 ps
+   * - reg_clk
+     - 5.0 ns
+     - 150 ps
+     - 10 ps
+     - 107, 78, 62 ps
+   * - both, shift mode
+     - 10.0 ns
+     - 300 ps
+     - 10 ps
+     - no timing model
+
+Clock skew between the registers of any two tiles was 11.9, 10.7 and
+10.6 ps at SS, TT and FF, against 100 ps (run 010, flat). The port
+registers sat within 16 ps of their mean clock arrival (run 010).
+
+Port budgets
+~~~~~~~~~~~~
+
+A budget is the delay left outside the macro, counted from the mean clock
+arrival at the macro's port registers, so the clock insertion above is
+already within it. The inside column is what the macro keeps of the period
+after the setup uncertainty. Every minimum delay is 0, so the macro meets
+hold for any outside path of zero delay or more from the mean clock
+arrival. Inputs are timed from a BUFx4_ASAP7_75t_R driver, ``sample`` into
+4 fF and other outputs into 10 fF, with 5% on-chip variation on cells and
+wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 15 15
+
+   * - ports (functional mode)
+     - clock
+     - outside
+     - inside
+   * - ``cmd_valid``, ``cmd_data``, ``cmd_sop``, ``cmd_eop``, ``cmd_sync``, ``cmd_bsn`` in, ``cmd_ready`` out
+     - clk
+     - 400 ps
+     - 570 ps
+   * - ``trig_in``, ``sync_in``
+     - clk
+     - 550 ps
+     - 420 ps
+   * - ``sample``
+     - clk
+     - 350 ps
+     - 620 ps
+   * - ``reg_req``, ``reg_write``, ``reg_addr[7:2]``, ``reg_wdata`` in, ``reg_ack``, ``reg_rdata`` out
+     - reg_clk
+     - 2.5 ns
+     - 2.35 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in[71:0]``, ``scan_out[71:0]``
+     - clk
+     - 400 ps
+     - 570 ps
+   * - ``scan_in[72]``, ``scan_out[72]``
+     - reg_clk
+     - 400 ps
+     - 4.45 ns
+
+In the shift mode every port has 3.0 ns outside and 6.7 ns inside, on
+``reg_clk`` for the register port and chain 72, and on ``clk`` for the rest.
+
+The constraints leave these outside any budget:
+
+- ``rst_n`` and ``reg_rst_n`` are asynchronous. Their paths from the pin to
+  the first flop of their synchronizer are bounded to 1 ns, and have no hold
+  check.
+- ``reg_addr[1:0]`` drive nothing, because addresses are byte addresses of
+  words.
+- In the functional mode ``scan_en`` and ``test_mode`` are held at 0, so
+  the timing models have no arcs on them.
+
+The mode SDCs set their budgets through ``at_mean_arrival``, a procedure of
+the sign-off command's SDC library. A chip flow without it must give the
+same delays against ``clk`` and ``reg_clk`` with the macro's port register
+latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 30 15
+
+   * - timing figure
+     - value
+     - run
+   * - setup slack at SS, 5% OCV
+     - +84.1 ps
+     - 010
+   * - hold slack, worst corner
+     - +4.0 ps at FF, on ``reg_wdata[0]``
+     - 010
+   * - flat broadcast, mute and phase reset into all 16 tiles, SS
+     - setup +621 ps, hold +128 ps
+     - 010
+   * - the same at FF
+     - setup +800 ps, hold +54 ps
+     - 010
+   * - tile setup slack at SS
+     - +42.9 ps
+     - 010
+   * - tile hold slack, worst corner
+     - +13.6 ps
+     - 010
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins, and each is taken
+through a two-flop synchronizer. Both clocks must run during either reset.
+The reset pins may change at any time.
+
+============= ============================ ===================================
+reset         minimum length               clears
+============= ============================ ===================================
+``rst_n``     40 ``clk`` cycles and        the core: command port, bank,
+              8 ``reg_clk`` cycles         controller, accumulators, tiles
+``reg_rst_n`` 8 ``reg_clk`` cycles         the register port and its staging
+                                           profile
+============= ============================ ===================================
+
+- ``cmd_ready`` falls as soon as the core reset is synchronized and rises
+  only after the core has left reset, which takes the synchronizer and a
+  delay of 16 ``clk`` cycles. The sequencer must wait for it.
+- No register access is acknowledged while the core is in reset. An access
+  held through the reset is carried out after it.
+- ``reg_rst_n`` leaves the core running.
+
+Scan and test modes
+-------------------
+
+Scan is full, with muxed-D scan flops, in 73 chains. No chain crosses a
+clock domain.
+
+============================ ============ ================================
+chains                       clock        pins
+============================ ============ ================================
+4 in each tile, 64 in all    clk          ``scan_in/out[4t+c]``
+8 of the top's own           clk          ``scan_in/out[71:64]``
+1 of the top's own           reg_clk      ``scan_in/out[72]``
+============================ ============ ================================
+
+Run 010 shifted a pattern through all 73 chains, which held 254 to 682
+flops. ASAP7's scan flop has only an inverted output, so chains invert. The
+scan shift simulation of the top (``make scan-shift-top``) writes the
+length and the number of inversions of every chain.
+
+============ ============ =============== =====================================
+mode         ``scan_en``  ``test_mode``   use
+============ ============ =============== =====================================
+functional   0            0               operation, both must be tied or held
+shift        1            1               both clocks at 10 ns
+============ ============ =============== =====================================
+
+``test_mode`` holds the tiles' clock gates open. The resets have no test
+bypass. The tester reaches the reset nets through the chains, and the reset
+pins reach only their synchronizers in every mode.
+
+Latency and alignment
+---------------------
+
+- An event on ``trig_in`` sampled at edge n gives the new profile's first
+  samples on ``sample`` from edge n+17 to edge n+18, 17 cycles against a
+  limit of 20. ``sync_in`` takes the same path, so a phase reset acts on the
+  same sample as a trigger at the same edge.
+- The top testbench measured 17 cycles and 64 samples a cycle (run 010).
+- Phase resets, mute and profile switches act on a cycle boundary, on the
+  same sample in all 64 lanes.
+- A command packet is written to the bank at the fourth edge after its
+  ``cmd_eop`` word.
+
+``dds_top_lane_alignment.txt`` holds the results of the testbench's
+alignment test on the RTL, one line for each event (``phase_reset``,
+``mute_on``, ``mute_off``, ``switch``, ``reversal``, ``sync_trigger``,
+``sync_only``) and each of the 64 lanes, with the sample on which the lane
+first changed and the sample that the model gives. ``make handoff`` fails
+when a lane fails or when an event or a lane is missing.
+
+Not checked
+-----------
+
+- The three SPEF files are one extraction under the name of each corner,
+  because ASAP7 has one set of extraction rules. The corners differ only in
+  the cells' libraries.
+- The timing models cover the functional mode alone. Shift-mode timing at
+  the pins was signed off in the block's own runs (run 010), not in a model.
+- The scan capture mode has no constraints, and no test patterns or fault
+  coverage were made.
+- Only static drop was analysed, with the bump pattern above. Power was
+  analysed at TT only.
+- The DRC deck checks a sample of each die's windows. Four draws covered
+  all 40 of the tile's windows and 313 of the top's 876 (run 010). The kit
+  has no antenna rules.
+- The lane-alignment results file is made from a simulation of the RTL.
+- The views check compares the metal layers of the LEF and the GDS, not
+  their cut layers.

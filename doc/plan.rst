@@ -373,7 +373,7 @@ Top
   the M7 via stacks of the power grid.
 - A port-buffer strip of 3.24 um runs under the tiles, with each sample pin
   directly below its tile pin.
-- The die is 720.576 x 110.16 um (79,375.7 um^2), from the tile's die of
+- The die is 720.576 x 110.16 um (79,378.7 um^2), from the tile's die of
   run 006. Signal routing uses M1 to M7. M8 and M9 carry power only.
 - The power grid's stacks from the M7 straps to the rails keep their M3 to
   M6 pads on the routing tracks. Off the tracks, each pad took two

@@ -90,3 +90,58 @@ failing test.
      - 0
      - 4,300 (cells)
      - 30,944
+   * - 006
+     - 4c29831
+     - dds_tile
+     - SIGNOFF PASS at the 62% outline
+     - +42.9
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 1,922 (cells), die 3,211
+     - 15,277 with taps
+   * - 007
+     - b1c8d08
+     - dds_top
+     - detailed route, 11 floorplan trials
+     - +48.9 (global route)
+     - 0
+     - +5.7 (global route)
+     - 3 edges, then 0
+     - 0
+     - die 79,379
+     - not counted
+   * - 008
+     - 89d8718
+     - dds_top
+     - bench, coverage and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1 mutant survives
+   * - 009
+     - fc08b80
+     - both
+     - flat timing of run 005 in two timers
+     - +596 (flat)
+     - 0
+     - +53 (flat)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 010
+     - 89d8718
+     - both
+     - make signoff from a clean checkout, SIGNOFF PASS at both levels
+     - tile +42.9, top +84.1
+     - 0
+     - tile +13.6, top +4.0
+     - 0
+     - 0
+     - die 3,211 and 79,379
+     - 15,277 and 28,381
