@@ -145,3 +145,14 @@ failing test.
      - 0
      - die 3,211 and 79,379
      - 15,277 and 28,381
+   * - 011
+     - 72fee30
+     - both
+     - signoff run --release, SIGNOFF PASS at both levels (release 1.0)
+     - tile +42.9, top +84.1
+     - 0
+     - tile +13.6, top +4.0
+     - 0
+     - 0
+     - die 3,211 and 79,379
+     - 15,277 and 28,381
