@@ -419,7 +419,7 @@ Not checked
 - Only static drop was analysed, with the bump pattern above. Power was
   analysed at TT only.
 - The DRC deck checks a sample of each die's windows. Four draws covered
-  all 40 of the tile's windows, and five covered 336 of the top's 876 (run
+  all 40 of the tile's windows, and six covered 366 of the top's 876 (run
   010). The kit has no antenna rules.
 - The lane-alignment results file is made from a simulation of the RTL.
 - The views check compares the metal layers of the LEF and the GDS, not

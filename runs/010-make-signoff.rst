@@ -146,10 +146,10 @@ writes every window it checks as a GDS file.
 level  draws                         windows in each draw   windows in all
 ====== ============================= ====================== ===============
 tile   default, seeds 2, 3 and 4     36 of 40               40 of 40
-top    default, seeds 2 to 5         176 of 876             336 of 876
+top    default, seeds 2 to 6         176 of 876             366 of 876
 ====== ============================= ====================== ===============
 
-Every draw passed. At the top 540 windows were not checked, because a draw
+Every draw passed. At the top 510 windows were not checked, because a draw
 took 9 to 37 minutes here.
 
 Not checked
