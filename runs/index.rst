@@ -156,3 +156,14 @@ failing test.
      - 0
      - die 3,211 and 79,379
      - 15,277 and 28,381
+   * - 012
+     - see record
+     - dds_top
+     - ECO hold margin of 10 ps, sign-off of the top
+     - +84.5
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - die 79,379
+     - 29,294

@@ -14,16 +14,16 @@ dds_tile,timed_endpoints,6510
 dds_tile,wire_length_um,57679.4
 dds_top,bench_samples_per_cycle,64
 dds_top,bench_trigger_latency_cycles,17
-dds_top,cell_area_um2,4090.23
+dds_top,cell_area_um2,4162.56
 dds_top,core_area_um2,77542.3
 dds_top,die_area_um2,79378.7
 dds_top,excepted_endpoints,6536
 dds_top,exceptions,28
-dds_top,hold_slack_ns,0.004035
+dds_top,hold_slack_ns,0.009338
 dds_top,max_delays_ns,1
 dds_top,period_ns,1
-dds_top,power_mw,125.337
-dds_top,setup_slack_ns,0.084135
+dds_top,power_mw,125.381
+dds_top,setup_slack_ns,0.084502
 dds_top,synth_cells,14908
 dds_top,timed_endpoints,30490
-dds_top,wire_length_um,314453
+dds_top,wire_length_um,315396

@@ -41,9 +41,9 @@ puts [format "routed top: setup %.1f ps, hold %.1f ps, limits %s" $setup $hold \
 # ECO ROUND
 
 # A round runs only where the routed top misses a margin, so that a clean
-# layout reaches the final stage unchanged. Its margins are those of the
-# earlier stages, since the repairs on global routes read some hold paths
-# 10 ps better and some worse than the extraction does.
+# layout reaches the final stage unchanged. The repairs on global routes stop
+# at 5 ps of hold on estimates that read some paths up to 10 ps better than
+# the extraction does, so the round holds hold to 10 ps on extracted wires.
 if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || [string trim $limits] ne ""} {
   remove_fillers
   global_route -start_incremental

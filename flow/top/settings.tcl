@@ -120,7 +120,7 @@ set balance_step 15                     ;# ps, one balance buffer at SS
 set setup_margin 15
 set hold_margin 5
 set eco_setup_margin 10
-set eco_hold_margin 3
+set eco_hold_margin 10
 
 # GLOBAL ROUTE
 
