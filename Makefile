@@ -392,6 +392,35 @@ reset-x-top-fault:
 	! $(call SIMULATE_FILES,$(RESET_X_TOP)/fault/rtl.f,reset_x_top_tb) > $(RESET_X_TOP)/fault/rtl.log 2>&1
 	grep -q 'RESET X FAIL' $(RESET_X_TOP)/fault/rtl.log
 
+# BROADCAST PIPELINE
+
+BC_PIPE := $(VERIF)/bc_pipe
+BC_PIPE_RTL := rtl/bc_stage.sv rtl/bc_pipe.sv
+
+.PHONY: function-bc-pipe function-bc-pipe-fault
+function-bc-pipe:
+	mkdir -p $(BC_PIPE)
+	printf '%s\n' $(BC_PIPE_RTL) tb/bc_pipe_tb.sv > $(BC_PIPE)/rtl.f
+	$(call SIMULATE_FILES,$(BC_PIPE)/rtl.f,bc_pipe_tb) 2>&1 | tee $(BC_PIPE)/rtl.log
+	grep -q 'BC PIPE PASS' $(BC_PIPE)/rtl.log
+
+# The bench must fail on a pipeline whose stage B bank 0 drives its enable
+# stuck at 1, and on one with that enable stuck at 0.
+function-bc-pipe-fault:
+	mkdir -p $(BC_PIPE)/fault/enable_1 $(BC_PIPE)/fault/enable_0
+	sed -e 's/(tile_enable\[0\])/()/' -e "s/^endmodule/  assign tile_enable[0] = 1'b1;\nendmodule/" \
+	  rtl/bc_pipe.sv > $(BC_PIPE)/fault/enable_1/bc_pipe.sv
+	! cmp -s rtl/bc_pipe.sv $(BC_PIPE)/fault/enable_1/bc_pipe.sv
+	printf '%s\n' rtl/bc_stage.sv $(BC_PIPE)/fault/enable_1/bc_pipe.sv tb/bc_pipe_tb.sv > $(BC_PIPE)/fault/enable_1/rtl.f
+	! $(call SIMULATE_FILES,$(BC_PIPE)/fault/enable_1/rtl.f,bc_pipe_tb) > $(BC_PIPE)/fault/enable_1/rtl.log 2>&1
+	grep -m 1 'BC PIPE FAIL cycle [0-9]* bank 0 tile_enable got 1 expected 0' $(BC_PIPE)/fault/enable_1/rtl.log
+	sed -e 's/(tile_enable\[0\])/()/' -e "s/^endmodule/  assign tile_enable[0] = 1'b0;\nendmodule/" \
+	  rtl/bc_pipe.sv > $(BC_PIPE)/fault/enable_0/bc_pipe.sv
+	! cmp -s rtl/bc_pipe.sv $(BC_PIPE)/fault/enable_0/bc_pipe.sv
+	printf '%s\n' rtl/bc_stage.sv $(BC_PIPE)/fault/enable_0/bc_pipe.sv tb/bc_pipe_tb.sv > $(BC_PIPE)/fault/enable_0/rtl.f
+	! $(call SIMULATE_FILES,$(BC_PIPE)/fault/enable_0/rtl.f,bc_pipe_tb) > $(BC_PIPE)/fault/enable_0/rtl.log 2>&1
+	grep -m 1 'BC PIPE FAIL cycle [0-9]* bank 0 tile_enable got 0 expected 1' $(BC_PIPE)/fault/enable_0/rtl.log
+
 # CONTINUOUS INTEGRATION
 
 # The tile is the main partition. Its flow stops on a constraint that
@@ -400,11 +429,43 @@ reset-x-top-fault:
 .PHONY: ci-flow ci
 ci-flow: place-tile early-tile early-top
 
-CI_STEPS := model-test function-tile function-top ci-flow equiv-place-tile check-floorplan-tile check-floorplan-top \
-  check-floorplan-fault check-bump-sources bump-sources-fault
+CI_STEPS := model-test function-tile function-top function-bc-pipe function-bc-pipe-fault ramp-counters \
+  ramp-counters-fault ci-flow equiv-place-tile check-floorplan-tile check-floorplan-top check-floorplan-fault \
+  check-bump-sources bump-sources-fault
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
+
+# RAMP COUNTERS
+
+# The ramp controller and the accumulators alone, through ramps and dwells
+# of up to 2^24 - 1 cycles, checked at every boundary against the model's
+# closed form. The bench also counts the counter's borrows into each bit.
+RAMP_COUNTERS := $(VERIF)/ramp_counters
+RAMP_RTL := rtl/profile_pkg.sv rtl/prefix_adder.sv rtl/ramp_ctrl.sv rtl/accum.sv
+
+.PHONY: ramp-counters ramp-counters-fault
+ramp-counters:
+	mkdir -p $(RAMP_COUNTERS)
+	$(PYTHON_ENV) python3 model/ramp_boundaries.py --out $(RAMP_COUNTERS)/boundaries.txt
+	printf '%s\n' $(RAMP_RTL) tb/ramp_ctrl_tb.sv > $(RAMP_COUNTERS)/rtl.f
+	$(call SIMULATE_FILES,$(RAMP_COUNTERS)/rtl.f,ramp_ctrl_tb) +boundaries=$(RAMP_COUNTERS)/boundaries.txt 2>&1 \
+	  | tee $(RAMP_COUNTERS)/rtl.log
+	grep -q 'RAMP COUNTERS PASS' $(RAMP_COUNTERS)/rtl.log
+
+# The run must fail on a controller whose counter loses the borrow into bit 20.
+ramp-counters-fault:
+	mkdir -p $(RAMP_COUNTERS)/fault
+	$(PYTHON_ENV) python3 model/ramp_boundaries.py --out $(RAMP_COUNTERS)/fault/boundaries.txt
+	sed -e "s/remaining     <= remaining_less;/remaining     <= remaining_less + {3'b000, ~|remaining[19:0], 20'h00000};/" \
+	  rtl/ramp_ctrl.sv > $(RAMP_COUNTERS)/fault/ramp_ctrl.sv
+	! cmp -s rtl/ramp_ctrl.sv $(RAMP_COUNTERS)/fault/ramp_ctrl.sv
+	printf '%s\n' $(patsubst rtl/ramp_ctrl.sv,$(RAMP_COUNTERS)/fault/ramp_ctrl.sv,$(RAMP_RTL)) tb/ramp_ctrl_tb.sv \
+	  > $(RAMP_COUNTERS)/fault/rtl.f
+	! $(call SIMULATE_FILES,$(RAMP_COUNTERS)/fault/rtl.f,ramp_ctrl_tb) \
+	  +boundaries=$(RAMP_COUNTERS)/fault/boundaries.txt > $(RAMP_COUNTERS)/fault/rtl.log 2>&1
+	grep -q 'RAMP COUNTERS FAIL' $(RAMP_COUNTERS)/fault/rtl.log
+	grep 'MISMATCH cycle [0-9]* (boundary)' $(RAMP_COUNTERS)/fault/rtl.log
 
 # CLEAN
 

@@ -157,7 +157,7 @@ failing test.
      - die 3,211 and 79,379
      - 15,277 and 28,381
    * - 012
-     - see record
+     - 277718d
      - dds_top
      - ECO hold margin of 10 ps, sign-off of the top
      - +84.5
