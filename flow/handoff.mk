@@ -21,28 +21,84 @@ $(TOP)/views/dds_top.lef $(TOP)/views/dds_top_ss.lib $(TOP)/views/dds_top_tt.lib
 	  VIEW_CORNER=$$corner $(PNR) flow/top/views.tcl 2>&1 | tee $(@D)/views_$$corner.log || exit 1; \
 	done
 
+# HAND-OFF CONSTRAINTS
+
+# The mode SDCs as the timer applied them to the final layout, so that a chip
+# flow can read them without the sign-off command's SDC library. Each level,
+# mode and corner has its own file (dds_top.func.ss.sdc), because the
+# reference pin of the port budgets differs between the corners. The sessions
+# read the parasitics of the level's sign-off run, so that run comes first.
+SDC_MODES := func shift
+SDC_CORNERS := ss ff
+sdc_files = $(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),$(1)/$(2).$(mode).$(corner).sdc))
+
+# $(1) is the level, $(2) its folder.
+define resolve_sdc
+	for mode in $(SDC_MODES); do for corner in $(SDC_CORNERS); do \
+	  name=$(1).$$mode.$$corner; \
+	  HANDOFF_BUILD=$(BUILD) HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$${corner^^} HANDOFF_SDC=constraints/$(1).$$mode.sdc \
+	    HANDOFF_OUT=$(2)/views/$$name.sdc $(PNR) flow/handoff_sdc.tcl > $(2)/views/$$name.log 2>&1 || \
+	    { tail -5 $(2)/views/$$name.log; exit 1; }; \
+	done; done
+endef
+
+.PHONY: handoff-sdc handoff-sdc-tile handoff-sdc-top
+
+handoff-sdc: handoff-sdc-tile handoff-sdc-top
+
+handoff-sdc-tile: $(TILE)/final/dds_tile.odb
+	$(call resolve_sdc,dds_tile,$(TILE))
+
+handoff-sdc-top: $(TOP)/final/dds_top.odb views-tile
+	$(call resolve_sdc,dds_top,$(TOP))
+
+# One session of $(1) at corner $(2) on the SDC $(3), with the table $(4).tsv.
+port_slack = HANDOFF_BUILD=$(BUILD) HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(3) HANDOFF_SLACK=$(4).tsv \
+  $(PNR) flow/port_slack.tcl > $(4).log 2>&1 || { echo "FAIL $(1): session stopped, see $(4).log"; stopped=1; }
+
+# Each written SDC is read back in a fresh session, and so is the committed
+# one, on the same layout and parasitics. Every port's worst setup and hold
+# slack must agree within 0.1 ps. $(1) is the level, $(2) the folder of the
+# written SDCs and $(3) that of the tables.
+define check_sdc
+	stopped=0; mkdir -p $(3); \
+	for mode in $(SDC_MODES); do for corner in $(SDC_CORNERS); do \
+	  name=$(1).$$mode.$$corner; \
+	  $(call port_slack,$(1),$${corner^^},constraints/$(1).$$mode.sdc,$(3)/$$name.committed); \
+	  $(call port_slack,$(1),$${corner^^},$(2)/$$name.sdc,$(3)/$$name.written); \
+	done; done; \
+	$(PYTHON_EXE) scripts/check_sdc.py --level $(1) --written $(2) --tables $(3) && [ $$stopped = 0 ]
+endef
+
 # VIEWS CHECK
 
-# Both levels' Liberty, constraints and session logs, and their LEF against
-# their GDS on the platform's layer map.
+# Both levels' Liberty, constraints and session logs, their LEF against
+# their GDS on the platform's layer map, and the written SDCs against the
+# committed ones.
 PYTHON_EXE ?= python3
 LAYER_MAP := $(PLATFORM)/KLayout/asap7.lyt
 VIEWS_FAULT := $(BUILD)/views_fault
 
 .PHONY: check-views check-views-fault
 
-check-views: gds-tile views-tile gds-top views-top
+check-views: gds-tile views-tile gds-top views-top handoff-sdc
 	status=0; \
 	$(PYTHON_EXE) scripts/check_views.py --level dds_tile --views $(TILE)/views --sdc constraints/dds_tile.func.sdc \
 	  --gds $(TILE)/final/dds_tile.gds --tech $(LAYER_MAP) || status=1; \
 	$(PYTHON_EXE) scripts/check_views.py --level dds_top --views $(TOP)/views --sdc constraints/dds_top.func.sdc \
 	  --gds $(TOP)/final/dds_top.gds --tech $(LAYER_MAP) || status=1; \
+	{ $(call check_sdc,dds_tile,$(TILE)/views,$(TILE)/views/sdc_check); } || status=1; \
+	{ $(call check_sdc,dds_top,$(TOP)/views,$(TOP)/views/sdc_check); } || status=1; \
 	exit $$status
 
 # The check must fail on a copy of the tile's views with a driving cell in
 # the views SDC, an SS library in the FF session, the SS model as the FF one
-# and bc_mute moved one M5 track east in the LEF, onto bc_phase_reset.
-check-views-fault: gds-tile views-tile
+# and bc_mute moved one M5 track east in the LEF, onto bc_phase_reset. The
+# constraints check must fail on a written SDC that still sources the
+# sign-off's SDC library, and on one whose bc_mute budget is 15 ps longer.
+SDC_FAULT := $(BUILD)/sdc_fault
+
+check-views-fault: gds-tile views-tile handoff-sdc-tile
 	rm -rf $(VIEWS_FAULT)
 	mkdir -p $(VIEWS_FAULT)
 	cp $(TILE)/views/dds_tile.views.sdc $(TILE)/views/views_*.log $(TILE)/views/dds_tile_*.lib $(VIEWS_FAULT)/
@@ -62,6 +118,21 @@ check-views-fault: gds-tile views-tile
 	grep -q 'GDS pin shape .* on M5 is no LEF pin' $(VIEWS_FAULT)/check.log
 	grep -q 'LEF pin bc_mute has no GDS label' $(VIEWS_FAULT)/check.log
 	tail -1 $(VIEWS_FAULT)/check.log
+	rm -rf $(SDC_FAULT)
+	mkdir -p $(SDC_FAULT)/sourced $(SDC_FAULT)/budget
+	cp $(call sdc_files,$(TILE)/views,dds_tile) $(SDC_FAULT)/sourced/
+	cp $(call sdc_files,$(TILE)/views,dds_tile) $(SDC_FAULT)/budget/
+	cat tests/cases/sdc_sourced.sdc $(TILE)/views/dds_tile.func.ss.sdc > $(SDC_FAULT)/sourced/dds_tile.func.ss.sdc
+	! { $(call check_sdc,dds_tile,$(SDC_FAULT)/sourced,$(SDC_FAULT)/sourced/tables); } > $(SDC_FAULT)/sourced.log
+	grep -q 'dds_tile.func.ss.sdc line 3 names /opt' $(SDC_FAULT)/sourced.log
+	grep -q 'dds_tile.func.ss.sdc line 3 sources a file' $(SDC_FAULT)/sourced.log
+	tail -1 $(SDC_FAULT)/sourced.log
+	sed -e 's/^set_input_delay 250\.000000 \(.* -max .*\[get_ports {bc_mute}\]\)$$/set_input_delay 265.000000 \1/' \
+	  $(TILE)/views/dds_tile.func.ss.sdc > $(SDC_FAULT)/budget/dds_tile.func.ss.sdc
+	! cmp -s $(TILE)/views/dds_tile.func.ss.sdc $(SDC_FAULT)/budget/dds_tile.func.ss.sdc
+	! { $(call check_sdc,dds_tile,$(SDC_FAULT)/budget,$(SDC_FAULT)/budget/tables); } > $(SDC_FAULT)/budget.log
+	grep -q 'func SS: bc_mute setup slack .* 15.0000 ps apart' $(SDC_FAULT)/budget.log
+	tail -1 $(SDC_FAULT)/budget.log
 
 # LANE ALIGNMENT
 
@@ -113,8 +184,7 @@ handoff: gds-tile views-tile gds-top views-top check-views lane-alignment
 	cp $(TOP)/final/dds_top.gds $(TOP)/final/dds_top.v $(TOP)/final/dds_top_*.spef $(HANDOFF)/
 	cp $(TOP)/views/dds_top.lef $(TOP)/views/dds_top_ss.lib $(TOP)/views/dds_top_tt.lib \
 	  $(TOP)/views/dds_top_ff.lib $(HANDOFF)/
-	cp constraints/dds_tile.func.sdc constraints/dds_tile.shift.sdc constraints/dds_top.func.sdc \
-	  constraints/dds_top.shift.sdc $(HANDOFF)/
+	cp $(call sdc_files,$(TILE)/views,dds_tile) $(call sdc_files,$(TOP)/views,dds_top) $(HANDOFF)/
 	cp $(FLAT)/timing_SS.rpt $(HANDOFF)/dds_top_flat_timing_SS.rpt
 	cp $(FLAT)/timing_FF.rpt $(HANDOFF)/dds_top_flat_timing_FF.rpt
 	cp $(LANE_ALIGNMENT)/lane_alignment.txt $(HANDOFF)/dds_top_lane_alignment.txt
@@ -127,10 +197,11 @@ handoff: gds-tile views-tile gds-top views-top check-views lane-alignment
 # own checks of the targets that sign-off does not measure, each of those
 # checks once on a bad input, and the hand-off views.
 OWN_CHECKS := utilization-tile vt-share-tile equiv-tile equiv-top scan-shift-tile scan-shift-top reset-x-tile \
-  reset-x-top flat-timing skew-tiles ir-levels check-channels-top
+  reset-x-top flat-timing skew-tiles ir-levels check-channels-top function-bc-pipe ramp-counters
 
 FAULT_CHECKS := equiv-top-fault scan-shift-tile-fault reset-x-tile-fault reset-x-top-fault flat-timing-fault \
-  skew-tiles-fault ir-levels-fault check-channels-top-fault check-views-fault lane-alignment-fault bump-sources-fault
+  skew-tiles-fault ir-levels-fault check-channels-top-fault check-views-fault lane-alignment-fault bump-sources-fault \
+  function-bc-pipe-fault ramp-counters-fault
 
 .PHONY: signoff
 signoff:
