@@ -167,3 +167,14 @@ failing test.
      - 0
      - die 79,379
      - 29,294
+   * - 013
+     - cd17888
+     - dds_top
+     - unit benches of the broadcast pipeline and the ramp counters
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - survivor caught by a unit bench
