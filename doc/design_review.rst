@@ -143,3 +143,58 @@ Second round
        new-profile sample. A profile with RESTART starts at its start
        phase, any other at 0.
      - ``test=alignment`` (trigger and sync together)
+
+After release 1.0
+-----------------
+
+These cases were open at release 1.0. They come from its run records and
+from reading its hand-off as a chip flow would.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 4
+     - The hand-off SDCs sourced a procedure of the sign-off command's SDC
+       library for every port budget, so a chip flow without that library
+       could not read them.
+     - medium
+     - ``make handoff`` writes each mode's constraints at each corner as
+       the timer applied them to the final layout, with every budget
+       against its clock and reference pin.
+     - ``check-views`` (every port's slack against the committed SDC's,
+       within 0.1 ps) and its fault run
+   * - 5
+     - Stage B bank 0's enable stuck at 1 keeps tile 0 clocked while the
+       others are stopped. No port of the top shows it, so the mutant
+       survived every top bench run.
+     - low
+     - None in the design. A unit bench of the broadcast pipeline checks
+       every bank's outputs in every cycle.
+     - ``function-bc-pipe`` and its fault run with the enable stuck at 1
+       and at 0 (run 013)
+   * - 6
+     - The segment counter's borrows into bits 19 to 23 were never
+       simulated, so a lost borrow there would pass every bench run.
+     - medium
+     - None in the design. A unit bench of the controller runs segments of
+       up to 2^24 - 1 cycles against the model.
+     - ``ramp-counters`` and its fault run with the borrow into bit 20 lost
+       (run 013)
+   * - 7
+     - The top kept +4.0 ps of hold at FF on ``reg_wdata[0]``, because the
+       ECO stage repaired extracted hold only below 3 ps.
+     - low
+     - The ECO stage holds hold to 10 ps on extracted wires.
+     - sign-off hold at FF, +9.3 ps (run 012)
+   * - 8
+     - The DRC deck checks a sample of the top's 876 windows in each draw,
+       so most windows over the tile row were never checked.
+     - low
+     - Further draws, each on the final layout.
+     - the DRC draws of run 014, which leave some windows unchecked

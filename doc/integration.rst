@@ -41,8 +41,11 @@ checkout with changes.
      - final netlist
    * - ``dds_top_ss.spef``, ``dds_top_tt.spef``, ``dds_top_ff.spef``
      - extracted parasitics
-   * - ``dds_top.func.sdc``, ``dds_top.shift.sdc``
-     - constraints of the functional and the scan shift mode
+   * - ``dds_top.func.ss.sdc``, ``dds_top.func.ff.sdc``
+     - constraints of the functional mode at SS and at FF, as the timer
+       applied them to the final layout
+   * - ``dds_top.shift.ss.sdc``, ``dds_top.shift.ff.sdc``
+     - the same for the scan shift mode
    * - ``dds_top_flat_timing_SS.rpt``, ``dds_top_flat_timing_FF.rpt``
      - flat timing of the broadcast, mute and phase reset into all 16 tiles
    * - ``dds_top_lane_alignment.txt``
@@ -62,6 +65,10 @@ Before gathering, ``make check-views`` checks at both levels that:
   and each pin's label lies on one of its rectangles
 - the LEF size is the GDS boundary, and the LEF obstructions cover every
   drawn metal shape of the GDS
+- each written SDC sources no file, and read back in a fresh timer session
+  with the final netlist and parasitics it gives every port the same worst
+  setup and hold slack at SS and FF as the committed constraints, within
+  0.1 ps
 
 Outline
 -------
@@ -302,10 +309,16 @@ The constraints leave these outside any budget:
 - In the functional mode ``scan_en`` and ``test_mode`` are held at 0, so
   the timing models have no arcs on them.
 
-The mode SDCs set their budgets through ``at_mean_arrival``, a procedure of
-the sign-off command's SDC library. A chip flow without it must give the
-same delays against ``clk`` and ``reg_clk`` with the macro's port register
-latency.
+A chip flow reads the hand-off SDCs as they are. Each budget is given
+against its clock with a ``-reference_pin``, the port register nearest the
+mean clock arrival at that corner, so the files need no procedure and no
+clock-tree measurement of their own. The pin differs between the corners,
+so each corner has its own file: ``dds_top.func.ss.sdc`` goes with the SS
+Liberty and parasitics, ``dds_top.func.ff.sdc`` with the FF views, and the
+shift files likewise. They are in ps, and they also set the port drivers,
+the loads, the 5% derates and the propagated clocks. The project's own mode
+SDCs compute the same budgets through ``at_mean_arrival``, a procedure of
+the sign-off command's SDC library, which a chip flow does not need.
 
 .. list-table::
    :header-rows: 1

@@ -407,6 +407,10 @@ Clocks
 - Skew between registers of any two tiles is at most 100 ps at every
   corner, measured flat.
 - ``reg_clk`` has a small local tree at ``reg_if``.
+- Hold is repaired after the tree and on global routes, and at both levels
+  again on the extracted wires of the routed layout, to 10 ps at both
+  corners. The estimates of global routing read some hold paths up to 10 ps
+  better than the extraction does.
 
 Scan
 ----
