@@ -178,3 +178,25 @@ failing test.
      - n/a
      - n/a
      - survivor caught by a unit bench
+   * - 015
+     - 5c8eef7
+     - both
+     - make signoff from a clean checkout, SIGNOFF PASS at both levels
+     - tile +42.9, top +84.5
+     - 0
+     - tile +13.6, top +9.3
+     - 0
+     - 0
+     - die 3,211 and 79,379
+     - 15,277 and 29,294
+   * - 016
+     - 5c8eef7
+     - both
+     - signoff run --release, SIGNOFF PASS at both levels (release 1.0.1)
+     - tile +42.9, top +84.5
+     - 0
+     - tile +13.6, top +9.3
+     - 0
+     - 0
+     - die 3,211 and 79,379
+     - 15,277 and 29,294
