@@ -197,4 +197,5 @@ from reading its hand-off as a chip flow would.
        so most windows over the tile row were never checked.
      - low
      - Further draws, each on the final layout.
-     - the DRC draws of run 014, which leave some windows unchecked
+     - 24 DRC draws of run 014, which checked 668 of the 876 windows and
+       left 208 over the tiles and at the ends of the strip

@@ -13,8 +13,10 @@ interface, and the arithmetic, resets and latency in the Yungas-DDS
 specification. These notes give what is needed to place the macro, connect
 it and sign it off in the chip.
 
-Figures name the run that made them. Run 010 is ``make signoff`` from a
-clean checkout of the layouts of release 1.0.
+Figures name the run that made them. Run 015 is ``make signoff`` from a
+clean checkout of release 1.0.1, and run 010 that of release 1.0. The two
+layouts differ only in the top's hold buffers (run 012), so figures of the
+outline, the pins, the clocks and the tile from run 010 stand for 1.0.1.
 
 Views
 -----
@@ -204,12 +206,12 @@ drops add: 0.5% in the tile and 2.5% at the top.
 ====================================== ============== =========
 figure                                 value          run
 ====================================== ============== =========
-power at the workload, TT              125.3 mW       010
-of it in the 16 tiles                  114.7 mW       010
+power at the workload, TT              125.4 mW       015
+of it in the 16 tiles                  114.7 mW       015
 one tile at the workload, TT           7.17 mW        010
-static drop in the tile, VDD and VSS   0.32%, 0.33%   010
-static drop at the top, VDD and VSS    1.40%, 1.32%   010
-static drop of both levels, the same   1.73%, 1.65%   010
+static drop in the tile, VDD and VSS   0.32%, 0.33%   015
+static drop at the top, VDD and VSS    1.40%, 1.32%   015
+static drop of both levels, the same   1.73%, 1.65%   015
 ====================================== ============== =========
 
 The workload is the top testbench's sustained chirp, which also measures the
@@ -247,8 +249,8 @@ chip needs no relation between the two.
      - 10 ps
      - no timing model
 
-Clock skew between the registers of any two tiles was 11.9, 10.7 and
-10.6 ps at SS, TT and FF, against 100 ps (run 010, flat). The port
+Clock skew between the registers of any two tiles was 11.8, 10.7 and
+10.6 ps at SS, TT and FF, against 100 ps (run 015, flat). The port
 registers sat within 16 ps of their mean clock arrival (run 010).
 
 Port budgets
@@ -328,23 +330,26 @@ the sign-off command's SDC library, which a chip flow does not need.
      - value
      - run
    * - setup slack at SS, 5% OCV
-     - +84.1 ps
-     - 010
+     - +84.5 ps
+     - 015
    * - hold slack, worst corner
-     - +4.0 ps at FF, on ``reg_wdata[0]``
-     - 010
+     - +9.3 ps at FF, on a scan input inside stage B
+     - 015
+   * - hold slack of the ports, worst corner
+     - +13.7 ps at FF, on ``reg_wdata[19]``
+     - 015
    * - flat broadcast, mute and phase reset into all 16 tiles, SS
      - setup +621 ps, hold +128 ps
-     - 010
+     - 015
    * - the same at FF
      - setup +800 ps, hold +54 ps
-     - 010
+     - 015
    * - tile setup slack at SS
      - +42.9 ps
-     - 010
+     - 015
    * - tile hold slack, worst corner
      - +13.6 ps
-     - 010
+     - 015
 
 Resets
 ------
@@ -432,8 +437,9 @@ Not checked
 - Only static drop was analysed, with the bump pattern above. Power was
   analysed at TT only.
 - The DRC deck checks a sample of each die's windows. Four draws covered
-  all 40 of the tile's windows, and six covered 366 of the top's 876 (run
-  010). The kit has no antenna rules.
+  all 40 of the tile's windows (run 010), and 24 draws covered 668 of the
+  top's 876 (run 014). The 208 that no draw reached lie over the tiles and
+  at the ends of the control strip. The kit has no antenna rules.
 - The lane-alignment results file is made from a simulation of the RTL.
 - The views check compares the metal layers of the LEF and the GDS, not
   their cut layers.

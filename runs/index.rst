@@ -178,6 +178,17 @@ failing test.
      - n/a
      - n/a
      - survivor caught by a unit bench
+   * - 014
+     - 277718d
+     - dds_top
+     - 24 DRC draws on the layout of run 012
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 668 of 876 windows
    * - 015
      - 5c8eef7
      - both
