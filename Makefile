@@ -6,8 +6,25 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 BUILD := build
-TILE := $(BUILD)/dds_tile
-TOP := $(BUILD)/dds_top
+
+# SPEED GRADE
+
+# GRADE=1250 builds the 1,250 MHz grade from the same sources, in folders and
+# configurations of its own. Scan shift is the same at both grades, so its
+# constraints are shared.
+GRADE ?=
+SUFFIX := $(if $(GRADE),_$(GRADE))
+export GRADE
+
+TILE := $(BUILD)/dds_tile$(SUFFIX)
+TOP := $(BUILD)/dds_top$(SUFFIX)
+TILE_CONFIG := signoff/dds_tile$(SUFFIX).toml
+TOP_CONFIG := signoff/dds_top$(SUFFIX).toml
+mode_sdc = constraints/$(1)$(if $(filter func,$(2)),$(SUFFIX)).$(2).sdc
+TILE_SDC := $(call mode_sdc,dds_tile,func)
+TOP_SDC := $(call mode_sdc,dds_top,func)
+TILE_SETTINGS := flow/tile/settings.tcl $(wildcard flow/tile/settings$(SUFFIX).tcl)
+TOP_SETTINGS := flow/top/settings.tcl $(wildcard flow/top/settings$(SUFFIX).tcl)
 
 # SOURCES
 
@@ -68,29 +85,29 @@ gds-tile: $(TILE)/final/dds_tile.gds
 views-tile: $(TILE)/views/dds_tile.lef $(TILE)/views/dds_tile_ss.lib $(TILE)/views/dds_tile_tt.lib $(TILE)/views/dds_tile_ff.lib
 picture-tile: $(TILE)/place/dds_tile.png $(TILE)/final/dds_tile.png
 
-$(TILE)/synth/inputs.sha: $(TILE_RTL) tools/synth.tcl constraints/dds_tile.func.sdc FORCE
+$(TILE)/synth/inputs.sha: $(TILE_RTL) tools/synth.tcl $(TILE_SDC) FORCE
 	$(call stamp,$(SYNTHESIZE))
 
 $(TILE)/synth/dds_tile.v: $(TILE)/synth/inputs.sha
 	printf '%s\n' $(TILE_RTL) > $(@D)/files.f
-	$(SYNTHESIZE) dds_tile $(@D) constraints/dds_tile.func.sdc $(@D)/files.f 2>&1 | tee $(@D)/synth.log
+	$(SYNTHESIZE) dds_tile $(@D) $(TILE_SDC) $(@D)/files.f 2>&1 | tee $(@D)/synth.log
 
-$(TILE)/floorplan/inputs.sha: $(TILE)/synth/dds_tile.v constraints/dds_tile.func.sdc $(FLOW_COMMON) \
-    flow/tile/settings.tcl flow/tile/floorplan.tcl flow/tile/pins.tcl flow/tile/grid.tcl FORCE
+$(TILE)/floorplan/inputs.sha: $(TILE)/synth/dds_tile.v $(TILE_SDC) $(FLOW_COMMON) \
+    $(TILE_SETTINGS) flow/tile/floorplan.tcl flow/tile/pins.tcl flow/tile/grid.tcl FORCE
 	$(call stamp,$(PNR))
 
 $(TILE)/floorplan/dds_tile.odb: $(TILE)/floorplan/inputs.sha
 	$(PNR) flow/tile/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
 
-$(TILE)/place/inputs.sha: $(TILE)/floorplan/dds_tile.odb constraints/dds_tile.func.sdc $(FLOW_COMMON) \
-    flow/tile/settings.tcl flow/tile/place.tcl FORCE
+$(TILE)/place/inputs.sha: $(TILE)/floorplan/dds_tile.odb $(TILE_SDC) $(FLOW_COMMON) \
+    $(TILE_SETTINGS) flow/tile/place.tcl FORCE
 	$(call stamp,$(PNR))
 
 $(TILE)/place/dds_tile.odb: $(TILE)/place/inputs.sha
 	$(PNR) flow/tile/place.tcl 2>&1 | tee $(@D)/place.log
 
 # From the clock tree on, each stage loads the slow and the fast corner.
-TILE_LATE := $(FLOW_COMMON) flow/tile/settings.tcl flow/tile/common.tcl constraints/dds_tile.func.sdc
+TILE_LATE := $(FLOW_COMMON) $(TILE_SETTINGS) flow/tile/common.tcl $(TILE_SDC)
 
 $(TILE)/cts/inputs.sha: $(TILE)/place/dds_tile.odb $(TILE_LATE) flow/tile/cts.tcl FORCE
 	$(call stamp,$(PNR))
@@ -134,12 +151,12 @@ $(TILE)/final/dds_tile.gds: $(TILE)/final/gds_inputs.sha
 # constraints without the port drivers, which would otherwise be counted into
 # every arc.
 $(TILE)/views/inputs.sha: $(TILE)/final/dds_tile.odb $(TILE)/final/dds_tile_ss.spef $(TILE)/final/dds_tile_tt.spef \
-    $(TILE)/final/dds_tile_ff.spef constraints/dds_tile.func.sdc flow/kit.tcl flow/tile/settings.tcl flow/tile/views.tcl FORCE
+    $(TILE)/final/dds_tile_ff.spef $(TILE_SDC) flow/kit.tcl $(TILE_SETTINGS) flow/tile/views.tcl FORCE
 	$(call stamp,$(PNR))
 
 $(TILE)/views/dds_tile.lef $(TILE)/views/dds_tile_ss.lib $(TILE)/views/dds_tile_tt.lib $(TILE)/views/dds_tile_ff.lib &: \
     $(TILE)/views/inputs.sha
-	grep -v set_driving_cell constraints/dds_tile.func.sdc > $(@D)/dds_tile.views.sdc
+	grep -v set_driving_cell $(TILE_SDC) > $(@D)/dds_tile.views.sdc
 	for corner in SS TT FF; do \
 	  VIEW_CORNER=$$corner $(PNR) flow/tile/views.tcl 2>&1 | tee $(@D)/views_$$corner.log || exit 1; \
 	done
@@ -153,7 +170,7 @@ $(TILE)/final/dds_tile.png: $(TILE)/final/dds_tile.def flow/picture.tcl
 	  openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(@D)/picture.log
 
 early-tile: $(TILE)/place/dds_tile.odb
-	signoff run signoff/dds_tile.toml --early $(TILE)/place/dds_tile.def
+	signoff run $(TILE_CONFIG) --early $(TILE)/place/dds_tile.def
 
 # Equivalence of the placed netlist (for CI) and of the final one with the RTL.
 equiv-place-tile: $(TILE)/place/dds_tile.odb
@@ -178,7 +195,7 @@ SIGNOFF_FLAGS ?=
 
 signoff-tile: $(TILE)/final/dds_tile.def $(TILE)/final/dds_tile.gds views-tile
 	status=0; \
-	signoff run signoff/dds_tile.toml $(SIGNOFF_FLAGS) --out $(TILE)/signoff || status=1; \
+	signoff run $(TILE_CONFIG) $(SIGNOFF_FLAGS) --out $(TILE)/signoff || status=1; \
 	$(MAKE) --no-print-directory utilization-tile || status=1; \
 	$(MAKE) --no-print-directory vt-share-tile || status=1; \
 	exit $$status
@@ -192,23 +209,23 @@ floorplan-top: $(TOP)/floorplan/dds_top.odb
 place-top: $(TOP)/place/dds_top.odb
 picture-top: $(TOP)/place/dds_top.png
 
-$(TOP)/synth/inputs.sha: $(TOP_RTL) tools/synth.tcl constraints/dds_top.func.sdc FORCE
+$(TOP)/synth/inputs.sha: $(TOP_RTL) tools/synth.tcl $(TOP_SDC) FORCE
 	$(call stamp,$(SYNTHESIZE))
 
 $(TOP)/synth/dds_top.v: $(TOP)/synth/inputs.sha
 	printf '%s\n' $(TOP_RTL) > $(@D)/files.f
-	$(SYNTHESIZE) dds_top $(@D) constraints/dds_top.func.sdc $(@D)/files.f dds_tile 2>&1 | tee $(@D)/synth.log
+	$(SYNTHESIZE) dds_top $(@D) $(TOP_SDC) $(@D)/files.f dds_tile 2>&1 | tee $(@D)/synth.log
 
 $(TOP)/floorplan/inputs.sha: $(TOP)/synth/dds_top.v $(TILE)/views/dds_tile.lef $(TILE)/views/dds_tile_ss.lib \
-    constraints/dds_top.func.sdc $(FLOW_COMMON) \
-    flow/top/settings.tcl flow/top/floorplan.tcl flow/top/pins.tcl flow/top/fences.tcl flow/top/grid.tcl FORCE
+    $(TOP_SDC) $(FLOW_COMMON) \
+    $(TOP_SETTINGS) flow/top/floorplan.tcl flow/top/pins.tcl flow/top/fences.tcl flow/top/grid.tcl FORCE
 	$(call stamp,$(PNR))
 
 $(TOP)/floorplan/dds_top.odb: $(TOP)/floorplan/inputs.sha
 	$(PNR) flow/top/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
 
 $(TOP)/place/inputs.sha: $(TOP)/floorplan/dds_top.odb $(TILE)/views/dds_tile_ss.lib \
-    constraints/dds_top.func.sdc $(FLOW_COMMON) flow/top/settings.tcl flow/top/place.tcl FORCE
+    $(TOP_SDC) $(FLOW_COMMON) $(TOP_SETTINGS) flow/top/place.tcl FORCE
 	$(call stamp,$(PNR))
 
 $(TOP)/place/dds_top.odb: $(TOP)/place/inputs.sha
@@ -220,7 +237,7 @@ $(TOP)/place/dds_top.png: $(TOP)/place/dds_top.odb $(TILE)/views/dds_tile.lef fl
 	  openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(@D)/picture.log
 
 early-top: $(TOP)/place/dds_top.odb views-tile
-	signoff run signoff/dds_top.toml --early $(TOP)/place/dds_top.def
+	signoff run $(TOP_CONFIG) --early $(TOP)/place/dds_top.def
 
 # Equivalence of the final netlist with the RTL, the 16 tiles as black boxes.
 # The tile's source gives only the ports of the box.
@@ -261,10 +278,10 @@ FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: function-tile function-top
 function-tile:
-	signoff run signoff/dds_tile.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/dds_tile.function
+	signoff run $(TILE_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/dds_tile$(SUFFIX).function
 
 function-top:
-	signoff run signoff/dds_top.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/dds_top.function
+	signoff run $(TOP_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/dds_top$(SUFFIX).function
 
 # FLOORPLAN TARGETS
 
@@ -292,7 +309,7 @@ check-floorplan-fault: $(TOP)/place/dds_top.odb
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CELL_MODELS := $(wildcard $(KIT_MODELS)/asap7sc7p5t_*.v) $(KIT_MODELS)/empty.v
 KIT_GATE_MODEL := $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
-VERIF := $(BUILD)/verif
+VERIF := $(BUILD)/verif$(SUFFIX)
 
 .PHONY: scan-shift-tile scan-shift-tile-fault reset-x-tile reset-x-tile-fault reset-x-top reset-x-top-fault
 
@@ -431,7 +448,9 @@ ci-flow: place-tile early-tile early-top
 
 CI_STEPS := model-test function-tile function-top function-bc-pipe function-bc-pipe-fault ramp-counters \
   ramp-counters-fault ci-flow equiv-place-tile check-floorplan-tile check-floorplan-top check-floorplan-fault \
-  check-bump-sources bump-sources-fault
+  check-bump-sources bump-sources-fault check-grade-benches check-grade-benches-fault \
+  function-tile@1250 function-top@1250 ci-flow@1250 equiv-place-tile@1250 check-floorplan-tile@1250 \
+  check-floorplan-top@1250 check-bump-sources@1250
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -475,3 +494,4 @@ clean:
 
 include flow/top.mk
 include flow/handoff.mk
+include flow/grades.mk

@@ -3,20 +3,20 @@
 # GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels,
 # the flat timing reports and the lane-alignment results, gathered from the
 # final layouts into one folder with a manifest.
-HANDOFF := $(BUILD)/handoff
+HANDOFF := $(BUILD)/handoff$(SUFFIX)
 
 .PHONY: views-top handoff
 
 views-top: $(TOP)/views/dds_top.lef $(TOP)/views/dds_top_ss.lib $(TOP)/views/dds_top_tt.lib $(TOP)/views/dds_top_ff.lib
 
 $(TOP)/views/inputs.sha: $(TOP)/final/dds_top.odb $(TOP)/final/dds_top_ss.spef $(TOP)/final/dds_top_tt.spef \
-    $(TOP)/final/dds_top_ff.spef constraints/dds_top.func.sdc flow/kit.tcl flow/top/settings.tcl flow/top/views.tcl \
+    $(TOP)/final/dds_top_ff.spef $(TOP_SDC) flow/kit.tcl $(TOP_SETTINGS) flow/top/views.tcl \
     $(TILE)/views/dds_tile_ss.lib $(TILE)/views/dds_tile_tt.lib $(TILE)/views/dds_tile_ff.lib FORCE
 	$(call stamp,$(PNR))
 
 $(TOP)/views/dds_top.lef $(TOP)/views/dds_top_ss.lib $(TOP)/views/dds_top_tt.lib $(TOP)/views/dds_top_ff.lib &: \
     $(TOP)/views/inputs.sha
-	grep -v set_driving_cell constraints/dds_top.func.sdc > $(@D)/dds_top.views.sdc
+	grep -v set_driving_cell $(TOP_SDC) > $(@D)/dds_top.views.sdc
 	for corner in SS TT FF; do \
 	  VIEW_CORNER=$$corner $(PNR) flow/top/views.tcl 2>&1 | tee $(@D)/views_$$corner.log || exit 1; \
 	done
@@ -35,8 +35,9 @@ sdc_files = $(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),$(1)/$(2
 # $(1) is the level, $(2) its folder.
 define resolve_sdc
 	for mode in $(SDC_MODES); do for corner in $(SDC_CORNERS); do \
-	  name=$(1).$$mode.$$corner; \
-	  HANDOFF_BUILD=$(BUILD) HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$${corner^^} HANDOFF_SDC=constraints/$(1).$$mode.sdc \
+	  name=$(1).$$mode.$$corner; sdc=constraints/$(1).$$mode.sdc; \
+	  [ $$mode = func ] && sdc=$(call mode_sdc,$(1),func); \
+	  HANDOFF_BUILD=$(BUILD) HANDOFF_SUFFIX=$(SUFFIX) HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$${corner^^} HANDOFF_SDC=$$sdc \
 	    HANDOFF_OUT=$(2)/views/$$name.sdc $(PNR) flow/handoff_sdc.tcl > $(2)/views/$$name.log 2>&1 || \
 	    { tail -5 $(2)/views/$$name.log; exit 1; }; \
 	done; done
@@ -53,7 +54,7 @@ handoff-sdc-top: $(TOP)/final/dds_top.odb views-tile
 	$(call resolve_sdc,dds_top,$(TOP))
 
 # One session of $(1) at corner $(2) on the SDC $(3), with the table $(4).tsv.
-port_slack = HANDOFF_BUILD=$(BUILD) HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(3) HANDOFF_SLACK=$(4).tsv \
+port_slack = HANDOFF_BUILD=$(BUILD) HANDOFF_SUFFIX=$(SUFFIX) HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(3) HANDOFF_SLACK=$(4).tsv \
   $(PNR) flow/port_slack.tcl > $(4).log 2>&1 || { echo "FAIL $(1): session stopped, see $(4).log"; stopped=1; }
 
 # Each written SDC is read back in a fresh session, and so is the committed
@@ -63,8 +64,9 @@ port_slack = HANDOFF_BUILD=$(BUILD) HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) HANDO
 define check_sdc
 	stopped=0; mkdir -p $(3); \
 	for mode in $(SDC_MODES); do for corner in $(SDC_CORNERS); do \
-	  name=$(1).$$mode.$$corner; \
-	  $(call port_slack,$(1),$${corner^^},constraints/$(1).$$mode.sdc,$(3)/$$name.committed); \
+	  name=$(1).$$mode.$$corner; sdc=constraints/$(1).$$mode.sdc; \
+	  [ $$mode = func ] && sdc=$(call mode_sdc,$(1),func); \
+	  $(call port_slack,$(1),$${corner^^},$$sdc,$(3)/$$name.committed); \
 	  $(call port_slack,$(1),$${corner^^},$(2)/$$name.sdc,$(3)/$$name.written); \
 	done; done; \
 	$(PYTHON_EXE) scripts/check_sdc.py --level $(1) --written $(2) --tables $(3) && [ $$stopped = 0 ]
@@ -77,15 +79,15 @@ endef
 # committed ones.
 PYTHON_EXE ?= python3
 LAYER_MAP := $(PLATFORM)/KLayout/asap7.lyt
-VIEWS_FAULT := $(BUILD)/views_fault
+VIEWS_FAULT := $(BUILD)/views_fault$(SUFFIX)
 
 .PHONY: check-views check-views-fault
 
 check-views: gds-tile views-tile gds-top views-top handoff-sdc
 	status=0; \
-	$(PYTHON_EXE) scripts/check_views.py --level dds_tile --views $(TILE)/views --sdc constraints/dds_tile.func.sdc \
+	$(PYTHON_EXE) scripts/check_views.py --level dds_tile --views $(TILE)/views --sdc $(TILE_SDC) \
 	  --gds $(TILE)/final/dds_tile.gds --tech $(LAYER_MAP) || status=1; \
-	$(PYTHON_EXE) scripts/check_views.py --level dds_top --views $(TOP)/views --sdc constraints/dds_top.func.sdc \
+	$(PYTHON_EXE) scripts/check_views.py --level dds_top --views $(TOP)/views --sdc $(TOP_SDC) \
 	  --gds $(TOP)/final/dds_top.gds --tech $(LAYER_MAP) || status=1; \
 	{ $(call check_sdc,dds_tile,$(TILE)/views,$(TILE)/views/sdc_check); } || status=1; \
 	{ $(call check_sdc,dds_top,$(TOP)/views,$(TOP)/views/sdc_check); } || status=1; \
@@ -96,7 +98,7 @@ check-views: gds-tile views-tile gds-top views-top handoff-sdc
 # and bc_mute moved one M5 track east in the LEF, onto bc_phase_reset. The
 # constraints check must fail on a written SDC that still sources the
 # sign-off's SDC library, and on one whose bc_mute budget is 15 ps longer.
-SDC_FAULT := $(BUILD)/sdc_fault
+SDC_FAULT := $(BUILD)/sdc_fault$(SUFFIX)
 
 check-views-fault: gds-tile views-tile handoff-sdc-tile
 	rm -rf $(VIEWS_FAULT)
@@ -108,7 +110,7 @@ check-views-fault: gds-tile views-tile handoff-sdc-tile
 	awk '$$1 == "PIN" { pin = $$2 } pin == "bc_mute" && $$1 == "RECT" { $$2 += 0.192; $$4 += 0.192; pin = "" } { print }' \
 	  $(TILE)/views/dds_tile.lef > $(VIEWS_FAULT)/dds_tile.lef
 	! cmp -s $(TILE)/views/dds_tile.lef $(VIEWS_FAULT)/dds_tile.lef
-	! $(PYTHON_EXE) scripts/check_views.py --level dds_tile --views $(VIEWS_FAULT) --sdc constraints/dds_tile.func.sdc \
+	! $(PYTHON_EXE) scripts/check_views.py --level dds_tile --views $(VIEWS_FAULT) --sdc $(TILE_SDC) \
 	  --gds $(TILE)/final/dds_tile.gds --tech $(LAYER_MAP) > $(VIEWS_FAULT)/check.log
 	grep -q 'dds_tile.views.sdc sets a driving cell' $(VIEWS_FAULT)/check.log
 	grep -q 'views_FF.log reads asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib, a library of SS' $(VIEWS_FAULT)/check.log
@@ -203,6 +205,9 @@ FAULT_CHECKS := equiv-top-fault scan-shift-tile-fault reset-x-tile-fault reset-x
   skew-tiles-fault ir-levels-fault check-channels-top-fault check-views-fault lane-alignment-fault bump-sources-fault \
   function-bc-pipe-fault ramp-counters-fault
 
+# Both speed grades, one after the other, then the checks between them.
+GRADE_STEPS := signoff-tile signoff-top $(OWN_CHECKS) $(FAULT_CHECKS) handoff
+
 .PHONY: signoff
 signoff:
-	scripts/run_steps.sh signoff-tile signoff-top $(OWN_CHECKS) $(FAULT_CHECKS) handoff
+	scripts/run_steps.sh $(GRADE_STEPS) $(addsuffix @1250,$(GRADE_STEPS)) check-grade-outline check-grade-outline-fault

@@ -11,12 +11,13 @@ set build $::env(HANDOFF_BUILD)
 set level $::env(HANDOFF_LEVEL)
 set corner $::env(HANDOFF_CORNER)
 set constraints $::env(HANDOFF_SDC)
+set suffix $::env(HANDOFF_SUFFIX)        ;# speed grade, empty at 1,000 MHz
 
-set layout $build/$level/final/$level.odb
-set parasitics $build/$level/signoff/parasitics/$corner.spef
+set layout $build/$level$suffix/final/$level.odb
+set parasitics $build/$level$suffix/signoff/parasitics/$corner.spef
 set macro_libraries {}
 if {$level eq "dds_top"} {
-  set macro_libraries [list $build/dds_tile/views/dds_tile_[string tolower $corner].lib]
+  set macro_libraries [list $build/dds_tile$suffix/views/dds_tile_[string tolower $corner].lib]
 }
 
 foreach path [concat $layout $parasitics $constraints $macro_libraries] {

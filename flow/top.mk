@@ -3,7 +3,7 @@
 .PHONY: cts-top route-top eco-top final-top gds-top picture-top-final check-channels-top signoff-top
 
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
-TOP_LATE := $(FLOW_COMMON) flow/top/settings.tcl flow/top/common.tcl constraints/dds_top.func.sdc \
+TOP_LATE := $(FLOW_COMMON) $(TOP_SETTINGS) flow/top/common.tcl $(TOP_SDC) \
   $(TILE)/views/dds_tile_ss.lib $(TILE)/views/dds_tile_ff.lib
 
 cts-top: $(TOP)/cts/dds_top.odb
@@ -64,8 +64,8 @@ STA := sta -no_splash -threads $(THREADS) -exit
 FLAT_TIMER ?= $(STA)
 
 # Flat timing reads the netlists and parasitics of both levels' sign-off runs.
-FLAT_RUNS := FLAT_TOP_RUN=$(TOP)/signoff FLAT_TILE_RUN=$(TILE)/signoff
-FLAT_INPUTS := scripts/flat_design.tcl constraints/dds_top.func.sdc
+FLAT_RUNS := FLAT_TOP_RUN=$(TOP)/signoff FLAT_TILE_RUN=$(TILE)/signoff FLAT_SDC=$(TOP_SDC)
+FLAT_INPUTS := scripts/flat_design.tcl $(TOP_SDC)
 
 # Broadcast, mute and phase-reset paths into every tile, flat, at both corners.
 flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl
@@ -166,7 +166,7 @@ bump-sources-fault: $(TOP)/floorplan/dds_top.odb
 signoff-top: $(TOP_FINAL) $(TOP)/final/dds_top.gds
 	status=0; \
 	$(MAKE) --no-print-directory check-bump-sources || status=1; \
-	signoff run signoff/dds_top.toml $(SIGNOFF_FLAGS) --out $(TOP)/signoff || status=1; \
+	signoff run $(TOP_CONFIG) $(SIGNOFF_FLAGS) --out $(TOP)/signoff || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory skew-tiles || status=1; \
 	$(MAKE) --no-print-directory ir-levels || status=1; \

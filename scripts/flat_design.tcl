@@ -9,7 +9,7 @@ set tile_run $::env(FLAT_TILE_RUN)
 set tile_count 16
 
 foreach path [list $top_run/layout/final.v $tile_run/layout/final.v $top_run/parasitics/$corner.spef \
-                $tile_run/parasitics/$corner.spef constraints/dds_top.func.sdc] {
+                $tile_run/parasitics/$corner.spef $::env(FLAT_SDC)] {
   if {![file exists $path]} {
     error "flat timing: $path is missing"
   }
@@ -42,7 +42,7 @@ for {set tile 0} {$tile < $tile_count} {incr tile} {
 # CONSTRAINTS
 
 set ::clock_tree_built 1
-read_sdc constraints/dds_top.func.sdc
+read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 if {[info exists ::env(FLAT_EXTRA_SDC)]} {
   read_sdc $::env(FLAT_EXTRA_SDC)

@@ -5,10 +5,15 @@ set -u
 passed=0
 failed=0
 failures=()
+# A step written as target@grade runs with GRADE set to that speed grade.
 for target in "$@"; do
   echo "=== step ${target}"
   start=$(date +%s)
-  if make --no-print-directory "${target}"; then
+  grade=""
+  if [[ "${target}" == *@* ]]; then
+    grade="${target#*@}"
+  fi
+  if make --no-print-directory GRADE="${grade}" "${target%@*}"; then
     passed=$((passed + 1))
     echo "=== step ${target}: passed in $(( $(date +%s) - start )) s"
   else

@@ -1,7 +1,12 @@
 set design dds_tile
-set build_dir build/dds_tile
+
+# The speed grade picks the build folder, the functional constraints and a
+# settings file of its own, read last.
+set grade ""
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} { set grade _$::env(GRADE) }
+set build_dir build/dds_tile$grade
 set netlist $build_dir/synth/dds_tile.v
-set sdc constraints/dds_tile.func.sdc
+set sdc constraints/dds_tile$grade.func.sdc
 set threads 8
 if {[info exists ::env(THREADS)]} { set threads $::env(THREADS) }
 set slvt_allowed 0
@@ -61,3 +66,9 @@ set place_seed 1
 set signal_layers M1-M6
 set clock_layers M4-M6
 set layer_adjustment 0.25
+
+# SPEED GRADE
+
+if {$grade ne "" && [file exists flow/tile/settings$grade.tcl]} {
+  source flow/tile/settings$grade.tcl
+}

@@ -1,10 +1,15 @@
 set design dds_top
-set build_dir build/dds_top
+
+# The speed grade picks the build folders of both levels, the functional
+# constraints and a settings file of its own, read last.
+set grade ""
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} { set grade _$::env(GRADE) }
+set build_dir build/dds_top$grade
 set netlist $build_dir/synth/dds_top.v
-set sdc constraints/dds_top.func.sdc
-set tile_lef build/dds_tile/views/dds_tile.lef
-set tile_lib build/dds_tile/views/dds_tile_ss.lib
-set tile_lib_fast build/dds_tile/views/dds_tile_ff.lib
+set sdc constraints/dds_top$grade.func.sdc
+set tile_lef build/dds_tile$grade/views/dds_tile.lef
+set tile_lib build/dds_tile$grade/views/dds_tile_ss.lib
+set tile_lib_fast build/dds_tile$grade/views/dds_tile_ff.lib
 set threads 8
 if {[info exists ::env(THREADS)]} { set threads $::env(THREADS) }
 set slvt_allowed 0
@@ -131,3 +136,9 @@ set eco_hold_margin 10
 set signal_layers M1-M7
 set clock_layers M4-M7
 set layer_adjustments {M2 0.25 M3-M7 0.15}
+
+# SPEED GRADE
+
+if {$grade ne "" && [file exists flow/top/settings$grade.tcl]} {
+  source flow/top/settings$grade.tcl
+}

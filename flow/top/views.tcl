@@ -8,7 +8,7 @@ set view_name ${design}_[string tolower $corner]
 
 read_db $build_dir/final/$design.odb
 kit_read_liberty $corner
-read_liberty build/dds_tile/views/dds_tile_[string tolower $corner].lib
+read_liberty [file dirname $tile_lib]/dds_tile_[string tolower $corner].lib
 set ::clock_tree_built 1
 read_sdc $build_dir/views/$design.views.sdc
 set_propagated_clock [all_clocks]

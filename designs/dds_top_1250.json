@@ -1,0 +1,59 @@
+{
+  "top": "dds_top",
+  "files": [
+    "rtl/sine_pkg.sv",
+    "rtl/profile_pkg.sv",
+    "rtl/sine_rom.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/prefix_adder.sv",
+    "rtl/tile_base.sv",
+    "rtl/tile_lane.sv",
+    "rtl/dds_tile.sv",
+    "rtl/rst_sync.sv",
+    "rtl/reg_if.sv",
+    "rtl/cmd_if.sv",
+    "rtl/profile_bank.sv",
+    "rtl/ramp_ctrl.sv",
+    "rtl/accum.sv",
+    "rtl/bc_stage.sv",
+    "rtl/bc_pipe.sv",
+    "rtl/dds_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.8, "target_ns": 0.8},
+    {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "dds_top_tb",
+    "files": ["tb/dds_top_tb.sv"],
+    "inc": [],
+    "data": ["model/sine_table.hex"],
+    "timescale": "1ns/1ps",
+    "seconds": 8,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=switching +seed=2",
+      "+test=latency +seed=3",
+      "+test=alignment +seed=4",
+      "+test=race +seed=5 +reg_phase_ns=1.3",
+      "+test=ports +seed=6 +reg_phase_ns=2.1",
+      "+test=reset_core +seed=7",
+      "+test=reset_sweep +seed=8",
+      "+test=reset_reg +seed=9 +reg_phase_ns=3.7",
+      "+test=enable +seed=10",
+      "+test=random +seed=11 +reg_phase_ns=0.8",
+      "+test=random +seed=12 +reg_phase_ns=4.2"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/dds_model.py",
+  "macros": ["dds_tile"],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": null},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
