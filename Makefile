@@ -409,6 +409,46 @@ reset-x-top-fault:
 	! $(call SIMULATE_FILES,$(RESET_X_TOP)/fault/rtl.f,reset_x_top_tb) > $(RESET_X_TOP)/fault/rtl.log 2>&1
 	grep -q 'RESET X FAIL' $(RESET_X_TOP)/fault/rtl.log
 
+# RESET ORDER
+
+# The register clock's copy of rst_n takes up to three reg_clk edges to block
+# reg_ack, when its first flop misses an edge. A copy of rst_sync with one
+# more flop on that copy stands for the case. Core reads with rst_n falling
+# at swept times must each return whole data, and none may be acknowledged
+# while the core is in reset, at both speed grades' periods.
+RESET_ORDER := $(VERIF)/reset_order
+LATE_COPY := s/^  assign reg_core_rst_n = reg_core_sync_n;/  logic reg_core_late_n;\n\n  always_ff @(posedge reg_clk) begin\n    reg_core_late_n <= reg_core_sync_n;\n  end\n\n  assign reg_core_rst_n = reg_core_late_n;/
+
+# $(1) is the folder, $(2) the reset synchronizer's source.
+define reset_order_files
+	mkdir -p $(1)
+	sed -e '$(LATE_COPY)' $(2) > $(1)/rst_sync.sv
+	! cmp -s $(2) $(1)/rst_sync.sv
+	printf '%s\n' $(KIT_GATE_MODEL) $(patsubst rtl/rst_sync.sv,$(1)/rst_sync.sv,$(TOP_ALL_RTL)) \
+	  tests/cases/reset_order_tb.sv > $(1)/files.f
+endef
+
+.PHONY: reset-order reset-order-fault
+reset-order:
+	$(call reset_order_files,$(RESET_ORDER),rtl/rst_sync.sv)
+	for period in 1.0 0.8; do \
+	  $(call SIMULATE_FILES,$(RESET_ORDER)/files.f,reset_order_tb) +period_ns=$$period 2>&1 \
+	    | tee $(RESET_ORDER)/sim_$$period.log | tail -2; \
+	  grep -q 'RESET ORDER PASS' $(RESET_ORDER)/sim_$$period.log || exit 1; \
+	done
+
+# The check must fail at 0.8 ns on a core whose reset follows the early
+# reset by 16 cycles.
+reset-order-fault:
+	mkdir -p $(RESET_ORDER)/fault
+	sed -e 's/localparam int CORE_DELAY = 20;/localparam int CORE_DELAY = 16;/' rtl/rst_sync.sv > $(RESET_ORDER)/fault/rst_sync_16.sv
+	! cmp -s rtl/rst_sync.sv $(RESET_ORDER)/fault/rst_sync_16.sv
+	$(call reset_order_files,$(RESET_ORDER)/fault,$(RESET_ORDER)/fault/rst_sync_16.sv)
+	$(call SIMULATE_FILES,$(RESET_ORDER)/fault/files.f,reset_order_tb) +period_ns=0.8 > $(RESET_ORDER)/fault/sim.log 2>&1
+	grep -q 'RESET ORDER FAIL' $(RESET_ORDER)/fault/sim.log
+	grep -m 1 'WRONG read' $(RESET_ORDER)/fault/sim.log
+	tail -2 $(RESET_ORDER)/fault/sim.log
+
 # BROADCAST PIPELINE
 
 BC_PIPE := $(VERIF)/bc_pipe
@@ -448,7 +488,7 @@ ci-flow: place-tile early-tile early-top
 
 CI_STEPS := model-test function-tile function-top function-bc-pipe function-bc-pipe-fault ramp-counters \
   ramp-counters-fault ci-flow equiv-place-tile check-floorplan-tile check-floorplan-top check-floorplan-fault \
-  check-bump-sources bump-sources-fault check-grade-benches check-grade-benches-fault \
+  check-bump-sources bump-sources-fault check-grade-benches check-grade-benches-fault reset-order reset-order-fault \
   function-tile@1250 function-top@1250 ci-flow@1250 equiv-place-tile@1250 check-floorplan-tile@1250 \
   check-floorplan-top@1250 check-bump-sources@1250
 

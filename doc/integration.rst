@@ -369,7 +369,7 @@ reset         minimum length               clears
 
 - ``cmd_ready`` falls as soon as the core reset is synchronized and rises
   only after the core has left reset, which takes the synchronizer and a
-  delay of 16 ``clk`` cycles. The sequencer must wait for it.
+  delay of 20 ``clk`` cycles. The sequencer must wait for it.
 - No register access is acknowledged while the core is in reset. An access
   held through the reset is carried out after it.
 - ``reg_rst_n`` leaves the core running.

@@ -259,11 +259,21 @@ Core reset (``rst_n``)
 
 - ``rst_n`` is synchronized into ``clk`` (early reset) and into ``reg_clk``.
 - The early reset clears ``cmd_ready`` at once. The register clock's copy
-  blocks ``reg_ack``. Only 16 cycles later does the rest of the core
+  blocks ``reg_ack``. Only 20 cycles later does the rest of the core
   (command FIFO and parser, profile bank, arming, controller, accumulators,
   stage A and B, and the tiles through stage B) take the reset. With ready
   latency 1 the sequencer may still send one word after ``cmd_ready`` falls,
   and the delay also lets the register clock see the reset first.
+- The register clock's copy can take three ``reg_clk`` edges (15 ns) to
+  block ``reg_ack``, because the first synchronizer flop may miss an edge.
+  The ``clk`` synchronizer can take ``rst_n`` at the first edge, so
+  ``core_rst_n`` falls no sooner than 21 ``clk`` periods after ``rst_n``:
+  21 ns at 1,000 MHz and 16.8 ns at 1,250 MHz. The core side of the
+  register port clears one period later. A shorter delay would let a core
+  read in flight be acknowledged with read data that the reset had already
+  cleared (16 cycles give 13.6 ns at 1,250 MHz). The 1.8 ns left at
+  1,250 MHz also covers the skew between the reset's paths to the two
+  synchronizers, which the constraints hold within one ``clk`` period.
 - A command word accepted before the reset is lost unless its packet was
   committed before the core logic took the reset. The core reset clears the
   bank, so every profile is lost.
@@ -279,9 +289,10 @@ Core reset (``rst_n``)
   reset. They are zero from the third cycle of the core reset, because the
   accumulators hold zero.
 - Minimum length: ``rst_n`` low for 40 ``clk`` cycles and 8 ``reg_clk``
-  cycles. This covers the synchronizers (3 cycles), the 16-cycle delay, a
-  flush of stage A, stage B and the 12 tile stages, and three ``reg_clk``
-  edges for the register clock's copy.
+  cycles. The ``clk`` cycles cover the synchronizer (3 cycles), the 20-cycle
+  delay and a flush of stage A, stage B and the 12 tile stages, 37 cycles in
+  all. The ``reg_clk`` cycles cover the three edges of the register clock's
+  copy.
 
 Register port reset (``reg_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -320,6 +331,21 @@ Other tile rules:
 - With ``scan_en`` or ``test_mode`` at 1 the clock gate is held open, so the
   pipeline advances on every edge whatever ``bc_enable`` is. Both are 0 in
   functional use.
+
+Minimum lengths in time
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``reg_clk`` is 5.0 ns at both speed grades, so the 8 ``reg_clk`` cycles set
+the core reset's length at 1,250 MHz, where its 40 ``clk`` cycles take only
+32 ns.
+
+=============== ============================================ ========== ==========
+reset           minimum length                               1,000 MHz  1,250 MHz
+=============== ============================================ ========== ==========
+``rst_n``       40 ``clk`` cycles and 8 ``reg_clk`` cycles   40 ns      40 ns
+``reg_rst_n``   8 ``reg_clk`` cycles                         40 ns      40 ns
+tile ``rst_n``  12 ``clk`` cycles                            12 ns      9.6 ns
+=============== ============================================ ========== ==========
 
 Floorplan
 ---------

@@ -36,7 +36,7 @@ module cmd_if (
   // READY
 
   // The early reset drops cmd_ready at once. The rest of the port takes the
-  // core reset, which ends 16 cycles later, and ready rises after both.
+  // core reset, which ends 20 cycles later, and ready rises after both.
   always_ff @(posedge clk) begin
     if (!early_rst_n || !rst_n) begin
       cmd_ready <= 1'b0;

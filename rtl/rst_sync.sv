@@ -5,12 +5,14 @@ module rst_sync (
   input  logic rst_n,
   input  logic reg_rst_n,
   output logic early_rst_n,       // clk, clears cmd_ready
-  output logic core_rst_n,        // clk, 16 cycles after the early reset
+  output logic core_rst_n,        // clk, 20 cycles after the early reset
   output logic reg_core_rst_n,    // reg_clk copy of rst_n, blocks reg_ack
   output logic reg_port_rst_n     // reg_clk, register port reset
 );
 
-  localparam int CORE_DELAY = 16;
+  // The register clock's copy can take three reg_clk edges (15 ns) to block
+  // reg_ack. 20 cycles keep the core's reset behind it at 0.8 ns as well.
+  localparam int CORE_DELAY = 20;
 
   // CORE CLOCK
 
