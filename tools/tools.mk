@@ -8,9 +8,11 @@ SYNTHESIZE = SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl
 # PLACE AND ROUTE
 
 # The layout scripts are OpenROAD Tcl. A script that stops on an error ends
-# the run with status 1.
+# the run with status 1. The hooks file holds procs that use laypnr's own
+# commands, and the scripts call them only where they are defined.
 PNR_VERSION := $(shell laypnr -version 2>/dev/null)
-PNR = THREADS=$(THREADS) laypnr -threads $(THREADS) -no_splash -exit
+PNR_HOOKS := tools/pnr_hooks.tcl
+PNR = THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) laypnr -threads $(THREADS) -no_splash -exit
 
 # FLAT TIMING
 
