@@ -52,7 +52,7 @@ TOP_RTL := \
   rtl/dds_tile.sv \
   rtl/dds_top.sv
 
-FLOW_COMMON := flow/kit.tcl flow/checks.tcl flow/scan.tcl flow/vt.tcl
+FLOW_COMMON := flow/kit.tcl flow/checks.tcl flow/scan.tcl flow/vt.tcl $(PNR_HOOKS)
 
 # STAGE STAMPS
 
@@ -256,6 +256,25 @@ equiv-top-fault: $(TOP)/final/dds_top.v
 	! cmp -s $< $(EQUIV_TOP_FAULT)/swapped.v
 	$(PROVE_EQUIVALENCE_TOP) --expect-difference dds_top $(EQUIV_TOP_FAULT)/swapped.v $(EQUIV_TOP_FAULT)/job \
 	  $(TOP)/synth/stages $(TOP_RTL)
+
+# SETUP ENDPOINTS BY CAUSE
+
+# Every setup endpoint of the placed level at SS with ideal clocks, grouped
+# by the logic that drives it. ENDPOINT_SDC and ENDPOINT_DB time another
+# placed layout against these constraints, such as one of the 1,000 MHz
+# grade against the 1,250 MHz grade's.
+ENDPOINT_ENV = $(if $(ENDPOINT_SDC),ENDPOINT_SDC=$(ENDPOINT_SDC)) $(if $(ENDPOINT_DB),ENDPOINT_DB=$(ENDPOINT_DB))
+
+.PHONY: endpoint-groups-tile endpoint-groups-top
+endpoint-groups-tile: $(TILE)/place/dds_tile.odb
+	ENDPOINT_LEVEL=tile ENDPOINT_REPORT=$(TILE)/place/endpoints.rpt $(ENDPOINT_ENV) $(PNR) scripts/endpoint_slack.tcl \
+	  > $(TILE)/place/endpoints.log 2>&1
+	python3 scripts/endpoint_groups.py --level tile --report $(TILE)/place/endpoints.rpt | tee $(TILE)/place/endpoint_groups.txt
+
+endpoint-groups-top: $(TOP)/place/dds_top.odb
+	ENDPOINT_LEVEL=top ENDPOINT_REPORT=$(TOP)/place/endpoints.rpt $(ENDPOINT_ENV) $(PNR) scripts/endpoint_slack.tcl \
+	  > $(TOP)/place/endpoints.log 2>&1
+	python3 scripts/endpoint_groups.py --level top --report $(TOP)/place/endpoints.rpt | tee $(TOP)/place/endpoint_groups.txt
 
 # MODEL
 

@@ -103,11 +103,18 @@ proc clear_route_markers {block} {
   }
 }
 
-proc check_route_overflow {block} {
+# An edge over its adjusted capacity may still have free tracks, because the
+# adjustment holds tracks back for pin access. Such a route goes on only when
+# the router's routability check, which routes a copy without timing, finds
+# it clean, and the count is printed.
+proc check_route_overflow {block {report ""}} {
   set category [$block findMarkerCategory "Global route"]
   if {$category eq "NULL" || $category eq ""} return
   set count [$category getMarkerCount]
-  if {$count > 0} {
-    error "global routing left $count gcell edges over capacity"
+  if {$count == 0} return
+  if {$report ne "" && [llength [info procs routes_clean]] && [routes_clean $report]} {
+    puts "global routing left $count gcell edges over their adjusted capacity, and the routability check passed"
+    return
   }
+  error "global routing left $count gcell edges over capacity"
 }

@@ -48,3 +48,11 @@ proc kit_wires {signal_layers clock_layers} {
   source $platform/setRC.tcl
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
+
+# ROUTER HOOKS
+
+# The make include may name a file of procs that use the router's own
+# commands.
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}

@@ -32,7 +32,7 @@ repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 15
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
-check_route_overflow $block
+check_route_overflow $block $report_dir/routability.rpt
 estimate_parasitics -global_routing
 report_corners $report_dir/slack_global.rpt
 

@@ -17,6 +17,20 @@ proc read_corners {} {
   }
 }
 
+# SCAN ENABLE IN THE FUNCTIONAL CLOCK
+
+# The enable's paths get ten core cycles and no hold check. The bound of one
+# core cycle from clk into the acknowledge synchronizer would also take the
+# enable's path to that flop's scan enable pin, which at 0.8 ns leaves the
+# enable's tree too little time, so that path gets the ten cycles as well.
+proc time_scan_enable_as_shift {} {
+  unset_case_analysis [get_ports scan_en]
+  set_multicycle_path 10 -setup -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
+  set shift_bound [expr {10 * [get_property [get_clocks clk] period]}]
+  set_max_delay $shift_bound -from [get_ports scan_en] -to [get_cells {u_reg_if.u_acknowledge_sync.stage1*}]
+}
+
 # SLACK BY CORNER
 
 proc report_corners {report} {

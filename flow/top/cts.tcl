@@ -148,9 +148,7 @@ report_clock_skew -hold
 # hold buffers. Sign-off holds scan_en at 0 and at 1 by mode. The enable's own
 # tree spans the die and switches only in the shift mode, where the clocks run
 # at 10 ns, so its paths get ten cycles here and no hold check.
-unset_case_analysis [get_ports scan_en]
-set_multicycle_path 10 -setup -from [get_ports scan_en]
-set_false_path -hold -from [get_ports scan_en]
+time_scan_enable_as_shift
 
 estimate_parasitics -placement
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $report_dir/setup_tree.rpt

@@ -15,9 +15,7 @@ set block [ord::get_db_block]
 set report_dir $build_dir/eco
 file mkdir $report_dir
 
-unset_case_analysis [get_ports scan_en]
-set_multicycle_path 10 -setup -from [get_ports scan_en]
-set_false_path -hold -from [get_ports scan_en]
+time_scan_enable_as_shift
 
 # EXTRACTED TIMING
 
@@ -62,6 +60,41 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || [string trim $limi
   extract_and_read $report_dir $design
   report_corners $report_dir/slack_after.rpt
   puts "after the round, worst slack, setup and hold at slow, then at fast: [worst_slacks]"
+}
+
+# WALLED PINS
+
+# A pin that the router cannot reach ends as a spacing violation beside the
+# cell that walls it in, and the report names that cell. The cells named get
+# two sites of room on each side, detailed placement moves them and their
+# neighbours, and the touched nets are routed again. Two tries at most.
+proc drc_cells {report} {
+  set names {}
+  if {![file exists $report]} { return $names }
+  set handle [open $report]
+  foreach {match name} [regexp -all -inline {inst:(\S+)} [read $handle]] {
+    lappend names $name
+  }
+  close $handle
+  return [lsort -unique $names]
+}
+
+for {set try 1} {$try <= 2 && [llength [drc_cells $report_dir/drc.rpt]]} {incr try} {
+  set names [drc_cells $report_dir/drc.rpt]
+  puts "walled pins, try $try: moving [join $names]"
+  remove_fillers
+  global_route -start_incremental
+  set_placement_padding -instances [get_cells $names] -left 2 -right 2
+  detailed_placement
+  global_route -end_incremental
+  place_fill
+  detailed_route \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -output_drc $report_dir/drc.rpt \
+    -verbose 1
+  extract_and_read $report_dir $design
+  puts "after try $try, worst slack, setup and hold at slow, then at fast: [worst_slacks]"
 }
 
 write_db $report_dir/$design.odb

@@ -17,9 +17,7 @@ file mkdir $report_dir
 
 # As in the clock tree stage, shift paths keep their hold repair and the
 # scan enable's paths get the ten cycles of the shift mode.
-unset_case_analysis [get_ports scan_en]
-set_multicycle_path 10 -setup -from [get_ports scan_en]
-set_false_path -hold -from [get_ports scan_en]
+time_scan_enable_as_shift
 
 # GLOBAL ROUTE
 
@@ -40,7 +38,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
-check_route_overflow $block
+check_route_overflow $block $report_dir/routability.rpt
 estimate_parasitics -global_routing
 report_corners $report_dir/slack_global.rpt
 puts "worst slack, setup and hold at slow, then at fast: [worst_slacks]"
