@@ -16,6 +16,8 @@ GRADE ?=
 SUFFIX := $(if $(GRADE),_$(GRADE))
 export GRADE
 
+CLK_PERIOD_NS := $(if $(filter 1250,$(GRADE)),0.8,1.0)
+
 TILE := $(BUILD)/dds_tile$(SUFFIX)
 TOP := $(BUILD)/dds_top$(SUFFIX)
 TILE_CONFIG := signoff/dds_tile$(SUFFIX).toml

@@ -138,8 +138,8 @@ check-views-fault: gds-tile views-tile handoff-sdc-tile
 
 # LANE ALIGNMENT
 
-# The top bench's alignment test on the RTL. Every event must report all 64
-# lanes, and every lane must pass.
+# The top bench's alignment test on the RTL, at the grade's period. Every
+# event must report all 64 lanes, and every lane must pass.
 LANE_ALIGNMENT := $(VERIF)/lane_alignment
 
 .PHONY: lane-alignment lane-alignment-fault
@@ -148,7 +148,7 @@ lane-alignment: model/sine_table.hex
 	mkdir -p $(LANE_ALIGNMENT)
 	rm -f $(LANE_ALIGNMENT)/lane_alignment.txt
 	printf '%s\n' $(KIT_GATE_MODEL) $(TOP_ALL_RTL) tb/dds_top_tb.sv > $(LANE_ALIGNMENT)/files.f
-	$(call SIMULATE_FILES,$(LANE_ALIGNMENT)/files.f,dds_top_tb) +test=alignment +seed=4 2>&1 \
+	$(call SIMULATE_FILES,$(LANE_ALIGNMENT)/files.f,dds_top_tb) +test=alignment +seed=4 +period_ns=$(CLK_PERIOD_NS) 2>&1 \
 	  | tee $(LANE_ALIGNMENT)/sim.log
 	python3 scripts/lane_alignment.py --log $(LANE_ALIGNMENT)/sim.log --out $(LANE_ALIGNMENT)/lane_alignment.txt
 
