@@ -199,3 +199,45 @@ from reading its hand-off as a chip flow would.
      - Further draws, each on the final layout.
      - 24 DRC draws of run 014, which checked 668 of the 876 windows and
        left 208 over the tiles and at the ends of the strip
+
+Speed grade 1,250 MHz
+---------------------
+
+One budget review of the grade's plan recomputed its clock, port budgets,
+broadcast, hold, skew, trigger latency and static drop at 0.8 ns, and found
+these two cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - At 0.8 ns the core took its reset 17 periods (13.6 ns) after
+       ``rst_n``, before the register clock's copy, which may take three
+       ``reg_clk`` edges (15 ns), had blocked ``reg_ack``. A core read in
+       flight could then be acknowledged with read data that the reset had
+       cleared.
+     - minor
+     - The core logic takes the reset 20 cycles after the early reset
+       (16.8 ns at 0.8 ns, 21 ns at 1.0 ns). The minimum lengths of every
+       reset are stated in time for both grades.
+     - ``reset-order`` at 1.0 and 0.8 ns, and its fault run with the
+       16-cycle delay (9 of 1,000 reads wrong), run 018; the top bench's
+       reset runs at 0.8 ns in the grade's sign-off
+   * - S2
+     - The top's accumulator loops end in a prefix adder and hold one
+       register, so they cannot be retimed, and the plan expected them to
+       miss 0.8 ns by about 110 ps.
+     - risk
+     - Synthesis against the grade's constraints builds the loops' carry
+       networks and compressor for 0.8 ns, and the placement's repair
+       sizes them. No SLVT and no change of the loop group's place were
+       needed.
+     - the grade's first placement, phase loop +54.6 ps and frequency loop
+       +62.0 ps with the release's layout at -117.3 and -100.9 ps (run
+       017), and the grade's sign-off

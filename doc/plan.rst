@@ -482,3 +482,42 @@ LVT is used for flops, clock gates, clock buffers and most logic, and RVT
 where slack allows. SLVT is used only where a path needs it (accumulators,
 multipliers, adders), at most 28% of the cells at each level. The first
 placement of both levels met timing with no SLVT.
+
+Speed grade 1,250 MHz
+---------------------
+
+The 80 GS/s part of the DAC takes the same block with ``clk`` at 0.8 ns. It
+is a second pair of sign-off configurations (``dds_tile_1250``,
+``dds_top_1250``) on the same RTL, floorplan outline, rows and pins, so
+either grade drops into the same chip floorplan. ``make GRADE=1250`` builds
+it in folders of its own.
+
+- ``clk`` is 0.800 ns at SS, with 24 ps of setup uncertainty (3%), 10 ps for
+  hold and 5% OCV. ``reg_clk`` stays at 5.0 ns, and scan shift at 10.0 ns
+  for both clocks, so the shift constraints are shared.
+- Every register keeps its cycle behaviour: the tile's 12 stages, the
+  broadcast's latency and 17 cycles from trigger to the first new-profile
+  sample (13.6 ns). The testbenches run unchanged at 0.8 ns.
+- The top's port budgets stay in absolute time, because they belong to the
+  neighbouring blocks. Inside the top they leave 426 ps for the sample path,
+  376 ps for the command stream and 226 ps from ``trig_in`` and ``sync_in``
+  to their flops.
+- Each level is synthesized against its grade's constraints, and synthesis
+  builds the carry networks of the sums and products for that clock. The
+  layout runs the same scripts and settings at both grades.
+- Dynamic power scales with the clock, so the static drop and the power at
+  the TT workload are higher at this grade. The drop keeps its split of
+  0.5% in the tile and 2.5% at the top.
+
+The tile's port budgets at both grades keep the top's outside shares, so the
+200 ps less of the period and the 6 ps less of uncertainty come off the
+tile's own shares. The release's flat timing had the whole broadcast path
+from stage B into the tile registers at 349 ps of the period, which leaves
+about 420 ps at 0.8 ns.
+
+================== ============== ============== ==============
+tile port budget   outside        tile, 1.0 ns   tile, 0.8 ns
+================== ============== ============== ==============
+inputs (bc\_ bus)  250 ps         720 ps         526 ps
+outputs (sample)   550 ps         420 ps         226 ps
+================== ============== ============== ==============

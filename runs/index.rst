@@ -211,3 +211,25 @@ failing test.
      - 0
      - die 3,211 and 79,379
      - 15,277 and 29,294
+   * - 017
+     - 31b1714
+     - both, 1,250 MHz
+     - first placement at 0.8 ns, endpoints by cause; route-stage faults
+     - tile +34.5, top +54.6 (placement, ideal clocks)
+     - 0
+     - n/a
+     - 1 to 9 edges over adjusted capacity, all with free tracks
+     - n/a
+     - cell area 1,763.7 and 2,485.9 (synthesis)
+     - 13,890 and 15,068 (synthesis)
+   * - 018
+     - 2f1010c
+     - dds_top
+     - core reset order at 0.8 ns, reset-order check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9 of 1,000 reads wrong with 16 cycles, 0 with 20
