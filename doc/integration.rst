@@ -18,6 +18,42 @@ clean checkout of release 1.0.1, and run 010 that of release 1.0. The two
 layouts differ only in the top's hold buffers (run 012), so figures of the
 outline, the pins, the clocks and the tile from run 010 stand for 1.0.1.
 
+Speed grades
+------------
+
+The macro comes in two speed grades built from the same RTL, floorplan and
+pin placement: 1,000 MHz (``dds_top``, ``dds_tile``) and 1,250 MHz
+(``dds_top_1250``, ``dds_tile_1250``, the sign-off names of the same
+modules). Either grade drops into the same place in the chip floorplan.
+
+What is the same at both grades:
+
+- the die, core, rows and every pin's layer and shape at both levels,
+  which ``make check-grade-outline`` compares between the grades' LEFs and
+  final DEFs
+- module, port, clock and mode names, the register map and the command
+  packet
+- the cycle behaviour of every register: the tile's 12 stages and 17
+  cycles from ``trig_in`` to the first new-profile sample (13.6 ns at
+  1,250 MHz), with the same testbenches passing at both periods
+- ``reg_clk`` at 5.0 ns, the scan shift mode at 10.0 ns, and the port
+  budgets in absolute time
+- the minimum reset lengths in time (40 ns for ``rst_n`` and
+  ``reg_rst_n``), since the register clock sets them
+
+What differs:
+
+- ``clk`` is 0.8 ns with 24 ps of setup uncertainty, so the macro keeps
+  200 ps less of each core-clock port budget (426 ps for ``sample``, 376 ps
+  for the command stream, 226 ps for ``trig_in`` and ``sync_in``)
+- the Liberty views, netlists, SPEF and written SDCs, since each grade is
+  synthesized and laid out against its own clock
+- power and static drop, which grow with the clock (see Power)
+
+``make handoff`` writes the 1,000 MHz views to ``build/handoff/`` and
+``make handoff GRADE=1250`` the 1,250 MHz views to ``build/handoff_1250/``,
+each with its own manifest. The file names inside are the same.
+
 Views
 -----
 
