@@ -15,8 +15,8 @@ depth cells  flops timing at 1000 ps
 ===== ====== ===== ===================
 
 The plan sets the depth to bring the tile nearest 24,000 cells. Every depth
-leaves the tile at about half that, so we took 512, the nearest, and
-regenerated the table. We padded nothing. The accuracy at 512 is 0.829 LSB
+leaves the tile at about half that, so the depth is 512, the nearest, and
+the table was regenerated. Nothing was padded. The accuracy at 512 is 0.829 LSB
 peak and 115.7 dBc, inside the specification's limits.
 
 A build for speed at depth 256 reached a 615 ps period with 15,151 cells,

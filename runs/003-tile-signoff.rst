@@ -17,9 +17,9 @@ What the runs decided
 - The first timing run left 8 nets without parasitics. The scan stitch had
   named its output buffers with bare brackets, which the timer reads as
   bus bits. The clock-tree stage renames them.
-- Run 4 was open only on its record, but our utilization check read 57.5%
+- Run 4 was open only on its record, but the project's utilization check read 57.5%
   against 62%. The core was sized from the synthesized area plus 15%, and
-  the routed tile grew less than that. We shrank the core from
+  the routed tile grew less than that. The core was shrunk from
   41.04 x 82.08 um to 39.744 x 79.38 um (736 sites by 294 rows).
 
 Before and after the shrink

@@ -201,7 +201,7 @@ What failed or went unchecked
 -----------------------------
 
 - No run failed on the frozen RTL, and nothing was found in it that
-  disagrees with the specification. We read "the fourth edge after the
+  disagrees with the specification. The record reads "the fourth edge after the
   cmd_eop word is transferred" as four edges after the edge that samples
   the word, which is what the RTL does. Counted with the edge that ends
   the transfer cycle as the first, it would be T + 3, and a bench held to

@@ -5,8 +5,8 @@ The flat timing report reads the top and its 16 tiles from the netlists and
 parasitics of both levels' sign-off runs and times the broadcast, mute and
 phase-reset paths into every tile at SS and FF. It ran in OpenSTA because
 the router's timer had read the tiles' adder paths about 130 ps worse in a
-flat run than on the tile alone. We timed the layouts of run 005 (commit
-61bc627) in both timers, flat and with the tile alone, at SS and FF with 4
+flat run than on the tile alone. The layouts of run 005 (commit
+61bc627) were timed in both timers, flat and with the tile alone, at SS and FF with 4
 threads, to find where the difference comes from.
 
 The path
@@ -108,8 +108,7 @@ Effect on the tile margin
 
 On the tile alone, where no input is constant, the model still adds delay
 at some gates that one signal reaches on two inputs, mostly in the lanes.
-We compared every endpoint of the tile in the router with the model on and
-off (ps):
+Every endpoint of the tile in the router, with the model on and off (ps):
 
 ====== ====== ========== ========= ============== ========================
 corner check  worst, off worst, on largest change least slack of the ends

@@ -4,7 +4,7 @@
 Release 1.0 left the top with +4.0 ps of hold at FF (run 010), on the
 register port's ``reg_wdata[0]``. The worst path inside the top had
 +6.1 ps, from profile bank entry 7 into ``u_ramp_ctrl.start_freq[22]``.
-At FF, 127 endpoints had less than 10 ps. We read both paths in the
+At FF, 127 endpoints had less than 10 ps. Both paths are read from the
 sign-off's FF hold report of run 010.
 
 The port path

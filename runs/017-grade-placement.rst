@@ -1,10 +1,10 @@
 017 First placement of the 1,250 MHz grade
 ==========================================
 
-We placed both levels at 0.8 ns from the RTL of release 1.0.1 and read every
-setup endpoint at SS with the grade's constraints: scan flops, clock gates,
-5% derates and the 24 ps uncertainty in, clocks ideal and wires estimated
-from the placement (``make endpoint-groups-tile`` and ``-top``). The same
+Both levels were placed at 0.8 ns from the RTL of release 1.0.1, and every
+setup endpoint was read at SS with the grade's constraints: scan flops, clock
+gates, 5% derates and the 24 ps uncertainty in, clocks ideal and wires
+estimated from the placement (``make endpoint-groups-tile`` and ``-top``). The same
 report on the layouts of release 1.0.1, timed against the grade's
 constraints (``ENDPOINT_SDC``), shows what the plan's estimate of 150 ps
 for the tile and 110 ps for the top rested on.
@@ -132,7 +132,7 @@ Both were fixed in the flow for both grades (commit 5a3de9e).
   tracks``). The edges lay at the strip's M7 strap columns, whose via
   stacks take horizontal tracks, in the control logic near the centre and
   under the register port. Release 1.0.1 had routed with none, but the new
-  reset delay redrew the top's netlist. We tried, each on the database of
+  reset delay redrew the top's netlist. The tries, each on the database of
   the clock tree stage: M2 held back at 20% (none on one database, one on
   the next) or 15% (two), M4 and M6 at 10% (two), M2 at 20% with M3 to M7
   at 10% (one to five), a full

@@ -38,7 +38,7 @@ synchronizer (3 cycles), the delay (20) and the flush of stage A, stage B
 and the 12 tile stages (14) now add up to 37 ``clk`` cycles, against 33
 before. In time the 40 cycles are 40 ns at 1,000 MHz and 32 ns at
 1,250 MHz, and the 8 ``reg_clk`` cycles are 40 ns at both, so the core
-reset lasts at least 40 ns at both grades. We also checked the release. The
+reset lasts at least 40 ns at both grades. The release was checked too. The
 block must outlast the acknowledge synchronizer after the core has cleared
 ``acknowledge_level``, which needs ``rst_n`` low for at least 24 ``clk``
 periods plus 5 ns (29 ns at 1,000 MHz, 24.2 ns at 1,250 MHz), so 40 ns is
