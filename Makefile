@@ -181,6 +181,31 @@ equiv-place-tile: $(TILE)/place/dds_tile.odb
 equiv-tile: $(TILE)/final/dds_tile.v
 	$(PROVE_EQUIVALENCE) dds_tile $< $(TILE)/equiv/final $(TILE)/synth/stages $(TILE_RTL)
 
+# The final netlist of this grade against the tile's RTL of an earlier
+# release (RELEASE_REF, release 1.0.1 by default), read from the history.
+# The tile's registers are the same in both, so the proof shows that the
+# grade's synthesis and layout kept the release's logic. The fault run
+# swaps the data and scan inputs of the mute flop and must find a difference.
+RELEASE_REF ?= 5c8eef7
+RELEASE_RTL := $(TILE)/equiv/release_rtl
+
+.PHONY: equiv-release-tile equiv-release-tile-fault
+$(RELEASE_RTL)/files.f: FORCE
+	rm -rf $(@D) && mkdir -p $(@D)
+	for f in $(TILE_RTL); do git show $(RELEASE_REF):$$f > $(@D)/$$(basename $$f) || exit 1; done
+	printf '%s\n' $(addprefix $(@D)/,$(notdir $(TILE_RTL))) > $@
+
+equiv-release-tile: $(TILE)/final/dds_tile.v $(RELEASE_RTL)/files.f
+	$(PROVE_EQUIVALENCE) dds_tile $< $(TILE)/equiv/release $(TILE)/synth/stages $$(cat $(RELEASE_RTL)/files.f)
+
+equiv-release-tile-fault: $(TILE)/final/dds_tile.v $(RELEASE_RTL)/files.f
+	mkdir -p $(TILE)/equiv/release_fault
+	sed -e '/ \\mute_in\$$_SDFF_PP1_ /,/;/{s/\.D(/.SWAP(/;s/\.SI(/.D(/;s/\.SWAP(/.SI(/}' \
+	  $< > $(TILE)/equiv/release_fault/swapped.v
+	! cmp -s $< $(TILE)/equiv/release_fault/swapped.v
+	$(PROVE_EQUIVALENCE) --expect-difference dds_tile $(TILE)/equiv/release_fault/swapped.v \
+	  $(TILE)/equiv/release_fault/job $(TILE)/synth/stages $$(cat $(RELEASE_RTL)/files.f)
+
 # Targets that sign-off does not measure.
 TILE_CELL_LEF := $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 

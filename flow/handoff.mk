@@ -198,10 +198,10 @@ handoff: gds-tile views-tile gds-top views-top check-views lane-alignment
 # Both levels from the RTL to GDS, the whole sign-off of each, the project's
 # own checks of the targets that sign-off does not measure, each of those
 # checks once on a bad input, and the hand-off views.
-OWN_CHECKS := utilization-tile vt-share-tile equiv-tile equiv-top scan-shift-tile scan-shift-top reset-x-tile \
+OWN_CHECKS := utilization-tile vt-share-tile equiv-tile equiv-release-tile equiv-top scan-shift-tile scan-shift-top reset-x-tile \
   reset-x-top reset-order flat-timing skew-tiles ir-levels check-channels-top function-bc-pipe ramp-counters
 
-FAULT_CHECKS := equiv-top-fault scan-shift-tile-fault reset-x-tile-fault reset-x-top-fault flat-timing-fault \
+FAULT_CHECKS := equiv-top-fault equiv-release-tile-fault scan-shift-tile-fault reset-x-tile-fault reset-x-top-fault flat-timing-fault \
   skew-tiles-fault ir-levels-fault check-channels-top-fault check-views-fault lane-alignment-fault bump-sources-fault \
   function-bc-pipe-fault ramp-counters-fault reset-order-fault
 
