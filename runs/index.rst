@@ -233,3 +233,14 @@ failing test.
      - n/a
      - n/a
      - 9 of 1,000 reads wrong with 16 cycles, 0 with 20
+   * - 019
+     - f38a4ff
+     - both, both grades
+     - make signoff from a clean checkout, SIGNOFF PASS on all four configurations
+     - 1,000 MHz tile +42.9, top +80.8; 1,250 MHz tile +37.2, top +21.9
+     - 0
+     - 1,000 MHz tile +13.6, top +10.3; 1,250 MHz tile +12.4, top +9.9
+     - 1 and 2 edges over adjusted capacity, routability check clean
+     - 0
+     - die 3,211 and 79,379 at both grades
+     - tile 14,546 and 15,460, top 27,704 and 31,710
