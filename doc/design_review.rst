@@ -227,8 +227,9 @@ these two cases.
        (16.8 ns at 0.8 ns, 21 ns at 1.0 ns). The minimum lengths of every
        reset are stated in time for both grades.
      - ``reset-order`` at 1.0 and 0.8 ns, and its fault run with the
-       16-cycle delay (9 of 1,000 reads wrong), run 018; the top bench's
-       reset runs at 0.8 ns in the grade's sign-off
+       16-cycle delay (9 of 1,000 reads wrong), run 018; both in
+       ``make signoff`` at both grades, and the top bench's reset runs at
+       0.8 ns in ``dds_top_1250``'s sign-off, run 019
    * - S2
      - The top's accumulator loops end in a prefix adder and hold one
        register, so they cannot be retimed, and the plan expected them to
@@ -240,4 +241,5 @@ these two cases.
        needed.
      - the grade's first placement, phase loop +54.6 ps and frequency loop
        +62.0 ps with the release's layout at -117.3 and -100.9 ps (run
-       017), and the grade's sign-off
+       017), and the grade's sign-off at SS, phase loop +67.5 ps and
+       frequency loop +86.0 ps with no SLVT (run 019)

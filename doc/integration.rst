@@ -13,10 +13,12 @@ interface, and the arithmetic, resets and latency in the Yungas-DDS
 specification. These notes give what is needed to place the macro, connect
 it and sign it off in the chip.
 
-Figures name the run that made them. Run 015 is ``make signoff`` from a
-clean checkout of release 1.0.1, and run 010 that of release 1.0. The two
-layouts differ only in the top's hold buffers (run 012), so figures of the
-outline, the pins, the clocks and the tile from run 010 stand for 1.0.1.
+Figures name the run that made them. Run 019 is ``make signoff`` of both
+speed grades of release 1.1 from a clean checkout, run 015 that of release
+1.0.1, and run 010 that of release 1.0. The 1,000 MHz tile of 1.1 is the
+layout of 1.0 and 1.0.1, and the outline and pins of every level are those
+of run 010 at both grades, so figures of the outline, the pins and the tile
+from run 010 stand for 1.1.
 
 Speed grades
 ------------
@@ -239,16 +241,21 @@ each bump, and ``make bump-sources`` writes it from the floorplan.
 The 3% limit on static drop is shared out between the levels, because their
 drops add: 0.5% in the tile and 2.5% at the top.
 
-====================================== ============== =========
-figure                                 value          run
-====================================== ============== =========
-power at the workload, TT              125.4 mW       015
-of it in the 16 tiles                  114.7 mW       015
-one tile at the workload, TT           7.17 mW        010
-static drop in the tile, VDD and VSS   0.32%, 0.33%   015
-static drop at the top, VDD and VSS    1.40%, 1.32%   015
-static drop of both levels, the same   1.73%, 1.65%   015
-====================================== ============== =========
+====================================== ============== ============== =====
+figure                                 1,000 MHz      1,250 MHz      run
+====================================== ============== ============== =====
+power at the workload, TT              125.1 mW       162.8 mW       019
+of it in the 16 tiles                  114.7 mW       148.3 mW       019
+one tile at the workload, TT           7.17 mW        9.27 mW        019
+energy a cycle, whole macro            125.1 pJ       130.3 pJ       019
+static drop in the tile, VDD and VSS   0.32%, 0.33%   0.30%, 0.32%   019
+static drop at the top, VDD and VSS    1.40%, 1.32%   1.82%, 1.72%   019
+static drop of both levels, the same   1.72%, 1.65%   2.11%, 2.05%   019
+====================================== ============== ============== =====
+
+Power at 1,250 MHz is 1.29 times that at 1,000 MHz in a tile: 1.25 from
+the clock, the rest from the wider carry networks and repair buffers of
+the grade's own synthesis and layout (6.3% more cells in a tile).
 
 The workload is the top testbench's sustained chirp, which also measures the
 throughput of 64 samples a cycle.
@@ -285,9 +292,15 @@ chip needs no relation between the two.
      - 10 ps
      - no timing model
 
-Clock skew between the registers of any two tiles was 11.8, 10.7 and
-10.6 ps at SS, TT and FF, against 100 ps (run 015, flat). The port
-registers sat within 16 ps of their mean clock arrival (run 010).
+At 1,250 MHz ``clk`` is 0.8 ns with 24 ps of setup uncertainty and 10 ps
+for hold; ``reg_clk`` and the shift mode are as above. The sign-off's
+clock arrival figures at SS are 395 ps for ``clk`` and 118 ps for
+``reg_clk`` at 1,000 MHz, and 390 and 134 ps at 1,250 MHz (run 019).
+
+Clock skew between the registers of any two tiles was 10.6, 10.0 and
+10.4 ps at SS, TT and FF at 1,000 MHz, and 9.8, 8.5 and 8.3 ps at
+1,250 MHz, against 100 ps (run 019, flat). The port registers sat within
+16 ps of their mean clock arrival (run 010).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -360,32 +373,40 @@ the sign-off command's SDC library, which a chip flow does not need.
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 30 15
+   :widths: 40 25 25 10
 
    * - timing figure
-     - value
+     - 1,000 MHz
+     - 1,250 MHz
      - run
    * - setup slack at SS, 5% OCV
-     - +84.5 ps
-     - 015
+     - +80.8 ps
+     - +21.9 ps
+     - 019
    * - hold slack, worst corner
-     - +9.3 ps at FF, on a scan input inside stage B
-     - 015
+     - +10.3 ps at FF, on a scan input inside stage B
+     - +9.9 ps at FF, on a scan input inside stage B
+     - 019
    * - hold slack of the ports, worst corner
-     - +13.7 ps at FF, on ``reg_wdata[19]``
-     - 015
+     - +13.9 ps at FF, on ``reg_wdata[13]``
+     - +14.6 ps at FF, on ``scan_in[53]``
+     - 019
    * - flat broadcast, mute and phase reset into all 16 tiles, SS
-     - setup +621 ps, hold +128 ps
-     - 015
+     - setup +599.8 ps, hold +122.9 ps
+     - setup +418.5 ps, hold +126.5 ps
+     - 019
    * - the same at FF
-     - setup +800 ps, hold +54 ps
-     - 015
+     - setup +787.0 ps, hold +48.7 ps
+     - setup +598.9 ps, hold +50.3 ps
+     - 019
    * - tile setup slack at SS
      - +42.9 ps
-     - 015
+     - +37.2 ps
+     - 019
    * - tile hold slack, worst corner
      - +13.6 ps
-     - 015
+     - +12.4 ps
+     - 019
 
 Resets
 ------
@@ -447,7 +468,8 @@ Latency and alignment
   samples on ``sample`` from edge n+17 to edge n+18, 17 cycles against a
   limit of 20. ``sync_in`` takes the same path, so a phase reset acts on the
   same sample as a trigger at the same edge.
-- The top testbench measured 17 cycles and 64 samples a cycle (run 010).
+- The top testbench measured 17 cycles and 64 samples a cycle at both
+  grades (run 019): 17 ns at 1,000 MHz and 13.6 ns at 1,250 MHz.
 - Phase resets, mute and profile switches act on a cycle boundary, on the
   same sample in all 64 lanes.
 - A command packet is written to the bank at the fourth edge after its
@@ -474,8 +496,11 @@ Not checked
   analysed at TT only.
 - The DRC deck checks a sample of each die's windows. Four draws covered
   all 40 of the tile's windows (run 010), and 24 draws covered 668 of the
-  top's 876 (run 014). The 208 that no draw reached lie over the tiles and
-  at the ends of the control strip. The kit has no antenna rules.
+  top's 876 (run 014) on the top's layout of 1.0.1. The 208 that no draw
+  reached lie over the tiles and at the ends of the control strip. The
+  layouts new in 1.1 (the 1,000 MHz top and both 1,250 MHz levels) had
+  only the sign-off's default draws (run 019). The kit has no antenna
+  rules.
 - The lane-alignment results file is made from a simulation of the RTL.
 - The views check compares the metal layers of the LEF and the GDS, not
   their cut layers.
