@@ -14,10 +14,8 @@ Overflow in the strip
 Run 005 went into detailed routing with 2 tracks of global-route overflow
 left by the repair's incremental route, and detailed routing then ended
 clean. The new outline gave the same picture, with 3 gcell edges over
-after the repair. The router's report of that run::
-
-    [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks;
-    all have free tracks.
+after the repair: the router reported 3 gcell edges over their adjusted
+capacity by 3 tracks in all, each with free tracks left.
 
 - Where. Every edge left over lay in the strip between x = 364 and
   392 um and y = 87 and 104 um, just east of the centre, where the

@@ -88,7 +88,7 @@ mute_on      CTRL.MUTE set                                       853
 mute_off     CTRL.MUTE cleared                                   893
 ============ =================================================== ==========
 
-All 448 lines pass, in Verilator and in Poppy, and the hand-off's parser
+All 448 lines pass, in Verilator and in the project's simulator, and the hand-off's parser
 reads them as 448 results with no problem. At the reversal, lanes 0 and 1
 first differ one edge later (34816 and 34817 against 34754 for lane 2), in
 the model as in the design, because their phases are P and P + F in either

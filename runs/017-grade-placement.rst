@@ -127,9 +127,8 @@ Both were fixed in the flow for both grades (commit 5a3de9e).
   stages now give that path the same ten cycles. The tree stage then read
   +14.8 ps of setup.
 - After the route stage's repair, the incremental global route left one or
-  two gcell edges one track over their adjusted capacity, at both grades
-  (``2 gcell edges exceed the adjusted capacity by 2 tracks; all have free
-  tracks``). The edges lay at the strip's M7 strap columns, whose via
+  two gcell edges one track over their adjusted capacity, at both grades,
+  each with free tracks left. The edges lay at the strip's M7 strap columns, whose via
   stacks take horizontal tracks, in the control logic near the centre and
   under the register port. Release 1.0.1 had routed with none, but the new
   reset delay redrew the top's netlist. The tries, each on the database of
