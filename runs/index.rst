@@ -244,3 +244,14 @@ failing test.
      - 0
      - die 3,211 and 79,379 at both grades
      - tile 14,546 and 15,460, top 27,704 and 31,710
+   * - 020
+     - 0403618
+     - both, both grades
+     - signoff run --release on all four configurations, SIGNOFF PASS (release 1.1); hand-off of both grades
+     - as run 019
+     - 0
+     - as run 019
+     - as run 019
+     - 0
+     - as run 019
+     - as run 019
