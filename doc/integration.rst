@@ -498,9 +498,9 @@ Not checked
   all 40 of the tile's windows (run 010), and 24 draws covered 668 of the
   top's 876 (run 014) on the top's layout of 1.0.1. The 208 that no draw
   reached lie over the tiles and at the ends of the control strip. The
-  layouts new in 1.1 (the 1,000 MHz top and both 1,250 MHz levels) had
-  only the sign-off's default draws (run 019). The kit has no antenna
-  rules.
+  layouts new in 1.1 had 11 draws at each top, which reached 498 windows
+  at 1,000 MHz and 470 at 1,250 MHz, and 9 at the 1,250 MHz tile, which
+  reached all 40 (run 021). The kit has no antenna rules.
 - The lane-alignment results file is made from a simulation of the RTL.
 - The views check compares the metal layers of the LEF and the GDS, not
   their cut layers.

@@ -197,8 +197,8 @@ Review findings
 Not run
 -------
 
-- No DRC draws beyond the sign-off's default ones were made on the new
-  layouts (both 1,250 MHz levels and the 1,000 MHz top). Run 014's 24
-  draws were of the 1.0.1 top.
+- No DRC draws beyond the sign-off's default ones were made in this run
+  on the new layouts (both 1,250 MHz levels and the 1,000 MHz top); run
+  021 made them afterwards.
 - The four-state reset bench fixes ``clk`` at 1.0 ns, so at 1,250 MHz it
   ran on that grade's netlists at the 1.0 ns period, without cell delays.

@@ -255,3 +255,14 @@ failing test.
      - 0
      - as run 019
      - as run 019
+   * - 021
+     - 0403618
+     - both, both grades
+     - DRC draws on the layouts new in 1.1; router against sign-off timer at the output ports
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 markers in 28 further draws; top windows 498 and 470 of 876, tile 40 of 40
+     - n/a
+     - n/a
