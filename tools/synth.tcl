@@ -82,6 +82,15 @@ set_timing_derate -late -cell_delay 1.10
 set clock_gates [get_cells -hierarchical -quiet *u_icg]
 if {[llength $clock_gates]} { set_dont_touch $clock_gates }
 
+# Both tie cells of each metal revision bit stay, with the net between the
+# bit and its reader, so that a metal change can move the bit from one tie
+# to the other and the logic that reads it still reads a signal.
+set metal_ties [get_cells -hierarchical -quiet *u_metal_bit*]
+if {[llength $metal_ties]} {
+  set_dont_touch $metal_ties
+  set_dont_touch [get_nets -hierarchical -quiet *metal_revision*]
+}
+
 # BUILD
 
 file mkdir $out_dir
