@@ -11,6 +11,7 @@
     "rtl/tile_lane.sv",
     "rtl/dds_tile.sv",
     "rtl/rst_sync.sv",
+    "rtl/metal_bit.sv",
     "rtl/reg_if.sv",
     "rtl/cmd_if.sv",
     "rtl/profile_bank.sv",

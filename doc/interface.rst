@@ -121,6 +121,7 @@ addr   name     access reset      fields
 0x0C   ARM      RW     0          bits 2:0 PROFILE, bit 8 ARMED
 0x10   COMMIT   WO     0          bits 2:0 PROFILE, bit 8 ARM
 0x14   BSN      RO     0          bits 15:0 the next expected ``cmd_bsn``
+0x18   REVISION RO     0x00000100 bits 7:0 METAL, bits 15:8 BASE
 0x20   STAGE0   RW     0          start_freq[31:0]
 0x24   STAGE1   RW     0          rate[15:0], start_freq[47:32]
 0x28   STAGE2   RW     0          rate[47:16]
@@ -154,8 +155,13 @@ bits  name          meaning
 - Writing COMMIT copies the staging profile (STAGE0 to STAGE6) to bank entry
   PROFILE in one cycle. With bit 8 set, the entry is then armed from the next
   cycle. COMMIT reads 0.
-- STAGE0 to STAGE6 and ID belong to the register clock and are answered
-  there. A core reset leaves the staging words, ``reg_rst_n`` clears them.
+- STAGE0 to STAGE6, ID and REVISION belong to the register clock and are
+  answered there. A core reset leaves the staging words, ``reg_rst_n``
+  clears them.
+- REVISION gives the revision of the layout. BASE (0x01 from release 1.2)
+  changes with the base layers, METAL with a change in the metal layers
+  alone (0x00 in release 1.2). Bits 31:16 read 0. Neither reset changes it,
+  and a write is acknowledged and ignored.
 - Every other address, unmapped ones included, is answered by the core
   through the crossing. No ``reg_ack`` rises while the register clock's copy
   of ``rst_n`` is low, for any address. A ``reg_ack`` already high stays

@@ -1,5 +1,7 @@
 // Register port: handshake and staging on reg_clk, core registers on clk.
-module reg_if (
+module reg_if #(
+  parameter logic [7:0] METAL = 8'h00      // metal revision of the tie cells
+) (
   input  logic                  reg_clk,
   input  logic                  reg_rst_n,          // synchronized reg_rst_n
   input  logic                  reg_core_rst_n,     // rst_n synchronized into reg_clk
@@ -37,20 +39,22 @@ module reg_if (
 
   // WORD ADDRESSES
 
-  localparam logic [5:0]  ADDR_ID     = 6'h00;
-  localparam logic [5:0]  ADDR_CTRL   = 6'h01;
-  localparam logic [5:0]  ADDR_STATUS = 6'h02;
-  localparam logic [5:0]  ADDR_ARM    = 6'h03;
-  localparam logic [5:0]  ADDR_COMMIT = 6'h04;
-  localparam logic [5:0]  ADDR_BSN    = 6'h05;
-  localparam logic [5:0]  ADDR_STAGE0 = 6'h08;
-  localparam logic [5:0]  ADDR_STAGE1 = 6'h09;
-  localparam logic [5:0]  ADDR_STAGE2 = 6'h0A;
-  localparam logic [5:0]  ADDR_STAGE3 = 6'h0B;
-  localparam logic [5:0]  ADDR_STAGE4 = 6'h0C;
-  localparam logic [5:0]  ADDR_STAGE5 = 6'h0D;
-  localparam logic [5:0]  ADDR_STAGE6 = 6'h0E;
-  localparam logic [31:0] ID_VALUE    = 32'h5944_4453;   // "YDDS"
+  localparam logic [5:0]  ADDR_ID       = 6'h00;
+  localparam logic [5:0]  ADDR_CTRL     = 6'h01;
+  localparam logic [5:0]  ADDR_STATUS   = 6'h02;
+  localparam logic [5:0]  ADDR_ARM      = 6'h03;
+  localparam logic [5:0]  ADDR_COMMIT   = 6'h04;
+  localparam logic [5:0]  ADDR_BSN      = 6'h05;
+  localparam logic [5:0]  ADDR_REVISION = 6'h06;
+  localparam logic [5:0]  ADDR_STAGE0   = 6'h08;
+  localparam logic [5:0]  ADDR_STAGE1   = 6'h09;
+  localparam logic [5:0]  ADDR_STAGE2   = 6'h0A;
+  localparam logic [5:0]  ADDR_STAGE3   = 6'h0B;
+  localparam logic [5:0]  ADDR_STAGE4   = 6'h0C;
+  localparam logic [5:0]  ADDR_STAGE5   = 6'h0D;
+  localparam logic [5:0]  ADDR_STAGE6   = 6'h0E;
+  localparam logic [31:0] ID_VALUE      = 32'h5944_4453;   // "YDDS"
+  localparam logic [7:0]  BASE_REVISION = 8'h01;           // base layers of release 1.2
 
   logic [5:0] word_addr;
 
@@ -58,9 +62,9 @@ module reg_if (
 
   // REGISTER CLOCK: HANDSHAKE
 
-  // ID and the staging words are answered here. Every other address goes to
-  // the core as a request level, with write, address and the data bits the
-  // core uses held in hold_* until the next request.
+  // ID, REVISION and the staging words are answered here. Every other
+  // address goes to the core as a request level, with write, address and the
+  // data bits the core uses held in hold_* until the next request.
   logic        local_access;
   logic        blocked;
   logic        request_level;
@@ -75,7 +79,8 @@ module reg_if (
   logic [5:0]  hold_wdata;        // wdata bits 17, 16, 8, 2, 1, 0
   logic [31:0] core_rdata;
 
-  assign local_access = (word_addr == ADDR_ID) | ((word_addr >= ADDR_STAGE0) & (word_addr <= ADDR_STAGE6));
+  assign local_access = (word_addr == ADDR_ID) | (word_addr == ADDR_REVISION) |
+                        ((word_addr >= ADDR_STAGE0) & (word_addr <= ADDR_STAGE6));
 
   // Nothing is acknowledged while rst_n is seen on reg_clk. This copy acts
   // before the core logic takes its delayed reset, so no acknowledge comes
@@ -161,21 +166,36 @@ module reg_if (
 
   assign staging = {stage_mode[5:0], stage_word[5], stage_word[4], stage_word[3], stage_word[2], stage_word[1], stage_word[0]};
 
+  // REGISTER CLOCK: REVISION
+
+  // Each METAL bit comes from a tie cell of its own, so a metal-only change
+  // can set the revision without new base layers.
+  logic [7:0] metal_revision;
+
+  for (genvar index = 0; index < 8; index++) begin : g_metal
+    metal_bit #(
+      .VALUE (METAL[index])
+    ) u_metal_bit (
+      .value (metal_revision[index])
+    );
+  end
+
   // REGISTER CLOCK: READ DATA
 
   logic [31:0] local_rdata;
 
   always_comb begin
     case (word_addr)
-      ADDR_ID:     local_rdata = ID_VALUE;
-      ADDR_STAGE0: local_rdata = stage_word[0];
-      ADDR_STAGE1: local_rdata = stage_word[1];
-      ADDR_STAGE2: local_rdata = stage_word[2];
-      ADDR_STAGE3: local_rdata = stage_word[3];
-      ADDR_STAGE4: local_rdata = stage_word[4];
-      ADDR_STAGE5: local_rdata = stage_word[5];
-      ADDR_STAGE6: local_rdata = {24'h000000, stage_mode};
-      default:     local_rdata = '0;
+      ADDR_ID:       local_rdata = ID_VALUE;
+      ADDR_REVISION: local_rdata = {16'h0000, BASE_REVISION, metal_revision};
+      ADDR_STAGE0:   local_rdata = stage_word[0];
+      ADDR_STAGE1:   local_rdata = stage_word[1];
+      ADDR_STAGE2:   local_rdata = stage_word[2];
+      ADDR_STAGE3:   local_rdata = stage_word[3];
+      ADDR_STAGE4:   local_rdata = stage_word[4];
+      ADDR_STAGE5:   local_rdata = stage_word[5];
+      ADDR_STAGE6:   local_rdata = {24'h000000, stage_mode};
+      default:       local_rdata = '0;
     endcase
   end
 
