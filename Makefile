@@ -43,6 +43,7 @@ TOP_RTL := \
   rtl/clock_gate.sv \
   rtl/sync_2ff.sv \
   rtl/rst_sync.sv \
+  rtl/metal_bit.sv \
   rtl/prefix_adder.sv \
   rtl/accum.sv \
   rtl/cmd_if.sv \
@@ -354,7 +355,8 @@ check-floorplan-fault: $(TOP)/place/dds_top.odb
 
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CELL_MODELS := $(wildcard $(KIT_MODELS)/asap7sc7p5t_*.v) $(KIT_MODELS)/empty.v
-KIT_GATE_MODEL := $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# The RTL instantiates the kit's clock gate and tie cells.
+KIT_RTL_MODELS := $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(KIT_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 VERIF := $(BUILD)/verif$(SUFFIX)
 
 .PHONY: scan-shift-tile scan-shift-tile-fault reset-x-tile reset-x-tile-fault reset-x-top reset-x-top-fault
@@ -408,7 +410,7 @@ RESET_X_TILE := $(VERIF)/reset_x_tile
 
 reset-x-tile: $(TILE_GATES)
 	mkdir -p $(RESET_X_TILE)
-	printf '%s\n' $(KIT_GATE_MODEL) $(TILE_RTL) tb/reset_x_tile_tb.sv > $(RESET_X_TILE)/rtl.f
+	printf '%s\n' $(KIT_RTL_MODELS) $(TILE_RTL) tb/reset_x_tile_tb.sv > $(RESET_X_TILE)/rtl.f
 	$(call SIMULATE_FILES,$(RESET_X_TILE)/rtl.f,reset_x_tile_tb) 2>&1 | tee $(RESET_X_TILE)/rtl.log
 	grep -q 'RESET X PASS' $(RESET_X_TILE)/rtl.log
 	$(PYTHON_ENV) python3 scripts/gate_netlist.py --netlist $(TILE_GATES) --top dds_tile \
@@ -423,26 +425,26 @@ reset-x-tile-fault:
 	mkdir -p $(RESET_X_TILE)/fault
 	sed -e 's/(bc_enable | ~rst_n)/(bc_enable)/' rtl/dds_tile.sv > $(RESET_X_TILE)/fault/dds_tile.sv
 	! cmp -s rtl/dds_tile.sv $(RESET_X_TILE)/fault/dds_tile.sv
-	printf '%s\n' $(KIT_GATE_MODEL) $(patsubst rtl/dds_tile.sv,$(RESET_X_TILE)/fault/dds_tile.sv,$(TILE_RTL)) \
+	printf '%s\n' $(KIT_RTL_MODELS) $(patsubst rtl/dds_tile.sv,$(RESET_X_TILE)/fault/dds_tile.sv,$(TILE_RTL)) \
 	  tb/reset_x_tile_tb.sv > $(RESET_X_TILE)/fault/rtl.f
 	! $(call SIMULATE_FILES,$(RESET_X_TILE)/fault/rtl.f,reset_x_tile_tb) > $(RESET_X_TILE)/fault/rtl.log 2>&1
 	grep -q 'RESET X FAIL' $(RESET_X_TILE)/fault/rtl.log
 
-# The top from X, on the RTL of both levels, then on the final netlists of
-# the top and its 16 tiles.
+# The top from X at the grade's clk period, on the RTL of both levels, then on
+# the final netlists of the top and its 16 tiles.
 RESET_X_TOP := $(VERIF)/reset_x_top
 TOP_ALL_RTL := $(TILE_RTL) $(filter-out $(TILE_RTL),$(TOP_RTL))
 TOP_GATES := $(TOP)/final/dds_top.v $(TILE)/final/dds_tile.v
 
 reset-x-top: $(TOP_GATES)
 	mkdir -p $(RESET_X_TOP)
-	printf '%s\n' $(KIT_GATE_MODEL) $(TOP_ALL_RTL) tb/reset_x_top_tb.sv > $(RESET_X_TOP)/rtl.f
-	$(call SIMULATE_FILES,$(RESET_X_TOP)/rtl.f,reset_x_top_tb) 2>&1 | tee $(RESET_X_TOP)/rtl.log
+	printf '%s\n' $(KIT_RTL_MODELS) $(TOP_ALL_RTL) tb/reset_x_top_tb.sv > $(RESET_X_TOP)/rtl.f
+	$(call SIMULATE_FILES,$(RESET_X_TOP)/rtl.f,reset_x_top_tb) +period_ns=$(CLK_PERIOD_NS) 2>&1 | tee $(RESET_X_TOP)/rtl.log
 	grep -q 'RESET X PASS' $(RESET_X_TOP)/rtl.log
 	$(PYTHON_ENV) python3 scripts/gate_netlist.py $(addprefix --netlist ,$(TOP_GATES)) --top dds_top \
 	  --models $(KIT_CELL_MODELS) --out $(RESET_X_TOP)/cells.v
 	printf '%s\n' $(KIT_CELL_MODELS) $(RESET_X_TOP)/cells.v $(TOP_GATES) tb/reset_x_top_tb.sv > $(RESET_X_TOP)/netlist.f
-	$(call SIMULATE_FILES,$(RESET_X_TOP)/netlist.f,reset_x_top_tb) 2>&1 | tee $(RESET_X_TOP)/netlist.log
+	$(call SIMULATE_FILES,$(RESET_X_TOP)/netlist.f,reset_x_top_tb) +period_ns=$(CLK_PERIOD_NS) 2>&1 | tee $(RESET_X_TOP)/netlist.log
 	grep -q 'RESET X PASS' $(RESET_X_TOP)/netlist.log
 
 # The check must fail on a top whose read data register keeps no reset.
@@ -450,9 +452,9 @@ reset-x-top-fault:
 	mkdir -p $(RESET_X_TOP)/fault
 	sed -e "s/reg_rdata <= '0;/reg_rdata <= reg_rdata;/" rtl/reg_if.sv > $(RESET_X_TOP)/fault/reg_if.sv
 	! cmp -s rtl/reg_if.sv $(RESET_X_TOP)/fault/reg_if.sv
-	printf '%s\n' $(KIT_GATE_MODEL) $(patsubst rtl/reg_if.sv,$(RESET_X_TOP)/fault/reg_if.sv,$(TOP_ALL_RTL)) \
+	printf '%s\n' $(KIT_RTL_MODELS) $(patsubst rtl/reg_if.sv,$(RESET_X_TOP)/fault/reg_if.sv,$(TOP_ALL_RTL)) \
 	  tb/reset_x_top_tb.sv > $(RESET_X_TOP)/fault/rtl.f
-	! $(call SIMULATE_FILES,$(RESET_X_TOP)/fault/rtl.f,reset_x_top_tb) > $(RESET_X_TOP)/fault/rtl.log 2>&1
+	! $(call SIMULATE_FILES,$(RESET_X_TOP)/fault/rtl.f,reset_x_top_tb) +period_ns=$(CLK_PERIOD_NS) > $(RESET_X_TOP)/fault/rtl.log 2>&1
 	grep -q 'RESET X FAIL' $(RESET_X_TOP)/fault/rtl.log
 
 # RESET ORDER
@@ -470,7 +472,7 @@ define reset_order_files
 	mkdir -p $(1)
 	sed -e '$(LATE_COPY)' $(2) > $(1)/rst_sync.sv
 	! cmp -s $(2) $(1)/rst_sync.sv
-	printf '%s\n' $(KIT_GATE_MODEL) $(patsubst rtl/rst_sync.sv,$(1)/rst_sync.sv,$(TOP_ALL_RTL)) \
+	printf '%s\n' $(KIT_RTL_MODELS) $(patsubst rtl/rst_sync.sv,$(1)/rst_sync.sv,$(TOP_ALL_RTL)) \
 	  tests/cases/reset_order_tb.sv > $(1)/files.f
 endef
 
@@ -581,3 +583,4 @@ clean:
 include flow/top.mk
 include flow/handoff.mk
 include flow/grades.mk
+include flow/bench.mk

@@ -147,7 +147,7 @@ LANE_ALIGNMENT := $(VERIF)/lane_alignment
 lane-alignment: model/sine_table.hex
 	mkdir -p $(LANE_ALIGNMENT)
 	rm -f $(LANE_ALIGNMENT)/lane_alignment.txt
-	printf '%s\n' $(KIT_GATE_MODEL) $(TOP_ALL_RTL) tb/dds_top_tb.sv > $(LANE_ALIGNMENT)/files.f
+	printf '%s\n' $(KIT_RTL_MODELS) $(TOP_ALL_RTL) tb/dds_top_tb.sv > $(LANE_ALIGNMENT)/files.f
 	$(call SIMULATE_FILES,$(LANE_ALIGNMENT)/files.f,dds_top_tb) +test=alignment +seed=4 +period_ns=$(CLK_PERIOD_NS) 2>&1 \
 	  | tee $(LANE_ALIGNMENT)/sim.log
 	python3 scripts/lane_alignment.py --log $(LANE_ALIGNMENT)/sim.log --out $(LANE_ALIGNMENT)/lane_alignment.txt

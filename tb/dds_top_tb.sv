@@ -1,4 +1,6 @@
-module dds_top_tb;
+module dds_top_tb #(
+  parameter logic [7:0] METAL_REVISION = 8'h00      // METAL field that REVISION must read
+);
 
   import sine_pkg::*;
 
@@ -136,9 +138,13 @@ module dds_top_tb;
   localparam logic [7:0] ADDR_ARM    = 8'h0C;
   localparam logic [7:0] ADDR_COMMIT = 8'h10;
   localparam logic [7:0] ADDR_BSN    = 8'h14;
+  localparam logic [7:0] ADDR_REVISION = 8'h18;
+  localparam logic [7:0] ADDR_UNMAPPED = 8'h1C;
   localparam logic [7:0] ADDR_STAGE0 = 8'h20;
 
   localparam logic [31:0] ID_VALUE = 32'h5944_4453;
+  localparam logic [7:0]  BASE_REVISION = 8'h01;
+  localparam logic [31:0] REVISION_VALUE = {16'h0000, BASE_REVISION, METAL_REVISION};
   localparam logic [31:0] CTRL_ENABLE  = 32'h1;
   localparam logic [31:0] CTRL_MUTE    = 32'h2;
   localparam logic [31:0] CTRL_SYNC_EN = 32'h4;
@@ -238,12 +244,14 @@ module dds_top_tb;
   // resets as driven
   longint core_fall = -1000;
   longint core_rise = -1000;
+  real    core_fall_time = 0.0;
   longint core_clear_at = -1;           // edge where the scoreboard takes the core reset
   logic   core_hold = 1'b1;             // core in reset, inputs give no event
   logic   judging = 1'b0;
   int     reg_edges_in_core_reset = 0;
   int     reg_edges_in_reg_reset = 0;
   int     reg_edges_since_reg_reset = 0;
+  logic   ack_previous = 1'b0;          // reg_ack at the last falling edge of reg_clk
 
   // output gate for mute, enable and reset
   gate_window_t gate_windows[$];
@@ -876,19 +884,28 @@ module dds_top_tb;
     end
   end
 
+  // A reg_clk edge in the same time step as the fall of rst_n is not
+  // counted, because the synchronizer may or may not have taken the new level.
   always @(posedge reg_clk) begin
-    reg_edges_in_core_reset = rst_n ? 0 : reg_edges_in_core_reset + 1;
+    if (rst_n) reg_edges_in_core_reset = 0;
+    else if ($realtime > core_fall_time) reg_edges_in_core_reset++;
     reg_edges_in_reg_reset = reg_rst_n ? 0 : reg_edges_in_reg_reset + 1;
     reg_edges_since_reg_reset = reg_rst_n ? reg_edges_since_reg_reset + 1 : 0;
   end
 
+  // An access that the core performed before its logic took the reset can
+  // still be acknowledged on the first three reg_clk edges after rst_n
+  // falls, and that acknowledge then stays high until reg_req falls. Only a
+  // rise later in the reset fails.
   always @(negedge reg_clk) begin
     if (judging && reg_ack) begin
-      if (reg_edges_in_core_reset >= 3) fail("reg_ack high during core reset");
+      if (!ack_previous && reg_edges_in_core_reset > 3)
+        fail($sformatf("reg_ack rose on reg_clk edge %0d after rst_n fell", reg_edges_in_core_reset));
       if (rst_n && cycle <= core_rise + 3) fail("reg_ack high as the core leaves reset");
       if (reg_edges_in_reg_reset >= 3) fail("reg_ack high during register port reset");
       if (!reg_busy && reg_rst_n && reg_edges_since_reg_reset > 3) fail("reg_ack high with no access in progress");
     end
+    ack_previous = reg_ack;
   end
 
   // COMMAND SOURCE
@@ -930,13 +947,13 @@ module dds_top_tb;
           if (bsn_started && w.bsn != bsn_next) begin
             if (bsn_known) bsn_error_model = 1'b1;
           end
-          if (bsn_started && !bsn_known) bsn_error_unknown = 1'b1;
+          if (!bsn_known) bsn_error_unknown = 1'b1;
           bsn_started = 1'b1;
           bsn_known = 1'b1;
           bsn_next = w.bsn + 16'd1;
         end
-        // Whether a dropped packet's cmd_bsn moves the sequence is left
-        // open, so BSN_ERROR is not judged until a good packet restarts it.
+        // Whether a dropped packet's cmd_bsn starts or moves the sequence is
+        // left open, so BSN_ERROR is not judged until a good packet restarts it.
         if (w.malformed) begin
           frame_error_model = 1'b1;
           if (!bsn_known) bsn_error_unknown = 1'b1;
@@ -1151,6 +1168,8 @@ module dds_top_tb;
       ADDR_BSN:
         if (quiet && bsn_known && data[15:0] != bsn_next)
           fail($sformatf("BSN reads %h, expected %h", data[15:0], bsn_next));
+      ADDR_REVISION:
+        if (data != REVISION_VALUE) fail($sformatf("REVISION reads %h, expected %h", data, REVISION_VALUE));
       8'h20, 8'h24, 8'h28, 8'h2C, 8'h30, 8'h34:
         if (data != stage_model[(word_addr - 8'h20) >> 2])
           fail($sformatf("STAGE%0d reads %h, expected %h", (word_addr - 8'h20) >> 2, data,
@@ -1321,6 +1340,13 @@ module dds_top_tb;
     reg_write_word(ADDR_ARM, {23'h0, 1'b1, 5'h0, 3'(index)});
   endtask
 
+  // REVISION and both neighbours, read after every reset
+  task automatic check_revision();
+    reg_check(ADDR_BSN);
+    reg_check(ADDR_REVISION);
+    reg_check(ADDR_UNMAPPED);
+  endtask
+
   // REGISTER REQUEST TIMING
 
   // With the port idle, the first reg_clk edge that sees reg_req takes the
@@ -1340,6 +1366,21 @@ module dds_top_tb;
     end
     request_previous = reg_req;
   end
+
+  // At 0.8 ns and most of the runs' reg_clk phases, every fourth reg_clk
+  // rise meets a clk rise, and a request taken there has no exact edge
+  // count. A timed request waits until the rise that takes it is clear.
+  task automatic wait_clear_request_edge();
+    forever begin
+      real fall;
+      real offset;
+      @(negedge clk);
+      fall = reg_phase + reg_period * ($floor(($realtime - reg_phase) / reg_period + 1.0e-6) + 1.0);
+      offset = (fall + reg_period / 2.0) / clk_period - 0.5;
+      offset = offset - $floor(offset);
+      if (offset >= 0.02 && offset <= 0.98) break;
+    end
+  endtask
 
   task automatic wait_request_taken(input int requests_seen);
     int guard;
@@ -1406,6 +1447,7 @@ module dds_top_tb;
     play(entry, base, 20);
     stage_profile(staged);
     watch(base, staged, staged);
+    wait_clear_request_edge();
     requests_seen = request_count;
     reg_commit(entry, 1'b0);
     wait_edges(COMMIT_TO_SAMPLE + 6);
@@ -1499,17 +1541,25 @@ module dds_top_tb;
 
   // RESETS
 
+  // rst_n must also stay low for 8 reg_clk cycles, which at 0.8 ns is the
+  // longer part.
+  task automatic wait_reg_cycles_since(input real fall_time);
+    while ($realtime - fall_time < 8.0 * reg_period - 0.001) @(negedge clk);
+  endtask
+
   task automatic core_reset(input int length);
     gate_window_t g;
     @(negedge clk);
     rst_n = 1'b0;
     core_fall = cycle;
+    core_fall_time = $realtime;
     core_clear_at = cycle + 25;
     g.lo = cycle + 1;
     g.hi = cycle + 38;
     g.closed = 1'b1;
     gate_windows.push_back(g);
     repeat (length) @(negedge clk);
+    wait_reg_cycles_since(core_fall_time);
     rst_n = 1'b1;
     core_rise = cycle;
     cmd_queue.delete();
@@ -1552,6 +1602,7 @@ module dds_top_tb;
     fork
       begin
         repeat (40) @(negedge clk);
+        wait_reg_cycles_since(0.0);
         rst_n = 1'b1;
         core_rise = cycle;
       end
@@ -1969,6 +2020,7 @@ module dds_top_tb;
     // Mute and unmute on a tone with no zero sample. The register delay
     // measured above gives the edge at which the core takes each write.
     play(6, make_profile(48'h0400_0000_0000, 48'h0, 0, 0, 16'h7fff, 32'h0200_0000, TRI | RESTART), 30);
+    wait_clear_request_edge();
     requests_seen = request_count;
     fork
       reg_write_word(ADDR_CTRL, CTRL_ENABLE | CTRL_MUTE | CTRL_SYNC_EN);
@@ -1978,6 +2030,7 @@ module dds_top_tb;
       end
     join
     wait_edges(10);
+    wait_clear_request_edge();
     requests_seen = request_count;
     fork
       reg_write_word(ADDR_CTRL, CTRL_ENABLE | CTRL_SYNC_EN);
@@ -2298,11 +2351,11 @@ module dds_top_tb;
     foreach (stage_model[i]) reg_check(8'(ADDR_STAGE0 + 4 * i));
     for (int i = 0; i < 7; i++) reg_write_word(8'(ADDR_STAGE0 + 4 * i), 32'ha5a5_0000 + 32'(i) * 32'h1111_1111);
     for (int i = 0; i < 7; i++) reg_check(8'(ADDR_STAGE0 + 4 * i + i % 4));
-    reg_write_word(8'h18, 32'hffff_ffff);
+    reg_write_word(ADDR_REVISION, 32'hffff_ffff);
     reg_write_word(8'h3c, 32'hffff_ffff);
     reg_write_word(8'hfc, 32'hffff_ffff);
-    reg_check(8'h18);
-    reg_check(8'h1c);
+    reg_check(ADDR_REVISION);
+    reg_check(ADDR_UNMAPPED);
     reg_check(8'h3c);
     reg_check(8'h80);
     reg_check(8'hfc);
@@ -2482,6 +2535,7 @@ module dds_top_tb;
       reg_check(ADDR_CTRL);
       reg_check(ADDR_BSN);
       foreach (stage_model[i]) reg_check(8'(ADDR_STAGE0 + 4 * i));
+      check_revision();
     end
 
     // a register access in the first reg_clk cycle after rst_n rises
@@ -2495,6 +2549,7 @@ module dds_top_tb;
       end
     join
     reg_check(ADDR_CTRL);
+    check_revision();
     wait_ready();
     queue_packet(0, make_profile(48'h0400_0000_0000, 48'h0, 0, 0, 16'h7fff, 32'h0, TRI), 1'b1, 16'h0042);
     wait_commands_sent();
@@ -2510,6 +2565,7 @@ module dds_top_tb;
     reg_check(ADDR_STATUS);
     core_reset(40);
     wait_ready();
+    check_revision();
     play(6, chirp(6, 6, TRI | RESTART), 40);
     reg_check(ADDR_STATUS);
   endtask
@@ -2563,6 +2619,7 @@ module dds_top_tb;
       end else begin
         expect_running(3, "COMMIT held through the core reset");
       end
+      check_revision();
       if (verbose) $display("offset %0d: request %0d, reset %0d to %0d, acknowledge %0d",
                             offset, req_edge, core_fall, core_rise, ack_edge);
     end
@@ -2594,6 +2651,7 @@ module dds_top_tb;
       reg_check(ADDR_STATUS);
       for (int i = 0; i < 7; i++) reg_check(8'(ADDR_STAGE0 + 4 * i));
       reg_check(ADDR_CTRL);
+      check_revision();
       stage_profile(chirp(3 + offset, 1, TRI));
     end
 
@@ -2611,6 +2669,7 @@ module dds_top_tb;
     reg_check(ADDR_CTRL);
     for (int i = 0; i < 7; i++) reg_check(8'(ADDR_STAGE0 + 4 * i));
     wait_ready();
+    check_revision();
 
     // Both resets again, the core pin released up to 6 ns before or after
     // reg_rst_n in 1 ns steps, so that in some round the register port
@@ -2629,6 +2688,7 @@ module dds_top_tb;
         end
       join
       wait_ready();
+      check_revision();
     end
     play(4, chirp(4, 4, TRI | RESTART), 30);
 
@@ -2642,6 +2702,7 @@ module dds_top_tb;
         core_reset(40);
       end
     join
+    check_revision();
     stage_profile(chirp(2, 5, TRI));
     reg_commit(5, 1'b1);
     wait_ready();
@@ -2661,6 +2722,7 @@ module dds_top_tb;
     wait_ready();
     trigger_and_wait(30);
     expect_running(5, "after core reset");
+    check_revision();
   endtask
 
   // TEST: ENABLE AND DISABLE
@@ -2927,6 +2989,7 @@ module dds_top_tb;
     join_none
 
     power_on_reset();
+    check_revision();
     $display("test %s from edge %0d", test_name, cycle);
     case (test_name)
       "workload":    test_workload();

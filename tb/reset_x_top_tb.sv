@@ -1,10 +1,11 @@
 module reset_x_top_tb;
 
-  localparam real CLK_NS = 1.0;
   localparam real REG_CLK_NS = 5.0;
   localparam real REG_CLK_OFFSET_NS = 0.8;
-  localparam real CORE_RESET_NS = 40.0;     // 40 clk and 8 reg_clk cycles
-  localparam real REG_RESET_NS = 40.0;      // 8 reg_clk cycles
+  localparam real REG_RESET_NS = 8.0 * REG_CLK_NS;
+
+  real clk_ns = 1.0;                        // +period_ns
+  real core_reset_ns = 40.0;                // 40 clk and 8 reg_clk cycles, whichever is longer
 
   // DUT
   logic          clk;
@@ -57,21 +58,21 @@ module reset_x_top_tb;
   );
 
   // CLOCKS
-  initial begin
-    clk = 1'b0;
-    forever #(CLK_NS / 2.0) clk = !clk;
-  end
 
-  initial begin
-    reg_clk = 1'b0;
+  // Started by the main block once the period is known.
+  task automatic core_clock();
+    forever #(clk_ns / 2.0) clk = !clk;
+  endtask
+
+  task automatic register_clock();
     #(REG_CLK_OFFSET_NS);
     forever #(REG_CLK_NS / 2.0) reg_clk = !reg_clk;
-  end
+  endtask
 
-  initial begin
-    #(CLK_NS * 20000.0);
+  task automatic watchdog();
+    #(clk_ns * 20000.0);
     $fatal(1, "RESET X FAIL watchdog");
-  end
+  endtask
 
   // CHECKS
   logic watching;
@@ -88,7 +89,7 @@ module reset_x_top_tb;
   endtask
 
   always @(posedge clk) begin
-    #(CLK_NS / 4.0);
+    #(clk_ns / 4.0);
     if (watching) begin
       checks++;
       if ($isunknown(reg_ack))
@@ -202,7 +203,7 @@ module reset_x_top_tb;
   task automatic core_reset();
     @(negedge clk);
     rst_n = 1'b0;
-    #(CORE_RESET_NS);
+    #(core_reset_ns);
     rst_n = 1'b1;
   endtask
 
@@ -220,6 +221,17 @@ module reset_x_top_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    void'($value$plusargs("period_ns=%f", clk_ns));
+    if (40.0 * clk_ns > core_reset_ns) core_reset_ns = 40.0 * clk_ns;
+    $display("clk period %0.3f ns, core reset %0.1f ns, register port reset %0.1f ns",
+             clk_ns, core_reset_ns, REG_RESET_NS);
+    clk = 1'b0;
+    reg_clk = 1'b0;
+    fork
+      core_clock();
+      register_clock();
+      watchdog();
+    join_none
     watching = 1'b0;
     checks = 0;
     errors = 0;
@@ -243,7 +255,7 @@ module reset_x_top_tb;
     cmd_bsn = 'x;
     trig_in = 1'bx;
     sync_in = 1'bx;
-    #(CLK_NS * 3.0);
+    #(clk_ns * 3.0);
 
     // Both resets from power-up. The requester and the source are quiet,
     // and the trigger inputs carry known levels.
@@ -262,24 +274,24 @@ module reset_x_top_tb;
       register_traffic();
       command_traffic();
     join_none
-    #(CLK_NS * 600.0);
+    #(clk_ns * 600.0);
 
     // Core reset alone, with an access waiting.
     wait (register_busy);
     core_reset();
-    #(CLK_NS * 400.0);
+    #(clk_ns * 400.0);
 
     // Register port reset alone, in an access.
     wait (register_busy);
     register_reset();
-    #(CLK_NS * 400.0);
+    #(clk_ns * 400.0);
 
     // Both again, in traffic.
     fork
       core_reset();
       register_reset();
     join
-    #(CLK_NS * 400.0);
+    #(clk_ns * 400.0);
 
     $display("%0d cycles judged, %0d unknown outputs, %0d with samples, %0d acknowledges, %0d command words",
              checks, errors, nonzero_cycles, acknowledges, words_sent);

@@ -1,0 +1,62 @@
+# REVISION REGISTER
+
+# The top bench reads REVISION and its neighbours after every reset. The
+# ports run also writes it, and the register port run covers each reset
+# alone and both together. Both run on the RTL at the grade's period.
+REVISION := $(VERIF)/revision
+
+.PHONY: function-revision function-revision-fault
+
+function-revision: model/sine_table.hex
+	mkdir -p $(REVISION)
+	printf '%s\n' $(KIT_RTL_MODELS) $(TOP_ALL_RTL) tb/dds_top_tb.sv > $(REVISION)/files.f
+	$(call SIMULATE_FILES,$(REVISION)/files.f,dds_top_tb) +test=ports +seed=6 +reg_phase_ns=2.1 \
+	  +period_ns=$(CLK_PERIOD_NS) 2>&1 | tee $(REVISION)/ports.log | tail -2
+	grep -q 'BENCH PASS' $(REVISION)/ports.log
+	$(call SIMULATE_FILES,$(REVISION)/files.f,dds_top_tb) +test=reset_reg +seed=9 +reg_phase_ns=3.7 \
+	  +period_ns=$(CLK_PERIOD_NS) 2>&1 | tee $(REVISION)/reset_reg.log | tail -2
+	grep -q 'BENCH PASS' $(REVISION)/reset_reg.log
+
+# The bench must fail on a register port whose tie cells give METAL 0x04.
+function-revision-fault: model/sine_table.hex
+	mkdir -p $(REVISION)/fault
+	sed -e "s/METAL = 8'h00/METAL = 8'h04/" rtl/reg_if.sv > $(REVISION)/fault/reg_if.sv
+	! cmp -s rtl/reg_if.sv $(REVISION)/fault/reg_if.sv
+	printf '%s\n' $(KIT_RTL_MODELS) $(patsubst rtl/reg_if.sv,$(REVISION)/fault/reg_if.sv,$(TOP_ALL_RTL)) \
+	  tb/dds_top_tb.sv > $(REVISION)/fault/files.f
+	! $(call SIMULATE_FILES,$(REVISION)/fault/files.f,dds_top_tb) +test=reset_reg +seed=9 +reg_phase_ns=3.7 \
+	  +period_ns=$(CLK_PERIOD_NS) > $(REVISION)/fault/reset_reg.log 2>&1
+	grep -q 'BENCH FAIL reset_reg' $(REVISION)/fault/reset_reg.log
+	grep -m 1 'REVISION reads 00000104, expected 00000100' $(REVISION)/fault/reset_reg.log
+
+# ACKNOWLEDGE AFTER THE CORE RESET
+
+# reg_ack may still rise on the third reg_clk edge after rst_n falls. The
+# reset sweep must pass on a top whose register clock's copy of rst_n is one
+# edge late, as in reset-order, and fail on one that is two edges late.
+SWEEP_LATE := $(VERIF)/reset_sweep_late
+TWO_EDGES_LATE := s/^  assign reg_core_rst_n = reg_core_sync_n;/  logic [1:0] reg_core_late_n;\n\n  always_ff @(posedge reg_clk) begin\n    reg_core_late_n <= {reg_core_late_n[0], reg_core_sync_n};\n  end\n\n  assign reg_core_rst_n = reg_core_late_n[1];/
+
+# $(1) is the folder, $(2) the sed script for the reset synchronizer.
+define sweep_late_files
+	mkdir -p $(1)
+	sed -e '$(2)' rtl/rst_sync.sv > $(1)/rst_sync.sv
+	! cmp -s rtl/rst_sync.sv $(1)/rst_sync.sv
+	printf '%s\n' $(KIT_RTL_MODELS) $(patsubst rtl/rst_sync.sv,$(1)/rst_sync.sv,$(TOP_ALL_RTL)) \
+	  tb/dds_top_tb.sv > $(1)/files.f
+endef
+
+.PHONY: reset-sweep-late reset-sweep-late-fault
+
+reset-sweep-late: model/sine_table.hex
+	$(call sweep_late_files,$(SWEEP_LATE),$(LATE_COPY))
+	$(call SIMULATE_FILES,$(SWEEP_LATE)/files.f,dds_top_tb) +test=reset_sweep +seed=8 \
+	  +period_ns=$(CLK_PERIOD_NS) 2>&1 | tee $(SWEEP_LATE)/sim.log | tail -2
+	grep -q 'BENCH PASS' $(SWEEP_LATE)/sim.log
+
+reset-sweep-late-fault: model/sine_table.hex
+	$(call sweep_late_files,$(SWEEP_LATE)/fault,$(TWO_EDGES_LATE))
+	! $(call SIMULATE_FILES,$(SWEEP_LATE)/fault/files.f,dds_top_tb) +test=reset_sweep +seed=8 \
+	  +period_ns=$(CLK_PERIOD_NS) > $(SWEEP_LATE)/fault/sim.log 2>&1
+	grep -q 'BENCH FAIL reset_sweep' $(SWEEP_LATE)/fault/sim.log
+	grep -m 1 'reg_ack rose on reg_clk edge 4 after rst_n fell' $(SWEEP_LATE)/fault/sim.log
