@@ -55,7 +55,7 @@ TOP_RTL := \
   rtl/dds_tile.sv \
   rtl/dds_top.sv
 
-FLOW_COMMON := flow/kit.tcl flow/checks.tcl flow/scan.tcl flow/vt.tcl $(PNR_HOOKS)
+FLOW_COMMON := flow/kit.tcl flow/checks.tcl flow/scan.tcl flow/vt.tcl flow/spares.tcl $(PNR_HOOKS)
 
 # STAGE STAMPS
 
@@ -583,4 +583,5 @@ clean:
 include flow/top.mk
 include flow/handoff.mk
 include flow/grades.mk
+include flow/spares.mk
 include flow/bench.mk

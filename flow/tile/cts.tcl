@@ -48,8 +48,10 @@ report_cts -out_file $report_dir/cts.rpt
 # TREE DEPTH
 
 # Every register hangs behind the one clock gate at the same number of
-# buffers, so that gated and port registers see the same insertion.
+# buffers, so that gated and port registers see the same insertion. Spare
+# flops sit on the ungated clock ahead of the gate, and are counted apart.
 set depths {}
+set spare_depths {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm CLK] getNet]
@@ -66,9 +68,14 @@ foreach inst [$block getInsts] {
     }
     incr cells
   }
-  dict incr depths "$gates gate, $cells cells"
+  if {[string match spare_* [$inst getName]]} {
+    dict incr spare_depths "$gates gate, $cells cells"
+  } else {
+    dict incr depths "$gates gate, $cells cells"
+  }
 }
 dict for {depth count} $depths { puts "clock path of $depth: $count registers" }
+dict for {depth count} $spare_depths { puts "clock path of $depth: $count spare flops" }
 if {[dict size $depths] != 1 || ![string match "1 gate*" [lindex [dict keys $depths] 0]]} {
   error "registers sit at unequal depths in the clock tree"
 }

@@ -18,6 +18,14 @@ file mkdir $report_dir
 
 global_placement -density $place_density -random_seed $place_seed
 
+# SPARE CELLS
+
+# Spare flops hang on the ungated clock and join the chains below.
+source flow/spares.tcl
+set spare_scopes [list [list c "" {} $spare_recipe $spare_rows $spare_seed_groups $spare_cover {}]]
+set scan_enable [[$block findBTerm scan_en] getNet]
+spare_place $block $spare_scopes {} $scan_enable [[$block findBTerm clk] getNet]
+
 # SCAN CHAINS
 
 # Four chains of equal length, one for each lane column from west to east,

@@ -61,6 +61,27 @@ set scan_band_height 2.7                ;# ten rows
 set place_density 0.65
 set place_seed 1
 
+# SPARE CELLS
+
+# About 2% of the logic cells, in clusters of ten gates and flops with their
+# tie cells. The seeds are the base arithmetic and three bands of each lane
+# column, and more clusters go where a logic cell is left over 16 um from
+# one, so that every logic cell has each kind within the 20 um reach.
+set spare_reach 20
+set spare_cover 16
+set spare_recipe {
+  INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 1 NOR2x1_ASAP7_75t_L 1
+  AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 1
+}
+set spare_rows 2
+set spare_seed_groups {
+  {u_base.*} y 1
+  {u_lane_0.*} y 3
+  {u_lane_1.*} y 3
+  {u_lane_2.*} y 3
+  {u_lane_3.*} y 3
+}
+
 # GLOBAL ROUTE
 
 set signal_layers M1-M6

@@ -3,6 +3,7 @@ source flow/kit.tcl
 source flow/checks.tcl
 source flow/vt.tcl
 source flow/top/common.tcl
+source flow/spares.tcl
 set_thread_count $threads
 
 read_db $build_dir/place/$design.odb

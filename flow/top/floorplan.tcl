@@ -71,6 +71,16 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 source flow/top/grid.tcl
 check_supplies $block {VDD VSS}
 
+# METAL REVISION
+
+# Both tie cells of each revision bit stay, for a metal-only change. They
+# are set dont_touch only now, since global_connect skips such cells.
+set metal_ties [get_cells *u_metal_bit*]
+if {[llength $metal_ties] != 16} {
+  error "metal revision: [llength $metal_ties] tie cells, 16 expected"
+}
+set_dont_touch $metal_ties
+
 file mkdir $build_dir/floorplan
 write_db $build_dir/floorplan/$design.odb
 write_def $build_dir/floorplan/$design.def

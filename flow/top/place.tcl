@@ -19,6 +19,41 @@ file mkdir $report_dir
 
 global_placement -density $place_density -random_seed $place_seed
 
+# METAL REVISION
+
+# The high tie of each revision bit has no load, so placement leaves it
+# anywhere. It goes beside its low tie, where a metal change can reach
+# both, here and again once the cells are legal.
+proc pair_metal_ties {block} {
+  foreach inst [$block getInsts] {
+    if {![regexp {^(.*u_metal_bit)\.u_high$} [$inst getName] -> bit]} continue
+    set low [$block findInst $bit.u_low]
+    lassign [$low getLocation] x y
+    $inst setLocation [expr {$x + [[$low getMaster] getWidth]}] $y
+  }
+}
+pair_metal_ties $block
+
+# SPARE CELLS
+
+# Spare flops take the chip clock here, and the trunk hangs each on the tap
+# of the tiles below it. The register interface's cluster is on reg_clk.
+source flow/spares.tcl
+set scan_enable NULL
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set scan_enable [[$inst findITerm SE] getNet]
+    break
+  }
+}
+set register_clock [[$block findBTerm reg_clk] getNet]
+set spare_scopes [list \
+  [list c "" {port_strip} $spare_recipe $spare_rows $spare_seed_groups $spare_cover \
+    [dict create 0 [list $spare_register_recipe $register_clock]]] \
+  [list p port_strip {} $spare_port_recipe $spare_port_rows $spare_port_seed_groups $spare_cover {}]]
+spare_place $block $spare_scopes [spare_strap_columns $block M7 $spare_strap_margin] $scan_enable \
+  [[$block findBTerm clk] getNet]
+
 # SCAN CHAINS
 
 # Eight chains of equal length on clk, split from west to east, and one on
@@ -74,6 +109,9 @@ proc clock_branch {name} {
   if {[regexp {u_stage_b_(\d+)\.} $name -> tile]} {
     return "tap [expr {$tile / $tiles_per_tap}]"
   }
+  if {[string match spare_* $name]} {
+    return "tap [spare_tap [[ord::get_db_block] findInst $name]]"
+  }
   if {[regexp {g_entry\\?\[(\d+)\\?\]\.stored} $name -> entry]} {
     return "gate $entry"
   }
@@ -116,6 +154,12 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+
+pair_metal_ties $block
+detailed_placement
+foreach inst [get_cells *u_metal_bit*] {
+  [sta::sta_to_db_inst $inst] setPlacementStatus FIRM
+}
 check_placement -verbose
 check_macros $block R0
 

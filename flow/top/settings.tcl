@@ -108,6 +108,41 @@ set scan_band_height 2.7
 set place_density 0.35                  ;# the strip away from the centre is nearly empty
 set place_seed 1
 
+# SPARE CELLS
+
+# About 2% of the logic cells. In the control strip, clusters of ten gates
+# and flops with their tie cells, seeded at the register interface, the
+# command interface, the ramp controller, the accumulators, stage A, four
+# parts of the profile bank and eight pairs of stage B banks, and more where
+# a logic cell is left over 28 um from one, for the 40 um reach. The
+# control strip's cells move further than the tile's between this first
+# placement and the route (up to 13 um at the strip's north edge). The
+# register interface's cluster has its flops on reg_clk. The port-buffer
+# strip gets small clusters of inverters, buffers, NAND2 and NOR2, seeded at
+# twelve equal parts of its buffers, about 60 um apart. No cluster touches
+# an M7 strap column or its via stacks.
+set spare_reach 40
+set spare_cover 28
+set spare_recipe {
+  INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 1 NOR2x1_ASAP7_75t_L 1
+  AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 1
+}
+set spare_register_recipe {SDFHx1_ASAP7_75t_L 3}
+set spare_rows 4
+set spare_seed_groups {
+  {u_reg_if.*} x 1
+  {u_cmd_if.*} x 1
+  {u_ramp_ctrl.*} x 1
+  {u_accum.*} x 1
+  {u_bc_pipe.u_stage_a.*} x 1
+  {u_profile_bank.*} x 4
+  {u_bc_pipe.u_stage_b_*} x 8
+}
+set spare_port_recipe {INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 1 NOR2x1_ASAP7_75t_L 1}
+set spare_port_rows 1
+set spare_port_seed_groups {{@port_strip} x 12}
+set spare_strap_margin 0.3
+
 # CLOCK TREE
 
 # The trunk runs along the strip from a root buffer at its centre through one

@@ -14,9 +14,9 @@ proc trunk_buffer {block name master_name x y input_net} {
 
 # LOADS BY GROUP
 
-# Each group of four tiles takes its tiles' clock pins and the stage B banks
-# above them. Stage A, the control units and the clock gates of the profile
-# bank stay on the centre branch.
+# Each group of four tiles takes its tiles' clock pins, the stage B banks
+# above them and the spare flops over them. Stage A, the control units and
+# the clock gates of the profile bank stay on the centre branch.
 set clock_net [[$block findBTerm clk] getNet]
 set group_loads {}
 set centre_loads {}
@@ -25,6 +25,8 @@ foreach iterm [$clock_net getITerms] {
   set name [[$iterm getInst] getName]
   if {[regexp {^u_tile_(\d+)$} $name -> tile] || [regexp {^u_bc_pipe\.u_stage_b_(\d+)\.} $name -> tile]} {
     dict lappend group_loads [expr {$tile / $tiles_per_tap}] $iterm
+  } elseif {[string match spare_* $name]} {
+    dict lappend group_loads [spare_tap [$iterm getInst]] $iterm
   } else {
     lappend centre_loads $iterm
   }
