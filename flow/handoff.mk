@@ -199,11 +199,13 @@ handoff: gds-tile views-tile gds-top views-top check-views lane-alignment
 # own checks of the targets that sign-off does not measure, each of those
 # checks once on a bad input, and the hand-off views.
 OWN_CHECKS := utilization-tile vt-share-tile equiv-tile equiv-release-tile equiv-top scan-shift-tile scan-shift-top reset-x-tile \
-  reset-x-top reset-order flat-timing skew-tiles ir-levels check-channels-top function-bc-pipe ramp-counters
+  reset-x-top reset-order flat-timing skew-tiles ir-levels check-channels-top function-bc-pipe ramp-counters \
+  check-spares-tile check-spares-top spare-trial function-revision reset-sweep-late
 
 FAULT_CHECKS := equiv-top-fault equiv-release-tile-fault scan-shift-tile-fault reset-x-tile-fault reset-x-top-fault flat-timing-fault \
   skew-tiles-fault ir-levels-fault check-channels-top-fault check-views-fault lane-alignment-fault bump-sources-fault \
-  function-bc-pipe-fault ramp-counters-fault reset-order-fault
+  function-bc-pipe-fault ramp-counters-fault reset-order-fault check-spares-fault function-revision-fault \
+  reset-sweep-late-fault
 
 # Both speed grades, one after the other, then the checks between them.
 GRADE_STEPS := signoff-tile signoff-top $(OWN_CHECKS) $(FAULT_CHECKS) handoff

@@ -5,19 +5,27 @@ CHECK_SPARES_TOP = python3 scripts/check_spares.py --lef $(SPARE_CELL_LEF) $(TIL
   --reach 40 --strip port_strip --beside-macros --def
 
 .PHONY: check-spares-tile check-spares-top check-spares-fault
-check-spares-tile: $(TILE)/final/dds_tile.def
-	python3 scripts/check_spares.py --def $< --lef $(SPARE_CELL_LEF) --reach 20
 
-check-spares-top: $(TOP)/final/dds_top.def $(TILE)/views/dds_tile.lef
-	$(CHECK_SPARES_TOP) $<
+# The checks read the final layouts, or the placed ones in CI
+# (SPARES_STAGE=place), where the spares already stand.
+SPARES_STAGE ?= final
+SPARES_TILE_DEF := $(TILE)/$(SPARES_STAGE)/dds_tile.def
+SPARES_TOP_DEF := $(TOP)/$(SPARES_STAGE)/dds_top.def
+CHECK_SPARES_TILE = python3 scripts/check_spares.py --lef $(SPARE_CELL_LEF) --reach 20 --def
+
+check-spares-tile: $(TILE)/$(SPARES_STAGE)/dds_tile.odb
+	$(CHECK_SPARES_TILE) $(SPARES_TILE_DEF)
+
+check-spares-top: $(TOP)/$(SPARES_STAGE)/dds_top.odb $(TILE)/views/dds_tile.lef
+	$(CHECK_SPARES_TOP) $(SPARES_TOP_DEF)
 
 # The check must fail on a top with one spare cluster taken out of COMPONENTS.
 # The cluster taken out holds the spare nearest the worst cell of the kind whose held distance is largest.
-SPARES_FAULT := $(TOP)/spares_fault
+SPARES_FAULT := $(TOP)/spares_fault_$(SPARES_STAGE)
 
-check-spares-fault: $(TOP)/final/dds_top.def $(TILE)/views/dds_tile.lef
+check-spares-fault: $(TOP)/$(SPARES_STAGE)/dds_top.odb $(TILE)/views/dds_tile.lef
 	mkdir -p $(SPARES_FAULT)
-	$(CHECK_SPARES_TOP) $< > $(SPARES_FAULT)/layout.txt || true
+	$(CHECK_SPARES_TOP) $(SPARES_TOP_DEF) > $(SPARES_FAULT)/layout.txt || true
 	awk '($$3 == "all" || $$3 == "off-strip") && $$4 + 0 > worst { worst = $$4 + 0; spare = $$5 } \
 	  END { if (spare == "") exit 1; split(spare, part, "_"); print part[2] }' \
 	  $(SPARES_FAULT)/layout.txt > $(SPARES_FAULT)/cluster.txt
@@ -25,9 +33,30 @@ check-spares-fault: $(TOP)/final/dds_top.def $(TILE)/views/dds_tile.lef
 	  '/^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
 	  NR == FNR { removed += inside && $$1 == "-" && index($$2, cut) == 1; next } \
 	  /^COMPONENTS / { $$2 -= removed } \
-	  !(inside && $$1 == "-" && index($$2, cut) == 1)' $< $< > $(SPARES_FAULT)/dds_top.def
-	! cmp -s $< $(SPARES_FAULT)/dds_top.def
+	  !(inside && $$1 == "-" && index($$2, cut) == 1)' $(SPARES_TOP_DEF) $(SPARES_TOP_DEF) > $(SPARES_FAULT)/dds_top.def
+	! cmp -s $(SPARES_TOP_DEF) $(SPARES_FAULT)/dds_top.def
 	! $(CHECK_SPARES_TOP) $(SPARES_FAULT)/dds_top.def > $(SPARES_FAULT)/fault.txt
 	echo "cluster $$(cat $(SPARES_FAULT)/cluster.txt) taken out"
 	grep ' over the [0-9.]* um limit$$' $(SPARES_FAULT)/fault.txt
 	tail -1 $(SPARES_FAULT)/fault.txt
+
+
+# CI has the placed tile and top, where the spares already stand.
+.PHONY: ci-spares
+ci-spares:
+	$(MAKE) --no-print-directory SPARES_STAGE=place check-spares-tile check-spares-top check-spares-fault
+
+# METAL-ONLY TRIAL AT THE STRIP'S CENTRE
+
+# On a copy of the routed top of release 1.2, one input of every spare at
+# the strip's centre is tied to the output of its nearest logic cell, and
+# the touched nets are routed again in metal alone. The trial shows that a
+# patch there can be routed without moving a cell.
+SPARE_TRIAL := $(TOP)/spare_trial
+
+.PHONY: spare-trial
+spare-trial: $(TOP)/final/dds_top.odb
+	mkdir -p $(SPARE_TRIAL)
+	TRIAL_DIR=$(SPARE_TRIAL) $(PNR) flow/top/spare_trial.tcl 2>&1 | tee $(SPARE_TRIAL)/trial.log | grep '^spare trial'
+	cat $(SPARE_TRIAL)/trial.rpt
+	grep -q '^detailed routing violations: 0$$' $(SPARE_TRIAL)/trial.rpt
