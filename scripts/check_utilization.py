@@ -36,8 +36,8 @@ def read_def(path):
     end = text.find("\nEND COMPONENTS")
     if start < 0 or end < 0:
         raise ValueError("no COMPONENTS section")
-    masters = re.findall(r"^\s*-\s+\S+\s+(\S+)", text[start:end], re.M)
-    return units, rows, masters
+    components = re.findall(r"^\s*-\s+(\S+)\s+(\S+)", text[start:end], re.M)
+    return units, rows, components
 
 
 def main():
@@ -53,7 +53,7 @@ def main():
             return 1
     sites, macros = read_lef(arguments.lef)
     try:
-        units, rows, masters = read_def(arguments.def_file)
+        units, rows, components = read_def(arguments.def_file)
     except (AttributeError, ValueError) as error:
         print(f"FAIL {arguments.def_file} can't be read: {error}")
         return 1
@@ -71,18 +71,26 @@ def main():
         return 1
 
     # Standard cells and taps count, fill and decaps (CORE SPACER) don't.
+    # Spare cells and the taps at their cluster rows' ends count too, and are
+    # given apart.
     used = 0.0
     counted = 0
-    unknown = sorted({master for master in masters if master not in macros})
+    spare_area = 0.0
+    spares = 0
+    unknown = sorted({master for _, master in components if master not in macros})
     if unknown:
         print(f"FAIL {len(unknown)} masters are in no LEF (first {unknown[0]})")
         return 1
-    for master in masters:
+    for name, master in components:
         entry = macros[master]
         if entry["class"].startswith("CORE SPACER"):
             continue
-        used += entry["size"][0] * entry["size"][1]
+        area = entry["size"][0] * entry["size"][1]
+        used += area
         counted += 1
+        if name.startswith("spare_") or re.match(r"tap_[cp]\d+_\d+_(east|west)$", name):
+            spare_area += area
+            spares += 1
     if counted == 0:
         print(f"FAIL {arguments.def_file} places no cell")
         return 1
@@ -91,7 +99,8 @@ def main():
     utilization = 100.0 * used / core
     verdict = "PASS" if utilization >= arguments.target else "FAIL"
     print(f"{verdict} utilization {utilization:.2f}% ({counted} cells and taps, {used:.1f} um2 over a core of "
-          f"{core:.1f} um2), at least {arguments.target:.1f}%")
+          f"{core:.1f} um2, of which {spares} spare cells and their taps, {spare_area:.1f} um2 or "
+          f"{100.0 * spare_area / core:.2f}%), at least {arguments.target:.1f}%")
     return 0 if verdict == "PASS" else 1
 
 

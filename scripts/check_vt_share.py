@@ -26,13 +26,20 @@ def main():
     if start < 0 or end < 0:
         print(f"FAIL {arguments.def_file} has no COMPONENTS section")
         return 1
-    masters = re.findall(r"^\s*-\s+\S+\s+(\S+)", text[start:end], re.M)
+    components = re.findall(r"^\s*-\s+(\S+)\s+(\S+)", text[start:end], re.M)
 
-    # Taps, fill and decaps carry no logic and are left out.
+    # Taps, fill and decaps carry no logic and are left out. Spare cells are
+    # counted apart from the function's cells, all LVT, so the share is
+    # taken over the function's cells alone.
     counts = collections.Counter()
+    spares = collections.Counter()
     untagged = []
-    for master in masters:
+    for name, master in components:
         if PHYSICAL.match(master):
+            continue
+        if name.startswith("spare_"):
+            match = VT_TAG.search(master)
+            spares[match.group(1) if match else "untagged"] += 1
             continue
         match = VT_TAG.search(master)
         if match:
@@ -50,7 +57,8 @@ def main():
     share = 100.0 * counts["SL"] / total
     verdict = "PASS" if share <= arguments.limit else "FAIL"
     print(f"{verdict} SLVT {share:.1f}% of {total} cells (LVT {counts['L']}, RVT {counts['R']}, "
-          f"SLVT {counts['SL']}), limit {arguments.limit:.0f}%")
+          f"SLVT {counts['SL']}), limit {arguments.limit:.0f}%; {sum(spares.values())} spare cells apart "
+          f"(SLVT {spares['SL']})")
     return 0 if verdict == "PASS" else 1
 
 
