@@ -5,6 +5,10 @@ THREADS ?= 8
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 SYNTHESIZE = SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl
 
+# The cones of a functional ECO, mapped onto the spare kinds alone. The
+# argument is the folder that holds cone.v.
+MAP_CONES = SYNTH_THREADS=$(THREADS) gatesyn tools/eco_synth.tcl
+
 # PLACE AND ROUTE
 
 # The layout scripts are OpenROAD Tcl. A script that stops on an error ends
