@@ -585,3 +585,4 @@ include flow/handoff.mk
 include flow/grades.mk
 include flow/spares.mk
 include flow/bench.mk
+include eco/eco.mk

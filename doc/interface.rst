@@ -116,7 +116,8 @@ Register map
 addr   name     access reset      fields
 ====== ======== ====== ========== ==============================================
 0x00   ID       RO     0x59444453 "YDDS"
-0x04   CTRL     RW     0x00000001 bit 0 ENABLE, bit 1 MUTE, bit 2 SYNC_EN
+0x04   CTRL     RW     0x00000001 bit 0 ENABLE, bit 1 MUTE, bit 2 SYNC_EN,
+                                  bit 8 MUTE_ON_ERROR (from release 1.2.1)
 0x08   STATUS   RO/W1C 0x00040000 see below
 0x0C   ARM      RW     0          bits 2:0 PROFILE, bit 8 ARMED
 0x10   COMMIT   WO     0          bits 2:0 PROFILE, bit 8 ARM
@@ -167,12 +168,67 @@ bits  name          meaning
   of ``rst_n`` is low, for any address. A ``reg_ack`` already high stays
   high until ``reg_req`` falls.
 - A write-1-to-clear in the same cycle as a new error leaves the bit set.
-- CTRL bits 31:3 read 0.
+- CTRL bits 31:9 and 7:3 read 0. In releases before 1.2.1, bit 8 reads 0
+  and ignores writes.
 - After ``rst_n`` falls, ``reg_ack`` can still rise for at most three
   ``reg_clk`` edges, for an access that the core performed before its logic
   took the reset. The bank is then cleared by the reset.
 - CTRL, STATUS, ARM, BSN and the bank belong to the core and are cleared by
   ``rst_n``.
+
+Mute on command error (release 1.2.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While CTRL.MUTE_ON_ERROR is 1 and STATUS.BSN_ERROR or STATUS.FRAME_ERROR is
+1, every lane is muted. A lost or malformed packet can leave the waveform
+on a profile that the sequencer did not mean, and the block then stops
+transmitting it until software has looked at the error. The error mute
+takes CTRL.MUTE's path, so all 64 lanes mute and unmute on the same sample.
+The bit is cleared by ``rst_n`` and kept by ``reg_rst_n``. With the bit 0
+the block behaves exactly as release 1.2.
+
+Let edge F be the ``clk`` edge at which the mute condition starts, that is,
+the edge that sets a flag while the bit is 1, or the edge at which the
+core performs the CTRL write that sets the bit while a flag is 1. The first
+muted sample is the one that ``sample`` shows from edge F + 16, which is
+also the delay from the edge that performs a CTRL write of MUTE to its first
+muted sample. The mute ends in the same way, 16 edges after the edge at which
+the condition ends: the edge that clears the last flag (STATUS write with
+bit 16 or 17 set), or the edge that performs the CTRL write clearing the
+bit. A flag is set at edge T + 3, where edge T ends the transfer of the word
+that breaks the sequence or the packet:
+
+- BSN_ERROR: the ``cmd_sop`` word of a packet with the wrong ``cmd_bsn``.
+- FRAME_ERROR: the header of a packet with another opcode, a ``cmd_eop``
+  word before word 7, word 7 of a packet without ``cmd_eop`` there, the
+  ``cmd_sop`` word that cuts a packet short, and a word outside a packet.
+
+A register write to CTRL, STATUS or COMMIT is performed by the core the same
+number of ``clk`` edges after the ``reg_clk`` edge that takes the request,
+so the edge at which a CTRL or STATUS write acts can be found from the
+COMMIT of the same request timing.
+
+=========================================== ==================================
+case                                        outcome
+=========================================== ==================================
+clear of a flag and a new error of the same the flag stays set, and so does
+kind in one cycle                           the mute
+clear of one flag while the other is set    the mute stays
+error during a profile switch or a reversal the mute starts at F + 16 as
+                                            usual; the switch or reversal
+                                            goes on underneath, and the
+                                            samples after the unmute follow
+                                            the new trajectory
+CTRL.MUTE and the error mute together       muted while either holds; the
+                                            unmute follows the later end
+CTRL.ENABLE cleared during an error mute    the tiles stop as usual; setting
+                                            ENABLE again leaves the error
+                                            mute in force
+``rst_n``                                   bit and flags cleared, muted as
+                                            idle after any reset
+``reg_rst_n`` alone                         no change to the bit, the flags
+                                            or the mute
+=========================================== ==================================
 
 Command stream
 --------------
