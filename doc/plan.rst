@@ -521,3 +521,220 @@ tile port budget   outside        tile, 1.0 ns   tile, 0.8 ns
 inputs (bc\_ bus)  250 ps         720 ps         526 ps
 outputs (sample)   550 ps         420 ps         226 ps
 ================== ============== ============== ==============
+
+Metal revision and spare cells (release 1.2)
+--------------------------------------------
+
+A production macro must be able to take a late functional fix in the metal
+layers alone. Release 1.2 therefore adds a revision that metal can set and
+spare cells at both levels of both grades. It has new base layers and keeps
+the outline and pins of release 1.1.
+
+REVISION holds BASE in bits 15:8 and METAL in bits 7:0 (the interface,
+section Register map). Release 1.2 reads 0x00000100 and release 1.2.1 reads
+0x00000101. BASE is constant logic in ``reg_if`` and changes only with new
+base layers. Each METAL bit is a ``metal_bit`` wrapper that holds one TIEHI
+and one TIELO cell, and the bit's net leaves from one of them. Synthesis
+keeps both cells, and the layout sets them dont_touch once their supplies
+are connected and places each TIEHI beside its TIELO, so that a metal change
+can move the net from one to the other.
+
+Spare kinds and clusters
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Spares are LVT cells, placed in clusters:
+
+- Gates: INVx2, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1 and XOR2x1, with
+  their inputs tied low and their outputs open.
+- Flops: SDFHx1, the design's scan flop, which has no reset. The RTL has no
+  flop with an asynchronous reset and the kit has no such scan flop, so a
+  patch builds any reset from spare gates.
+- Ties: one TIELO for each dozen tied inputs, and one TIEHI in each cluster
+  outside the port-buffer strip for a patch that needs a constant 1.
+
+=============== ==== ================================= ============== ===========
+cluster         rows spares                            ties           size (um)
+=============== ==== ================================= ============== ===========
+tile            2    2 INV, 2 BUF, NAND2, NOR2, AOI21, 2 TIELO, TIEHI 3.29 x 0.54
+                     OAI21, XOR2, one flop
+top             4    as in the tile                    2 TIELO, TIEHI 1.84 x 1.08
+top, ``reg_if`` 4    as in the tile, with four flops   2 TIELO, TIEHI 2.92 x 1.08
+port strip      1    2 INV, 2 BUF, NAND2, NOR2         TIELO          2.65 x 0.27
+=============== ==== ================================= ============== ===========
+
+The sizes follow from dealing the cells widest first to the narrowest row,
+two sites apart, with a well tap of two sites at each row end.
+
+Clusters are placed after the first global placement, before the scan
+chains are stitched. The first ones go to seeds from the data flow's
+registers, each group cut into equal parts along one axis with a seed at
+each part's centroid:
+
+- Tile: the base arithmetic, and three bands down each lane column.
+- Top: the register interface, the command interface, the ramp controller,
+  the accumulators, stage A, four parts of the profile bank and eight pairs
+  of stage B banks.
+- Port-buffer strip: twelve equal parts of its buffers, about 60 um apart.
+
+Seeds closer than half the cover are merged. More clusters then go where
+logic cells are left beyond the cover of every cluster, until none is. The
+cover is 16 um in the tile and 28 um at the top, below the reach of 20 um
+and 40 um, because a cluster's cells lie up to 2 um from its centre and
+later stages move logic cells (up to 13 um at the strip's north edge).
+
+- Spares and their taps are FIRM, so no later stage moves them.
+- The taps keep every logic cell two sites from a spare, so that a patch can
+  reach a spare's pins without moving a neighbour (run 017 cleared an M1
+  spacing violation only by moving cells), and they keep the row's wells
+  tied. The gaps between spares are too narrow for a logic cell.
+- No cluster touches an M7 strap column of the top or its via stacks,
+  because those columns were short of tracks at the strip's centre (run 007).
+- The port-buffer strip holds only port buffers, so a patch there can only
+  buffer, invert or gate a port bit. Larger logic is built in the control
+  strip.
+- The supplies are connected before the gates and ties are set dont_touch,
+  because global_connect skips a dont_touch cell.
+
+Spare flops
+~~~~~~~~~~~
+
+Spare flops are clocked by the ungated core clock, in the tile ahead of the
+clock gate and at the top on the trunk tap of the four tiles below. The
+register interface's cluster has its flops on ``reg_clk``. Each spare flop
+has its D tied and sits on a scan chain of its clock. Spare flops are not
+set dont_touch, because the clock tree builder stops on one. Note that a
+spare flop in the tile is clocked while the tile's clock gate is closed.
+
+A patch lifts dont_touch from a spare or tie cell, rewires it and sets it
+again, because the database refuses to connect a pin of a dont_touch cell.
+Using a spare flop changes neither the clock tree nor a chain, because only
+its D and the readers of its output change.
+
+Counts and reach
+~~~~~~~~~~~~~~~~
+
+Spares take sites, so they count in utilization, but not in the function's
+cell count (they are named ``spare_<cluster>_<kind>_<n>``). With n clusters
+in the tile, and c in the control strip and p in the port-buffer strip, the
+layouts of release 1.2 hold:
+
+=========================== =============== =============== ===============
+                            formula         1,000 MHz       1,250 MHz
+=========================== =============== =============== ===============
+tile clusters               n               18              16
+tile gates and flops        10n             180             160
+tile cells with ties        13n             234             208
+tile utilization (spares)                   63.60% (0.85%)  66.58% (0.75%)
+top clusters                c + p           31 + 20         29 + 20
+top gates and flops         10c + 3 + 6p    433             413
+top cells with ties         13c + 3 + 7p    546             520
+=========================== =============== =============== ===============
+
+Each cluster row has two taps, which the utilization counts with the
+spares. The tile's spares are 1.6% of its 14,564 function cells at
+1,000 MHz, and the top's 1.7% of its logic cells. The seeds and the cover
+set these counts, and the table gives the layouts of the release's sign-off
+run.
+
+The reach check measures, for each kind, the Manhattan distance between the
+centres of every logic cell and of the nearest spare of that kind in the
+routed layout, against 20 um in the tile and 40 um at the top. A kind that
+the port-buffer strip lacks is held only outside the strip, and the row ends
+beside the tiles count with the strip, since legalization puts repair
+buffers of the same ports there. Ties, taps and fill are not measured
+(``make check-spares-tile``, ``make check-spares-top``). A fault run takes
+out the cluster that serves the worst cell of the worst kind, and the check
+must then fail.
+
+ECO procedure (release 1.2.1 and later)
+---------------------------------------
+
+After release 1.2, a functional change is made in metal alone, on the
+routed top of release 1.2 at each grade. The rules are these:
+
+- The RTL, constraints, layout scripts and testbenches of release 1.2 stay
+  as they are, so make rebuilds the databases of 1.2. The rebuild must
+  reproduce the released layout, because the ECO changes only its metal.
+- An ECO keeps its RTL, model and testbench changes as patches in
+  ``eco/<name>/``, which make applies to copies in the ECO's build folder.
+- An ECO has its own sign-off configuration at each grade (for ECO 1,
+  ``dds_top_eco1`` and ``dds_top_1250_eco1``). It includes the locked limits
+  of its grade and reads the 1.2 tile of that grade. Its [frozen] table
+  starts from the final DEF of 1.2 and keeps the base layers, pins, outline
+  and clock tree, and its goals allow no cell to be added, removed, moved or
+  resized.
+
+Steps
+~~~~~
+
+``make eco1`` (``make GRADE=1250 eco1`` for the other grade) runs these steps
+on the top, which is the only level that ECO 1 changes:
+
+1. Synthesis of the whole patched RTL. Its netlist is the reference for
+   equivalence and the source of the cones.
+2. Cones. The routed netlist of 1.2 and the patched netlist are simulated on
+   the same 16,384 random patterns, with ``scan_en`` and ``test_mode`` at 0
+   and the METAL ties at their old values. Each register that is new, or
+   that captures a different value, has its fan-in cone walked back from D.
+   The cone is cut at each net whose signature matches a net of the routed
+   top, and the patch reads that net as it is. Where synthesis has folded
+   the new term into an existing gate (an OR of mute causes, a read mux),
+   the cone takes the old net and adds the term with one gate.
+3. Mapping. The cones are synthesized again with every cell but the seven
+   spare gate kinds on dont_use. Otherwise synthesis builds the enables and
+   resets of registers from AO and OA cells (AO32 and OA331 in runs 009 and
+   012), which no spare provides. A second simulation checks the mapped
+   cones against the patched netlist.
+4. Reach. Before anything is changed, each gate kind must have enough free
+   spares within the reach (40 um) of the cone's centre, the mean of the
+   cut points' drivers and the changed registers, and each new register a
+   free spare flop on its clock. A gate is free while its output is open,
+   and a flop while its D is tied. Otherwise the step stops with the
+   database unchanged.
+5. Spares. Each new register takes the free spare flop of its clock nearest
+   the cone's centre. Each gate then takes the free spare of its kind
+   nearest the mean of the cells that it joins, with dont_touch lifted for
+   the rewiring. An input held at 0 stays on its TIELO. A constant 1 is not
+   taken from a TIEHI yet, and the step stops on one.
+6. Registers and revision. The D input of each changed or new register is
+   connected to its cone, and each METAL bit whose value changes moves its
+   net to the other tie of its wrapper.
+7. Route. Only the touched nets lose their wires and are routed again, on
+   M2 to M7. New wires stay off M1, where the router's last check found
+   spacing violations beside the cells' pins that its own iterations had
+   not seen (the trial at the strip's centre). The route must end with no
+   violation.
+8. Views. The database, DEF, netlists and parasitics for the three corners
+   are written, with the slack of the changed registers and the used spare
+   flops before and after. The GDS is merged as for release 1.2
+   (``make gds-eco1``).
+
+The final netlist is then proved equivalent to the patched RTL, with the
+tiles as boxes (``make equiv-eco1``), and the ECO is signed off on its own
+configuration (``make signoff-eco1``).
+
+No cell may be added or resized, so setup and hold of new paths are met with
+spare buffers and the choice of routing layers only. A spare flop at the top
+is a sink of a trunk tap, while the control logic is on the centre branch,
+so a path between them carries the skew between those branches. The ECO
+script reports slack but repairs none, and sign-off holds setup and hold at
+both corners.
+
+ECO 1 (release 1.2.1)
+~~~~~~~~~~~~~~~~~~~~~
+
+ECO 1 adds CTRL bit 8, MUTE_ON_ERROR, at both grades. Bit 8 of the write
+data already crosses into the core for ARM and COMMIT, so the change needs
+one register on ``clk``, which takes a spare flop, and no new crossing. The
+register is cleared by ``rst_n`` and written by a CTRL write. Its AND with
+the OR of STATUS.BSN_ERROR and STATUS.FRAME_ERROR joins CTRL.MUTE's term at
+the ramp controller's mute register, so the error mute has CTRL.MUTE's
+latency in every lane. CTRL reads the bit in bit 8, and METAL becomes 0x01.
+The behaviour is given in the interface, section Mute on command error
+(release 1.2.1). The model patch adds the error mute. The testbench patch
+sets the METAL byte that the runs of release 1.2 expect to 0x01, its only
+change to them, and adds five runs of the error mute (each error kind with
+the bit set and clear, a clear and a new error in one cycle, an error during
+a switch and a reversal, CTRL.MUTE with the error mute, and each reset
+alone), which check the edge and the lane alignment of every mute and
+unmute. The tile is unchanged.
