@@ -99,4 +99,118 @@ equiv-eco1: $(ECO1)/final/dds_top.v $(ECO1_SRC)/patched.sha
 signoff-eco1: $(ECO1_FINAL) $(ECO1)/final/dds_top.gds
 	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO1)/signoff
 
+# REACH FAULT
+
+# The stage must stop before any change when a kind is short: here the plan
+# asks for six more NAND2 gates than the cone needs.
+ECO1_REACH_FAULT := $(ECO1)/reach_fault
+
+.PHONY: eco1-reach-fault
+eco1-reach-fault: $(ECO1_CONES)/plan.tcl $(TOP)/final/dds_top.odb
+	rm -rf $(ECO1_REACH_FAULT)
+	mkdir -p $(ECO1_REACH_FAULT)/cones
+	sed -e 's/^set eco_gates {$$/set eco_gates {\n  {extra_0 NAND2x1_ASAP7_75t_L {}} {extra_1 NAND2x1_ASAP7_75t_L {}} {extra_2 NAND2x1_ASAP7_75t_L {}}\n  {extra_3 NAND2x1_ASAP7_75t_L {}} {extra_4 NAND2x1_ASAP7_75t_L {}} {extra_5 NAND2x1_ASAP7_75t_L {}}/' \
+	  $(ECO1_CONES)/plan.tcl > $(ECO1_REACH_FAULT)/cones/plan.tcl
+	! cmp -s $(ECO1_CONES)/plan.tcl $(ECO1_REACH_FAULT)/cones/plan.tcl
+	! ECO_DIR=$(ECO1_REACH_FAULT) ECO_METAL=$(ECO1_METAL) $(PNR) eco/metal_eco.tcl > $(ECO1_REACH_FAULT)/eco.log 2>&1
+	grep 'eco reach: NAND2x1' $(ECO1_REACH_FAULT)/eco.log
+	grep -q 'spare kinds are short within .* nothing was changed' $(ECO1_REACH_FAULT)/eco.log
+	! test -e $(ECO1_REACH_FAULT)/final/dds_top.def
+
+# BASE LAYERS OF RELEASE 1.2
+
+# The ECO works on the layouts that make rebuilds from release 1.2's files.
+# Their DEFs must equal the released ones, whose hashes eco/eco1/base.sha256
+# holds (written by eco1-base-hashes from the release's own run).
+ECO1_BASE := eco/eco1/base.sha256
+ECO1_BASE_DEFS := $(TILE)/final/dds_tile.def $(TOP)/final/dds_top.def
+
+.PHONY: eco1-base-hashes check-eco1-base
+eco1-base-hashes: $(ECO1_BASE_DEFS)
+	touch $(ECO1_BASE)
+	{ grep -v ' $(BUILD)/dds_t[io][lp][e]*$(SUFFIX)/' $(ECO1_BASE); sha256sum $(ECO1_BASE_DEFS); } | sort -k 2 > $(ECO1_BASE).new
+	mv $(ECO1_BASE).new $(ECO1_BASE)
+	cat $(ECO1_BASE)
+
+check-eco1-base: $(ECO1_BASE_DEFS)
+	grep ' $(BUILD)/dds_t[io][lp][e]*$(SUFFIX)/' $(ECO1_BASE) | sha256sum --check
+
+# VIEWS AND HAND-OFF
+
+# The ECO top's views, as release 1.2's, and its LEF against release 1.2's:
+# a metal-only change leaves the abstract as it was.
+views-eco1: $(ECO1)/views/dds_top.lef
+
+$(ECO1)/views/dds_top.lef: $(ECO1)/final/dds_top.odb $(TILE)/views/dds_tile_ss.lib $(TILE)/views/dds_tile_tt.lib \
+    $(TILE)/views/dds_tile_ff.lib eco/views.tcl
+	mkdir -p $(@D)
+	grep -v set_driving_cell $(TOP_SDC) > $(@D)/dds_top.views.sdc
+	for corner in SS TT FF; do \
+	  ECO_DIR=$(ECO1) VIEW_CORNER=$$corner $(PNR) eco/views.tcl 2>&1 | tee $(@D)/views_$$corner.log || exit 1; \
+	done
+
+.PHONY: check-eco1-lef
+check-eco1-lef: $(ECO1)/views/dds_top.lef $(TOP)/views/dds_top.lef
+	python3 scripts/compare_lef.py $(TOP)/views/dds_top.lef $(ECO1)/views/dds_top.lef
+
+# Flat timing of the broadcast, from the ECO's and the tile's sign-off runs.
+ECO1_FLAT := $(ECO1)/flat
+
+.PHONY: flat-timing-eco1
+flat-timing-eco1: $(FLAT_INPUTS) scripts/flat_timing.tcl
+	mkdir -p $(ECO1_FLAT)
+	status=0; for corner in SS FF; do \
+	  FLAT_TOP_RUN=$(ECO1)/signoff FLAT_TILE_RUN=$(TILE)/signoff FLAT_SDC=$(TOP_SDC) FLAT_CORNER=$$corner \
+	    FLAT_REPORT=$(ECO1_FLAT)/timing_$$corner.rpt $(FLAT_TIMER) scripts/flat_timing.tcl \
+	    > $(ECO1_FLAT)/timing_$$corner.log 2>&1 || status=1; \
+	  tail -1 $(ECO1_FLAT)/timing_$$corner.rpt; \
+	done; exit $$status
+
+# Lane alignment of the patched design with the patched bench.
+ECO1_ALIGNMENT := $(ECO1)/lane_alignment
+
+.PHONY: lane-alignment-eco1
+lane-alignment-eco1: $(ECO1_SRC)/patched.sha model/sine_table.hex
+	mkdir -p $(ECO1_ALIGNMENT)
+	rm -f $(ECO1_ALIGNMENT)/lane_alignment.txt
+	printf '%s\n' $(KIT_RTL_MODELS) $(ECO1_ALL_RTL) $(ECO1_SRC)/tb/dds_top_tb.sv > $(ECO1_ALIGNMENT)/files.f
+	$(call SIMULATE_FILES,$(ECO1_ALIGNMENT)/files.f,dds_top_tb) +test=alignment +seed=4 +period_ns=$(CLK_PERIOD_NS) 2>&1 \
+	  | tee $(ECO1_ALIGNMENT)/sim.log | tail -1
+	python3 scripts/lane_alignment.py --log $(ECO1_ALIGNMENT)/sim.log --out $(ECO1_ALIGNMENT)/lane_alignment.txt
+
+# The written SDCs read the ECO's layout and sign-off parasitics through a
+# folder of links laid out as the build folder, with the tile of release 1.2.
+ECO1_LINKS := $(ECO1)/links
+HANDOFF_ECO1 := $(BUILD)/handoff$(SUFFIX)_eco1
+
+.PHONY: handoff-sdc-eco1 handoff-eco1
+handoff-sdc-eco1: $(ECO1)/final/dds_top.odb
+	mkdir -p $(ECO1_LINKS)
+	ln -sfn $(abspath $(ECO1)) $(ECO1_LINKS)/dds_top$(SUFFIX)
+	ln -sfn $(abspath $(TILE)) $(ECO1_LINKS)/dds_tile$(SUFFIX)
+	for mode in $(SDC_MODES); do for corner in $(SDC_CORNERS); do \
+	  name=dds_top.$$mode.$$corner; sdc=constraints/dds_top.$$mode.sdc; \
+	  [ $$mode = func ] && sdc=$(TOP_SDC); \
+	  HANDOFF_BUILD=$(ECO1_LINKS) HANDOFF_SUFFIX=$(SUFFIX) HANDOFF_LEVEL=dds_top HANDOFF_CORNER=$${corner^^} \
+	    HANDOFF_SDC=$$sdc HANDOFF_OUT=$(ECO1)/views/$$name.sdc $(PNR) flow/handoff_sdc.tcl \
+	    > $(ECO1)/views/$$name.log 2>&1 || { tail -5 $(ECO1)/views/$$name.log; exit 1; }; \
+	done; done
+
+handoff-eco1: gds-eco1 views-eco1 check-eco1-lef handoff-sdc-eco1 flat-timing-eco1 lane-alignment-eco1
+	for corner in SS FF; do \
+	  grep -q "^flat timing $$corner: 0 failures" $(ECO1_FLAT)/timing_$$corner.rpt || \
+	    { echo "FAIL $(ECO1_FLAT)/timing_$$corner.rpt is missing or not clean"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF_ECO1)
+	mkdir -p $(HANDOFF_ECO1)
+	cp $(ECO1)/final/dds_top.gds $(ECO1)/final/dds_top.v $(ECO1)/final/dds_top_*.spef $(HANDOFF_ECO1)/
+	cp $(ECO1)/views/dds_top.lef $(ECO1)/views/dds_top_ss.lib $(ECO1)/views/dds_top_tt.lib \
+	  $(ECO1)/views/dds_top_ff.lib $(HANDOFF_ECO1)/
+	cp $(call sdc_files,$(ECO1)/views,dds_top) $(HANDOFF_ECO1)/
+	cp $(ECO1_FLAT)/timing_SS.rpt $(HANDOFF_ECO1)/dds_top_flat_timing_SS.rpt
+	cp $(ECO1_FLAT)/timing_FF.rpt $(HANDOFF_ECO1)/dds_top_flat_timing_FF.rpt
+	cp $(ECO1_ALIGNMENT)/lane_alignment.txt $(HANDOFF_ECO1)/dds_top_lane_alignment.txt
+	python3 scripts/write_manifest.py --run $(RUN) $(HANDOFF_ECO1)
+	cat $(HANDOFF_ECO1)/MANIFEST.txt
+
 include eco/eco1/bench.mk
