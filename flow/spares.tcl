@@ -227,7 +227,8 @@ proc spare_row_free {rows y x0 x1 region} {
 # CLUSTER
 
 # The recipe lists masters and counts, and a TIELO cell is added for every
-# dozen inputs, with one TIEHI for a patch. Cells are dealt to the rows
+# dozen inputs, and at least one for each input of the widest gate, with one
+# TIEHI for a patch. Cells are dealt to the rows
 # widest first, with the padding between cells and at both ends of each row,
 # and the cluster goes to the free place nearest the target, searched in
 # steps of four sites and one row.
@@ -249,17 +250,21 @@ proc spare_cluster {block rows_name name recipe row_count target region} {
     }
   }
   set inputs 0
+  set widest 0
   foreach cell $cells {
+    set gate_inputs 0
     foreach mterm [[lindex $cell 0] getMTerms] {
       if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" &&
           [$mterm getName] ni {SI SE CLK}} {
-        incr inputs
+        incr gate_inputs
       }
     }
+    incr inputs $gate_inputs
+    set widest [expr {max($widest, $gate_inputs)}]
   }
   set tie_low [$db findMaster TIELOx1_ASAP7_75t_L]
   set tie_high [$db findMaster TIEHIx1_ASAP7_75t_L]
-  for {set index 0} {$index < ($inputs + 11) / 12} {incr index} {
+  for {set index 0} {$index < max(($inputs + 11) / 12, $widest)} {incr index} {
     lappend cells [list $tie_low [$tie_low getWidth]]
   }
   if {$region eq ""} {
@@ -367,9 +372,11 @@ proc spare_tap {inst} {
 
 # CONNECTIONS
 
-# Gate and flop data inputs go to the cluster's TIELO cells, a dozen pins
-# each. Outputs stay open, but a flop's QN gets a net for its scan chain.
-# Flops take the scan enable and the clock given.
+# Gate and flop data inputs go to the cluster's TIELO cells in turn, so that
+# no two inputs of one gate share a net. With its inputs on one net, the
+# router joined them on M1 inside AOI21x1, and the DRC deck flagged the M1
+# beside the V0 cuts (V0.M1.AUX.3). Outputs stay open, but a flop's QN gets a
+# net for its scan chain. Flops take the scan enable and the clock given.
 proc spare_connect {block cluster insts scan_enable clock} {
   set inputs {}
   set lows {}
@@ -405,7 +412,7 @@ proc spare_connect {block cluster insts scan_enable clock} {
   }
   set index 0
   foreach iterm $inputs {
-    $iterm connect [lindex $lows [expr {$index / 12}]]
+    $iterm connect [lindex $lows [expr {$index % [llength $lows]}]]
     incr index
   }
 }
