@@ -63,14 +63,14 @@ set place_seed 1
 
 # SPARE CELLS
 
-# About 2% of the logic cells, in clusters of ten gates and flops with their
-# tie cells. The seeds are the base arithmetic and three bands of each lane
+# About 2% of the logic cells, in clusters of twelve gates and flops with
+# their tie cells, two each of inverters, buffers, NAND2 and NOR2. The seeds are the base arithmetic and three bands of each lane
 # column, and more clusters go where a logic cell is left over 16 um from
 # one, so that every logic cell has each kind within the 20 um reach.
 set spare_reach 20
 set spare_cover 16
 set spare_recipe {
-  INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 1 NOR2x1_ASAP7_75t_L 1
+  INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2
   AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 1
 }
 set spare_rows 2

@@ -110,21 +110,23 @@ set place_seed 1
 
 # SPARE CELLS
 
-# About 2% of the logic cells. In the control strip, clusters of ten gates
-# and flops with their tie cells, seeded at the register interface, the
-# command interface, the ramp controller, the accumulators, stage A, four
-# parts of the profile bank and eight pairs of stage B banks, and more where
-# a logic cell is left over 28 um from one, for the 40 um reach. The
-# control strip's cells move further than the tile's between this first
-# placement and the route (up to 13 um at the strip's north edge). The
-# register interface's cluster has its flops on reg_clk. The port-buffer
-# strip gets small clusters of inverters, buffers, NAND2 and NOR2, seeded at
-# twelve equal parts of its buffers, about 60 um apart. No cluster touches
-# an M7 strap column or its via stacks.
+# About 2% of the logic cells. In the control strip, clusters of twelve
+# gates and flops with their tie cells, two each of the kinds that a patch
+# uses most (ECO 1's cone of 12 gates took 5 NAND2, and with one a cluster
+# the 1,250 MHz top had only 4 within the reach). They are seeded at the
+# register interface, the command interface, the ramp controller, the
+# accumulators, stage A, four parts of the profile bank and eight pairs of
+# stage B banks, and more go where a logic cell is left over 28 um from one,
+# for the 40 um reach. The control strip's cells move further than the
+# tile's between this first placement and the route (up to 13 um at the
+# strip's north edge). The register interface's cluster has its flops on
+# reg_clk. The port-buffer strip gets small clusters of inverters, buffers,
+# NAND2 and NOR2, seeded at twelve equal parts of its buffers, about 60 um
+# apart. No cluster touches an M7 strap column or its via stacks.
 set spare_reach 40
 set spare_cover 28
 set spare_recipe {
-  INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 1 NOR2x1_ASAP7_75t_L 1
+  INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2
   AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 1
 }
 set spare_register_recipe {SDFHx1_ASAP7_75t_L 3}
