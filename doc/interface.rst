@@ -203,10 +203,12 @@ that breaks the sequence or the packet:
   word before word 7, word 7 of a packet without ``cmd_eop`` there, the
   ``cmd_sop`` word that cuts a packet short, and a word outside a packet.
 
-A register write to CTRL, STATUS or COMMIT is performed by the core the same
-number of ``clk`` edges after the ``reg_clk`` edge that takes the request,
-so the edge at which a CTRL or STATUS write acts can be found from the
-COMMIT of the same request timing.
+A register write to CTRL, STATUS or COMMIT is performed by the core at the
+fourth ``clk`` edge after the ``reg_clk`` edge that takes the request, so
+the edge at which a CTRL or STATUS write acts can be found from the COMMIT
+of the same request timing. Where a ``clk`` edge falls at the same instant
+as that ``reg_clk`` edge, whether it counts is free: the write is performed
+at the fourth or the fifth ``clk`` edge after it.
 
 =========================================== ==================================
 case                                        outcome

@@ -1357,6 +1357,7 @@ module dds_top_tb #(
   int     request_count = 0;
   logic   request_previous = 1'b0;
   int     register_delay = -1;          // request_edge to the first sample of a core register write
+  real    register_phase = 0.0;         // clk phase of the reg_clk rise that took the measured request
 
   always @(posedge reg_clk) begin
     if (reg_req && !request_previous) begin
@@ -1367,18 +1368,32 @@ module dds_top_tb #(
     request_previous = reg_req;
   end
 
+  // clk phase of a time, 0 at a clk rise
+  function automatic real clk_phase(real at);
+    real position;
+    position = at / clk_period - 0.5;
+    return position - $floor(position);
+  endfunction
+
+  function automatic logic clear_of_clk(real at);
+    return clk_phase(at) >= 0.02 && clk_phase(at) <= 0.98;
+  endfunction
+
+  // The agent raises reg_req at the first reg_clk fall after a request is
+  // queued, and the rise after that fall takes it.
+  function automatic real taking_rise(real queued);
+    real fall;
+    fall = reg_phase + reg_period * ($floor((queued - reg_phase) / reg_period + 1.0e-6) + 1.0);
+    return fall + reg_period / 2.0;
+  endfunction
+
   // At 0.8 ns and most of the runs' reg_clk phases, every fourth reg_clk
   // rise meets a clk rise, and a request taken there has no exact edge
   // count. A timed request waits until the rise that takes it is clear.
   task automatic wait_clear_request_edge();
     forever begin
-      real fall;
-      real offset;
       @(negedge clk);
-      fall = reg_phase + reg_period * ($floor(($realtime - reg_phase) / reg_period + 1.0e-6) + 1.0);
-      offset = (fall + reg_period / 2.0) / clk_period - 0.5;
-      offset = offset - $floor(offset);
-      if (offset >= 0.02 && offset <= 0.98) break;
+      if (clear_of_clk(taking_rise($realtime))) break;
     end
   endtask
 
@@ -1442,8 +1457,7 @@ module dds_top_tb #(
   // controller, so the figure also times mute and unmute. Leaves the entry
   // restarting itself with the staged profile.
   task automatic measure_register_delay(input int entry, input profile_t base, input profile_t staged);
-    real offset;
-    int  requests_seen;
+    int requests_seen;
     play(entry, base, 20);
     stage_profile(staged);
     watch(base, staged, staged);
@@ -1453,11 +1467,10 @@ module dds_top_tb #(
     wait_edges(COMMIT_TO_SAMPLE + 6);
     watching = 1'b0;
     if (request_count != requests_seen + 1) fail("bench: COMMIT request not seen");
-    offset = request_time / clk_period - 0.5;
-    offset = offset - $floor(offset);
-    if (offset < 0.02 || offset > 0.98) fail("bench: reg_clk and clk edges coincide, so register timing is not exact");
+    if (!clear_of_clk(request_time)) fail("bench: reg_clk and clk edges coincide, so register timing is not exact");
     if (watch_first[1] < 0) fail("register COMMIT never reached the samples");
     register_delay = int'(watch_first[1] - request_edge);
+    register_phase = clk_phase(request_time);
     $display("register delay: COMMIT taken after edge %0d, entry %0d on sample from edge %0d, %0d edges",
              request_edge, entry, watch_first[1], register_delay);
   endtask
@@ -2248,6 +2261,12 @@ module dds_top_tb #(
   // at the same edge of the round, and the command packet moves one edge
   // later each round. The timing model is checked on every round where the
   // two commits are apart, and must put both on one edge in some round.
+  //
+  // The steps after a collision move the reg_clk phase. At 0.8 ns a round
+  // could then take its COMMIT on a reg_clk rise that meets a clk rise,
+  // where the bench's edge count depends on the order in which the
+  // simulator runs the two clocks' processes, so each round waits for a
+  // rise from which the request is taken at the measured request's phase.
   task automatic test_commit_collision();
     localparam int ENTRY = 6;
     localparam int REQUEST_LEAD = 5;    // edges from the start of a round to the COMMIT request
@@ -2261,6 +2280,8 @@ module dds_top_tb #(
     int       requests_seen;
     int       collisions;
     int       expected_last;
+    int       rises;
+    real      phase_gap;
 
     base = restarting_tone(ENTRY, 48'h0400_0000_0000, 16'h7fff, 32'h0200_0000);
     from_command = restarting_tone(ENTRY, 48'h0800_0000_0000, 16'h6000, 32'h5000_0000);
@@ -2273,8 +2294,14 @@ module dds_top_tb #(
       queue_packet(ENTRY, base, 1'b0, bsn_next);
       wait_commands_sent();
       wait_edges(COMMIT_TO_SAMPLE + 8);
-      @(posedge reg_clk);
-      @(negedge clk);
+      rises = 0;
+      do begin
+        @(posedge reg_clk);
+        @(negedge clk);
+        rises++;
+        if (rises > 8) fail("bench: no reg_clk rise takes the COMMIT at the measured phase");
+        phase_gap = clk_phase(taking_rise($realtime + REQUEST_LEAD * clk_period)) - register_phase;
+      end while (phase_gap < -0.02 || phase_gap > 0.02);
       word_edges.delete();
       requests_seen = request_count;
       watch(base, from_command, from_register);
@@ -2293,6 +2320,7 @@ module dds_top_tb #(
       wait_edges(COMMIT_TO_SAMPLE + 6);
       watching = 1'b0;
       if (request_count != requests_seen + 1) fail("bench: COMMIT request not seen");
+      if (!clear_of_clk(request_time)) fail("bench: reg_clk and clk edges coincide, so register timing is not exact");
 
       command_edge = word_edges[7] + COMMIT_DELAY;
       register_edge = request_edge + register_delay - COMMIT_TO_SAMPLE;
