@@ -266,3 +266,14 @@ failing test.
      - 0 markers in 28 further draws; top windows 498 and 470 of 876, tile 40 of 40
      - n/a
      - n/a
+   * - 022
+     - 53e2000, 22cddfd
+     - both, both grades
+     - make signoff of release 1.2 (spares, REVISION): three configurations SIGNOFF PASS, the 1,250 MHz top's bench failed race at 0.8 ns; after the bench fix its sign-off passed
+     - 1,000 MHz tile +38.0, top +102.8; 1,250 MHz tile +36.0, top +38.0
+     - 0
+     - 1,000 MHz tile +13.4, top +9.6; 1,250 MHz tile +12.3, top +9.2
+     - 1,000 MHz top 0, 1,250 MHz top 2 edges over adjusted capacity, routability check clean
+     - 0
+     - die 3,211 and 79,379 at both grades
+     - tile 14,792 and 15,770, top 28,700 and 29,170, spares included
