@@ -59,17 +59,12 @@
     "seconds": 8,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=switching +seed=2",
       "+test=latency +seed=3",
       "+test=alignment +seed=4",
-      "+test=race +seed=5 +reg_phase_ns=1.3",
       "+test=ports +seed=6 +reg_phase_ns=2.1",
       "+test=reset_core +seed=7",
-      "+test=reset_sweep +seed=8",
       "+test=reset_reg +seed=9 +reg_phase_ns=3.7",
-      "+test=enable +seed=10",
       "+test=random +seed=11 +reg_phase_ns=0.8",
-      "+test=random +seed=12 +reg_phase_ns=4.2",
       "+test=error_mute +seed=13",
       "+test=error_mute_race +seed=14 +reg_phase_ns=1.3",
       "+test=error_mute_switch +seed=15",

@@ -266,8 +266,10 @@ foreach entry $eco_registers {
 
 # METAL REVISION
 
-# Each bit whose value changes moves its net from one tie cell to the other.
-# The tie that no longer drives it is left open.
+# Each bit whose value changes moves its net from one tie cell to the other,
+# and the two ties swap nets, so that the tie that no longer drives the bit
+# keeps the unloaded net that the other had. A tie with no net at all would
+# count as a removed cell in the comparison with release 1.2.
 for {set bit 0} {$bit < 8} {incr bit} {
   set prefix "u_reg_if.g_metal\\\[$bit\\\].u_metal_bit"
   set low [$block findInst $prefix.u_low]
@@ -282,13 +284,13 @@ for {set bit 0} {$bit < 8} {incr bit} {
   if {$bit_net eq "NULL" || [llength [$bit_net getITerms]] < 2} continue
   unset_dont_touch [get_cells [list [$low getName] [$high getName]]]
   set open_net [$to_iterm getNet]
-  if {$open_net ne "NULL"} {
-    $to_iterm disconnect
-    if {[llength [$open_net getITerms]] == 0} { odb::dbNet_destroy $open_net }
-  }
+  if {$open_net eq "NULL"} { error "eco: the other tie of metal revision bit $bit has no net" }
+  $to_iterm disconnect
   $from_iterm disconnect
   $to_iterm connect $bit_net
+  $from_iterm connect $open_net
   dict set touched [$bit_net getName] 1
+  dict set touched [$open_net getName] 1
   set_dont_touch [get_cells [list [$low getName] [$high getName]]]
   puts "eco: metal revision bit $bit now from [[lindex $to 0] getName]"
 }
