@@ -207,8 +207,12 @@ FAULT_CHECKS := equiv-top-fault equiv-release-tile-fault scan-shift-tile-fault r
   function-bc-pipe-fault ramp-counters-fault reset-order-fault check-spares-fault function-revision-fault \
   reset-sweep-late-fault
 
+# ECO 1 on the rebuilt layouts of release 1.2, which must equal the released
+# ones, with its sign-off, benches, reach fault and hand-off.
+ECO_STEPS := check-eco1-base eco1 gds-eco1 signoff-eco1 eco1-bench eco1-bench-fault eco1-reach-fault handoff-eco1
+
 # Both speed grades, one after the other, then the checks between them.
-GRADE_STEPS := signoff-tile signoff-top $(OWN_CHECKS) $(FAULT_CHECKS) handoff
+GRADE_STEPS := signoff-tile signoff-top $(OWN_CHECKS) $(FAULT_CHECKS) handoff $(ECO_STEPS)
 
 .PHONY: signoff
 signoff:
