@@ -13,12 +13,15 @@ interface, and the arithmetic, resets and latency in the Yungas-DDS
 specification. These notes give what is needed to place the macro, connect
 it and sign it off in the chip.
 
-Figures name the run that made them. Run 019 is ``make signoff`` of both
-speed grades of release 1.1 from a clean checkout, run 015 that of release
-1.0.1, and run 010 that of release 1.0. The 1,000 MHz tile of 1.1 is the
-layout of 1.0 and 1.0.1, and the outline and pins of every level are those
-of run 010 at both grades, so figures of the outline, the pins and the tile
-from run 010 stand for 1.1.
+Figures name the run that made them. Run 025 is ``make signoff`` of both
+speed grades of releases 1.2 and 1.2.1 from a clean checkout, run 022 that of
+release 1.2 alone, run 019 that of release 1.1, run 015 that of release
+1.0.1, and run 010 that of release 1.0. Release 1.2 has new base layers, so
+figures of runs before 022 that depend on the layout (port slack, clock
+arrivals, drop) describe 1.1 and are marked with their run; the outline and
+pins of every level are those of run 010 at both grades in every release.
+The tile views of 1.2.1 are those of 1.2, since ECO 1 changes only the
+top.
 
 Speed grades
 ------------
@@ -55,6 +58,45 @@ What differs:
 ``make handoff`` writes the 1,000 MHz views to ``build/handoff/`` and
 ``make handoff GRADE=1250`` the 1,250 MHz views to ``build/handoff_1250/``,
 each with its own manifest. The file names inside are the same.
+
+Metal revision, spares and metal changes
+----------------------------------------
+
+From release 1.2 the macro can take a functional fix in the metal layers
+alone. REVISION (0x18) tells software which layout it runs on:
+
+========= ====== ====== ================== ==============================
+release   BASE   METAL  REVISION reads     change
+========= ====== ====== ================== ==============================
+1.2       0x01   0x00   0x00000100         new base layers with spares
+1.2.1     0x01   0x01   0x00000101         ECO 1 in metal only
+========= ====== ====== ================== ==============================
+
+Releases before 1.2 read 0 at 0x18. BASE changes only with new base layers.
+Each METAL bit comes from one of two tie cells that stay in the layout, and a
+metal change moves the bit's net from one to the other.
+
+Spare cells stand in clusters at both levels of both grades, FIRM and with a
+well tap at each row end. Their kinds are INVx2, BUFx2, NAND2x1, NOR2x1,
+AOI21x1, OAI21x1, XOR2x1 and the scan flop SDFHx1 without reset, all LVT,
+with TIELO cells on their inputs and a TIEHI for a patch. Spare flops sit on
+the ungated core clock and on the scan chains (the register interface's
+cluster on ``reg_clk``), so a patch that uses one changes neither a clock
+tree nor a chain. Every logic cell of the tile has each kind within 20 um,
+and every logic cell of the top within 40 um (the port-buffer strip under
+the tiles holds inverters, buffers, NAND2 and NOR2 only). The counts are in
+the specification, section Metal revision and spare cells. Spares count in
+utilization and in the views' area, not in the function's cell count.
+
+A metal ECO changes the metal and via layers of the GDS, the netlist (spare
+cells that take part in the function, and moved tie connections), the SPEF
+and the Liberty timing of the paths that it touches. It leaves the base
+layers (every cell in its place, fill included), the LEF, the pins and the
+outline, the clock trees, the scan chains and, with its new control bits at
+their reset value, the cycle behaviour of the release before it. The
+sign-off of each ECO compares its layout with the release's base layers
+cell by cell, and ``make handoff-eco1`` checks that the ECO's LEF equals the
+release's.
 
 Views
 -----
@@ -244,18 +286,22 @@ drops add: 0.5% in the tile and 2.5% at the top.
 ====================================== ============== ============== =====
 figure                                 1,000 MHz      1,250 MHz      run
 ====================================== ============== ============== =====
-power at the workload, TT              125.1 mW       162.8 mW       019
-of it in the 16 tiles                  114.7 mW       148.3 mW       019
-one tile at the workload, TT           7.17 mW        9.27 mW        019
-energy a cycle, whole macro            125.1 pJ       130.3 pJ       019
-static drop in the tile, VDD and VSS   0.32%, 0.33%   0.30%, 0.32%   019
-static drop at the top, VDD and VSS    1.40%, 1.32%   1.82%, 1.72%   019
-static drop of both levels, the same   1.72%, 1.65%   2.11%, 2.05%   019
+power at the workload, TT              125.7 mW       164.5 mW       025
+of it in the 16 tiles                  115.2 mW       150.6 mW       025
+one tile at the workload, TT           7.20 mW        9.41 mW        025
+energy a cycle, whole macro            125.7 pJ       131.6 pJ       025
+static drop in the tile, VDD and VSS   0.29%, 0.37%   0.43%, 0.41%   025
+static drop at the top, VDD and VSS    1.40%, 1.33%   1.83%, 1.74%   025
+static drop of both levels, the same   1.69%, 1.70%   2.26%, 2.15%   025
 ====================================== ============== ============== =====
 
-Power at 1,250 MHz is 1.29 times that at 1,000 MHz in a tile: 1.25 from
+The figures are those of release 1.2.1. Its tops draw within 0.01 mW of
+the tops of 1.2 at the workload. In release 1.1 the macro drew 125.1 and
+162.8 mW (run 019).
+
+Power at 1,250 MHz is 1.31 times that at 1,000 MHz in a tile: 1.25 from
 the clock, the rest from the wider carry networks and repair buffers of
-the grade's own synthesis and layout (6.3% more cells in a tile).
+the grade's own synthesis and layout (6.6% more cells in a tile).
 
 The workload is the top testbench's sustained chirp, which also measures the
 throughput of 64 samples a cycle.
