@@ -277,3 +277,36 @@ failing test.
      - 0
      - die 3,211 and 79,379 at both grades
      - tile 14,792 and 15,770, top 28,700 and 29,170, spares included
+   * - 023
+     - e175a0f to fe22349
+     - dds_top, both grades
+     - spare ties and DRC, the trial at the strip's centre, ECO 1 on the layouts of 1.2 with a partial sign-off of dds_top_eco1
+     - ECO's new paths +190.5 (1,000 MHz) and +140.5 (1,250 MHz)
+     - 0
+     - ECO's new paths +28.5 and +55.3
+     - n/a
+     - 10 V0.M1.AUX.3 before the ties' fix, then 0
+     - n/a
+     - 12 spare gates and 1 spare flop at each grade
+   * - 024
+     - cd0628f
+     - all four of 1.2
+     - signoff run --release of release 1.2, stopped after two minutes to leave the machine to run 025
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 025
+     - 9d0a977
+     - both, both grades, ECO 1
+     - make signoff from a clean checkout, releases 1.2 and 1.2.1: SIGNOFF PASS on all six configurations, 102 passed, 0 failed
+     - 1,000 MHz tile +38.0, top +102.8, ECO top +103.2; 1,250 MHz tile +36.0, top +38.0, ECO top +37.5
+     - 0
+     - 1,000 MHz tile +13.4, top +9.6, ECO top +9.6; 1,250 MHz tile +12.3, top +9.2, ECO top +9.2
+     - as run 022
+     - 0
+     - die 3,211 and 79,379 at both grades
+     - as run 022; ECO: 0 cells added, removed, moved or resized

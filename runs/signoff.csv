@@ -55,3 +55,33 @@ dds_top_1250,setup_slack_ns,0.038013
 dds_top_1250,synth_cells,15140
 dds_top_1250,timed_endpoints,30572
 dds_top_1250,wire_length_um,335322
+dds_top_1250_eco1,bench_samples_per_cycle,64
+dds_top_1250_eco1,bench_trigger_latency_cycles,17
+dds_top_1250_eco1,cell_area_um2,4260.68
+dds_top_1250_eco1,core_area_um2,77542.3
+dds_top_1250_eco1,die_area_um2,79378.7
+dds_top_1250_eco1,excepted_endpoints,6536
+dds_top_1250_eco1,exceptions,28
+dds_top_1250_eco1,hold_slack_ns,0.00919
+dds_top_1250_eco1,max_delays_ns,1.8
+dds_top_1250_eco1,period_ns,0.8
+dds_top_1250_eco1,power_mw,164.462
+dds_top_1250_eco1,setup_slack_ns,0.037512
+dds_top_1250_eco1,synth_cells,15108
+dds_top_1250_eco1,timed_endpoints,30574
+dds_top_1250_eco1,wire_length_um,335850
+dds_top_eco1,bench_samples_per_cycle,64
+dds_top_eco1,bench_trigger_latency_cycles,17
+dds_top_eco1,cell_area_um2,4162.85
+dds_top_eco1,core_area_um2,77542.3
+dds_top_eco1,die_area_um2,79378.7
+dds_top_eco1,excepted_endpoints,6536
+dds_top_eco1,exceptions,28
+dds_top_eco1,hold_slack_ns,0.009646
+dds_top_eco1,max_delays_ns,1
+dds_top_eco1,period_ns,1
+dds_top_eco1,power_mw,125.729
+dds_top_eco1,setup_slack_ns,0.103178
+dds_top_eco1,synth_cells,15241
+dds_top_eco1,timed_endpoints,30576
+dds_top_eco1,wire_length_um,326610
