@@ -1,5 +1,5 @@
 023 Spares in the layout and ECO 1 on it
-=======================================
+========================================
 
 This record gathers what the layouts of release 1.2 and ECO 1 met on the way
 to run 022 and after it, in the working checkout at 8 threads. Each step
