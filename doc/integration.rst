@@ -102,8 +102,12 @@ Views
 -----
 
 ``make handoff`` checks the views and gathers them into ``build/handoff/``
-(``make handoff RUN=NNN`` names the recorded run). Nothing there is
-committed. ``MANIFEST.txt`` lists every file with its size, SHA-256, the run
+(``make handoff RUN=NNN`` names the recorded run). Release 1.2.1 takes the
+tile's files from there and the top's from ``build/handoff_eco1/``, which
+``make handoff-eco1`` fills with the ECO top's GDS, LEF, Liberty for each
+corner, netlist, SPEF, written SDCs, flat timing and lane alignment, with a
+manifest of its own (``_1250`` in both names for the other grade). Nothing
+there is committed. ``MANIFEST.txt`` lists every file with its size, SHA-256, the run
 and the commit that made it. A commit with ``-dirty`` was made from a
 checkout with changes.
 
