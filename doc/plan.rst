@@ -549,21 +549,30 @@ Spares are LVT cells, placed in clusters:
 - Flops: SDFHx1, the design's scan flop, which has no reset. The RTL has no
   flop with an asynchronous reset and the kit has no such scan flop, so a
   patch builds any reset from spare gates.
-- Ties: one TIELO for each dozen tied inputs, and one TIEHI in each cluster
-  outside the port-buffer strip for a patch that needs a constant 1.
+- Ties: the tied inputs go to the cluster's TIELO cells in turn, one TIELO
+  for each dozen inputs and at least one for each input of the widest gate,
+  so that no two inputs of one gate share a net. With all inputs of an
+  AOI21x1 on one net, the router joined them on M1 inside the cell and the
+  DRC deck flagged the M1 beside the cuts (V0.M1.AUX.3, run 023). One TIEHI
+  in each cluster outside the port-buffer strip serves a patch that needs a
+  constant 1.
 
-=============== ==== ================================= ============== ===========
-cluster         rows spares                            ties           size (um)
-=============== ==== ================================= ============== ===========
-tile            2    2 INV, 2 BUF, NAND2, NOR2, AOI21, 2 TIELO, TIEHI 3.29 x 0.54
+=============== ==== ===================================== ==============
+cluster         rows spares                                ties
+=============== ==== ===================================== ==============
+tile            2    2 INV, 2 BUF, 2 NAND2, 2 NOR2, AOI21, 3 TIELO, TIEHI
                      OAI21, XOR2, one flop
-top             4    as in the tile                    2 TIELO, TIEHI 1.84 x 1.08
-top, ``reg_if`` 4    as in the tile, with four flops   2 TIELO, TIEHI 2.92 x 1.08
-port strip      1    2 INV, 2 BUF, NAND2, NOR2         TIELO          2.65 x 0.27
-=============== ==== ================================= ============== ===========
+top             4    as in the tile                        3 TIELO, TIEHI
+top, ``reg_if`` 4    as in the tile, with four flops on    3 TIELO, TIEHI
+                     ``reg_clk``
+port strip      1    2 INV, 2 BUF, NAND2, NOR2             2 TIELO
+=============== ==== ===================================== ==============
 
-The sizes follow from dealing the cells widest first to the narrowest row,
-two sites apart, with a well tap of two sites at each row end.
+The cells are dealt widest first to the narrowest row, two sites apart,
+with a well tap of two sites at each row end. Clusters hold two NAND2 and
+two NOR2 because a patch uses them most: ECO 1 maps to five NAND2, and with
+one a cluster the 1,250 MHz top had only four within the reach of its cone
+(run 023).
 
 Clusters are placed after the first global placement, before the scan
 chains are stitched. The first ones go to seeds from the data flow's
@@ -622,17 +631,17 @@ layouts of release 1.2 hold:
                             formula         1,000 MHz       1,250 MHz
 =========================== =============== =============== ===============
 tile clusters               n               18              16
-tile gates and flops        10n             180             160
-tile cells with ties        13n             234             208
-tile utilization (spares)                   63.60% (0.85%)  66.58% (0.75%)
-top clusters                c + p           31 + 20         29 + 20
-top gates and flops         10c + 3 + 6p    433             413
-top cells with ties         13c + 3 + 7p    546             520
+tile gates and flops        12n             216             192
+tile cells with ties        16n             288             256
+tile utilization (spares)                   63.45% (0.97%)  66.87% (0.87%)
+top clusters                c + p           31 + 20         30 + 20
+top gates and flops         12c + 3 + 6p    495             483
+top cells with ties         16c + 3 + 8p    659             643
 =========================== =============== =============== ===============
 
 Each cluster row has two taps, which the utilization counts with the
-spares. The tile's spares are 1.6% of its 14,564 function cells at
-1,000 MHz, and the top's 1.7% of its logic cells. The seeds and the cover
+spares. The tile's spares are 1.5% of its 14,504 logic cells at 1,000 MHz,
+and the top's 1.8% of its logic cells (run 022). The seeds and the cover
 set these counts, and the table gives the layouts of the release's sign-off
 run.
 
