@@ -642,8 +642,7 @@ top cells with ties         16c + 3 + 8p    659             643
 Each cluster row has two taps, which the utilization counts with the
 spares. The tile's spares are 1.5% of its 14,504 logic cells at 1,000 MHz,
 and the top's 1.8% of its logic cells (run 022). The seeds and the cover
-set these counts, and the table gives the layouts of the release's sign-off
-run.
+set these counts.
 
 The reach check measures, for each kind, the Manhattan distance between the
 centres of every logic cell and of the nearest spare of that kind in the
