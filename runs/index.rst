@@ -310,3 +310,14 @@ failing test.
      - 0
      - die 3,211 and 79,379 at both grades
      - as run 022; ECO: 0 cells added, removed, moved or resized
+   * - 026
+     - 022bd77
+     - all six
+     - signoff run --release on all six configurations, SIGNOFF PASS (releases 1.2 and 1.2.1)
+     - as run 025
+     - 0
+     - as run 025
+     - as run 025
+     - 0
+     - as run 025
+     - as run 025
