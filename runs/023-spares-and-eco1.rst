@@ -52,7 +52,7 @@ With one NAND2 a cluster (the layouts before commit 53e2000), the reach
 check stopped the 1,250 MHz ECO before any change::
 
     eco reach: NAND2x1_ASAP7_75t_L needs 5, 4 free within 40 um
-    Error: metal_eco.tcl, 139 eco: 1 spare kinds are short within 40 um of the cone, nothing was changed
+    eco: 1 spare kinds are short within 40 um of the cone, nothing was changed
 
 Clusters now hold two NAND2 and two NOR2 (commit 53e2000), and the check
 finds 10 and 8. The first ECO layout also failed the frozen comparison's
