@@ -68,6 +68,8 @@ module dds_top (
   logic                  frame_error;
   logic [15:0]           bsn_expected;
   logic                  acc_enable_next;
+  logic                  error_mute;
+  logic                  mute_request;
 
   reg_if u_reg_if (
     .reg_clk           (reg_clk),
@@ -85,6 +87,7 @@ module dds_top (
     .ctrl_enable       (ctrl_enable),
     .ctrl_mute         (ctrl_mute),
     .ctrl_sync_en      (ctrl_sync_en),
+    .error_mute        (error_mute),
     .commit            (reg_commit),
     .commit_profile    (reg_commit_profile),
     .commit_arm        (reg_commit_arm),
@@ -171,13 +174,17 @@ module dds_top (
   logic [15:0] acc_amp_next;
   logic        acc_mute_next;
 
+  // The error mute takes CTRL.MUTE's path, so it reaches the lanes with the
+  // same latency.
+  assign mute_request = ctrl_mute | error_mute;
+
   ramp_ctrl u_ramp_ctrl (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .trig_in          (trig_in),
     .sync_in          (sync_in),
     .ctrl_enable      (ctrl_enable),
-    .ctrl_mute        (ctrl_mute),
+    .ctrl_mute        (mute_request),
     .ctrl_sync_en     (ctrl_sync_en),
     .armed            (armed),
     .armed_profile    (armed_profile),

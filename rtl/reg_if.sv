@@ -19,6 +19,7 @@ module reg_if #(
   output logic                  ctrl_enable,
   output logic                  ctrl_mute,
   output logic                  ctrl_sync_en,
+  output logic                  error_mute,         // mute on a command error
   output logic                  commit,
   output logic [2:0]            commit_profile,
   output logic                  commit_arm,
@@ -54,7 +55,7 @@ module reg_if #(
   localparam logic [5:0]  ADDR_STAGE5   = 6'h0D;
   localparam logic [5:0]  ADDR_STAGE6   = 6'h0E;
   localparam logic [31:0] ID_VALUE      = 32'h5944_4453;   // "YDDS"
-  localparam logic [7:0]  BASE_REVISION = 8'h01;           // base layers of release 1.2
+  localparam logic [7:0]  BASE_REVISION = 8'h02;           // base layers of release 1.3
 
   logic [5:0] word_addr;
 
@@ -281,6 +282,21 @@ module reg_if #(
     end
   end
 
+  // MUTE_ON_ERROR is CTRL bit 8, which reaches the core as core_wdata[3].
+  // The error flags are registers, so the mute joins CTRL.MUTE's path into
+  // the ramp controller's mute register with the same latency.
+  logic ctrl_mute_on_error;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctrl_mute_on_error <= 1'b0;
+    end else if (perform_write && core_addr == ADDR_CTRL) begin
+      ctrl_mute_on_error <= core_wdata[3];
+    end
+  end
+
+  assign error_mute = ctrl_mute_on_error & (bsn_error | frame_error);
+
   // CORE CLOCK: READ DATA
 
   logic [31:0] status;
@@ -290,7 +306,7 @@ module reg_if #(
 
   always_comb begin
     case (core_addr)
-      ADDR_CTRL:   core_read = {29'h00000000, ctrl_sync_en, ctrl_mute, ctrl_enable};
+      ADDR_CTRL:   core_read = {23'h000000, ctrl_mute_on_error, 5'b00000, ctrl_sync_en, ctrl_mute, ctrl_enable};
       ADDR_STATUS: core_read = status;
       ADDR_ARM:    core_read = {23'h000000, armed, 5'b00000, armed_profile};
       ADDR_BSN:    core_read = {16'h0000, bsn_expected};
