@@ -38,13 +38,13 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=switching +seed=2",
-      "+test=latency +seed=3",
-      "+test=alignment +seed=4",
-      "+test=race +seed=5 +reg_phase_ns=1.3",
-      "+test=ports +seed=6 +reg_phase_ns=2.1",
+      "+test=latency,error_mute_switch +seed=3,15",
+      "+test=alignment,error_mute +seed=4,13",
+      "+test=race,error_mute_race +seed=5,14 +reg_phase_ns=1.3",
+      "+test=ports,error_mute_ctrl +seed=6,16 +reg_phase_ns=2.1",
       "+test=reset_core +seed=7",
       "+test=reset_sweep +seed=8",
-      "+test=reset_reg +seed=9 +reg_phase_ns=3.7",
+      "+test=reset_reg,error_mute_reset +seed=9,17 +reg_phase_ns=3.7",
       "+test=enable +seed=10",
       "+test=random +seed=11 +reg_phase_ns=0.8",
       "+test=random +seed=12 +reg_phase_ns=4.2"

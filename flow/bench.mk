@@ -2,7 +2,8 @@
 
 # The top bench reads REVISION and its neighbours after every reset. The
 # ports run also writes it, and the register port run covers each reset
-# alone and both together. Both run on the RTL at the grade's period.
+# alone and both together, then the error mute across each reset. Both are
+# the sign-off's runs, on the RTL at the grade's period.
 REVISION := $(VERIF)/revision
 
 .PHONY: function-revision function-revision-fault
@@ -10,11 +11,11 @@ REVISION := $(VERIF)/revision
 function-revision: model/sine_table.hex
 	mkdir -p $(REVISION)
 	printf '%s\n' $(KIT_RTL_MODELS) $(TOP_ALL_RTL) tb/dds_top_tb.sv > $(REVISION)/files.f
-	$(call SIMULATE_FILES,$(REVISION)/files.f,dds_top_tb) +test=ports +seed=6 +reg_phase_ns=2.1 \
-	  +period_ns=$(CLK_PERIOD_NS) 2>&1 | tee $(REVISION)/ports.log | tail -2
+	$(call SIMULATE_FILES,$(REVISION)/files.f,dds_top_tb) +test=ports,error_mute_ctrl +seed=6,16 \
+	  +reg_phase_ns=2.1 +period_ns=$(CLK_PERIOD_NS) 2>&1 | tee $(REVISION)/ports.log | tail -2
 	grep -q 'BENCH PASS' $(REVISION)/ports.log
-	$(call SIMULATE_FILES,$(REVISION)/files.f,dds_top_tb) +test=reset_reg +seed=9 +reg_phase_ns=3.7 \
-	  +period_ns=$(CLK_PERIOD_NS) 2>&1 | tee $(REVISION)/reset_reg.log | tail -2
+	$(call SIMULATE_FILES,$(REVISION)/files.f,dds_top_tb) +test=reset_reg,error_mute_reset +seed=9,17 \
+	  +reg_phase_ns=3.7 +period_ns=$(CLK_PERIOD_NS) 2>&1 | tee $(REVISION)/reset_reg.log | tail -2
 	grep -q 'BENCH PASS' $(REVISION)/reset_reg.log
 
 # The bench must fail on a register port whose tie cells give METAL 0x04.
@@ -24,10 +25,10 @@ function-revision-fault: model/sine_table.hex
 	! cmp -s rtl/reg_if.sv $(REVISION)/fault/reg_if.sv
 	printf '%s\n' $(KIT_RTL_MODELS) $(patsubst rtl/reg_if.sv,$(REVISION)/fault/reg_if.sv,$(TOP_ALL_RTL)) \
 	  tb/dds_top_tb.sv > $(REVISION)/fault/files.f
-	! $(call SIMULATE_FILES,$(REVISION)/fault/files.f,dds_top_tb) +test=reset_reg +seed=9 +reg_phase_ns=3.7 \
-	  +period_ns=$(CLK_PERIOD_NS) > $(REVISION)/fault/reset_reg.log 2>&1
+	! $(call SIMULATE_FILES,$(REVISION)/fault/files.f,dds_top_tb) +test=reset_reg,error_mute_reset +seed=9,17 \
+	  +reg_phase_ns=3.7 +period_ns=$(CLK_PERIOD_NS) > $(REVISION)/fault/reset_reg.log 2>&1
 	grep -q 'BENCH FAIL reset_reg' $(REVISION)/fault/reset_reg.log
-	grep -m 1 'REVISION reads 00000104, expected 00000100' $(REVISION)/fault/reset_reg.log
+	grep -m 1 'REVISION reads 00000204, expected 00000200' $(REVISION)/fault/reset_reg.log
 
 # ACKNOWLEDGE AFTER THE CORE RESET
 
@@ -60,3 +61,35 @@ reset-sweep-late-fault: model/sine_table.hex
 	  +period_ns=$(CLK_PERIOD_NS) > $(SWEEP_LATE)/fault/sim.log 2>&1
 	grep -q 'BENCH FAIL reset_sweep' $(SWEEP_LATE)/fault/sim.log
 	grep -m 1 'reg_ack rose on reg_clk edge 4 after rst_n fell' $(SWEEP_LATE)/fault/sim.log
+
+# ERROR MUTE
+
+# Each sign-off run that holds an error-mute test must get through its first
+# test and then fail in the error-mute test, at its first mute, on a register
+# port whose error mute is tied off.
+ERROR_MUTE_FAULT := $(VERIF)/error_mute_fault
+ERROR_MUTE_OFF := s/^  assign error_mute = ctrl_mute_on_error & (bsn_error | frame_error);/  assign error_mute = 1'b0;/
+
+.PHONY: function-error-mute-fault
+
+# The loop reads the runs on standard input, so the simulator gets none.
+function-error-mute-fault: model/sine_table.hex
+	mkdir -p $(ERROR_MUTE_FAULT)
+	sed -e "$(ERROR_MUTE_OFF)" rtl/reg_if.sv > $(ERROR_MUTE_FAULT)/reg_if.sv
+	! cmp -s rtl/reg_if.sv $(ERROR_MUTE_FAULT)/reg_if.sv
+	printf '%s\n' $(KIT_RTL_MODELS) $(patsubst rtl/reg_if.sv,$(ERROR_MUTE_FAULT)/reg_if.sv,$(TOP_ALL_RTL)) \
+	  tb/dds_top_tb.sv > $(ERROR_MUTE_FAULT)/files.f
+	python3 -c 'import json, sys; print("\n".join(run for run in json.load(sys.stdin)["bench"]["plusargs"] if "error_mute" in run))' \
+	  < design.json > $(ERROR_MUTE_FAULT)/runs.txt
+	test $$(wc -l < $(ERROR_MUTE_FAULT)/runs.txt) -eq 5
+	while read -r args; do \
+	  tests=$$(echo "$$args" | sed -e 's/^+test=//' -e 's/ .*//'); \
+	  first=$${tests%%,*}; \
+	  test=$${tests##*,}; \
+	  log=$(ERROR_MUTE_FAULT)/$$test.log; \
+	  ! $(call SIMULATE_FILES,$(ERROR_MUTE_FAULT)/files.f,dds_top_tb) $$args +period_ns=$(CLK_PERIOD_NS) \
+	    < /dev/null > $$log 2>&1 || exit 1; \
+	  grep -q "^$$first: [0-9]* core edges" $$log || exit 1; \
+	  grep -q "BENCH FAIL $$test" $$log || exit 1; \
+	  grep -m 1 "mute[a-z_]*: 64 lanes do not change on the model's sample" $$log || exit 1; \
+	done < $(ERROR_MUTE_FAULT)/runs.txt

@@ -81,6 +81,7 @@ module reset_x_top_tb;
   int   nonzero_cycles;
   int   acknowledges;
   int   words_sent;
+  int   reset_reads;                        // CTRL and REVISION read after a reset
 
   task automatic report_unknown(input string name);
     errors++;
@@ -109,12 +110,16 @@ module reset_x_top_tb;
   end
 
   // REGISTER PORT
-  logic register_busy;
+  logic        register_busy;
+  logic        reset_seen;                  // a reset ended, CTRL and REVISION not read since
+  logic [31:0] read_data;
+  logic        read_done;
 
   // The request is withdrawn when the port is reset under it.
-  task automatic register_access(input logic write, input logic [7:0] address, input logic [31:0] data);
+  task automatic register_handshake(input logic write, input logic [7:0] address, input logic [31:0] data);
     int waited;
 
+    read_done = 1'b0;
     @(negedge reg_clk);
     if (!reg_rst_n)
       return;
@@ -128,8 +133,11 @@ module reset_x_top_tb;
       @(posedge reg_clk);
       waited++;
     end while (reg_ack !== 1'b1 && reg_rst_n && waited < 400);
-    if (reg_ack === 1'b1)
+    if (reg_ack === 1'b1) begin
       acknowledges++;
+      read_data = reg_rdata;
+      read_done = 1'b1;
+    end
     @(negedge reg_clk);
     reg_req = 1'b0;
     reg_write = 1'bx;
@@ -143,21 +151,45 @@ module reset_x_top_tb;
     register_busy = 1'b0;
   endtask
 
+  // The first accesses after each reset read CTRL, with MUTE_ON_ERROR in
+  // bit 8, and REVISION.
+  task automatic register_access(input logic write, input logic [7:0] address, input logic [31:0] data);
+    if (reset_seen) begin
+      reset_seen = 1'b0;
+      register_handshake(1'b0, 8'h04, 'x);
+      if (read_done && $isunknown(read_data))
+        report_unknown($sformatf("CTRL after reset (%h)", read_data));
+      if (read_done)
+        register_handshake(1'b0, 8'h18, 'x);
+      if (read_done && $isunknown(read_data))
+        report_unknown($sformatf("REVISION after reset (%h)", read_data));
+      if (read_done) begin
+        $display("%0.2f ns: REVISION reads %h after reset", $realtime, read_data);
+        reset_reads++;
+      end
+    end
+    register_handshake(write, address, data);
+  endtask
+
   task automatic register_traffic();
     forever begin
-      register_access(1'b1, 8'h04, 32'h0000_0001 | 32'($urandom_range(1)) << 2);
+      register_access(1'b1, 8'h04, 32'h0000_0001 | 32'($urandom_range(1)) << 2 | 32'($urandom_range(1)) << 8);
       for (int word = 0; word < 7; word++)
         register_access(1'b1, 8'h20 + 8'(4 * word), $urandom);
       register_access(1'b1, 8'h10, 32'h0000_0100 | 32'($urandom_range(7)));
       register_access(1'b0, 8'h00, 'x);
       register_access(1'b0, 8'h08, 'x);
       register_access(1'b0, 8'h24, 'x);
+      register_access(1'b0, 8'h04, 'x);
+      register_access(1'b1, 8'h08, 32'h0003_0000);
     end
   endtask
 
   // COMMAND STREAM
 
-  // Ready latency 1: a word may be offered in the cycle after cmd_ready was seen high.
+  // Ready latency 1: a word may be offered in the cycle after cmd_ready was
+  // seen high. A packet now and then skips a sequence number, so that
+  // BSN_ERROR rises and, with MUTE_ON_ERROR set, mutes the samples.
   task automatic command_traffic();
     logic        ready_before;
     logic [15:0] sequence_number;
@@ -178,7 +210,7 @@ module reset_x_top_tb;
         words_sent++;
         word = (word + 1) % 8;
         if (word == 0)
-          sequence_number++;
+          sequence_number += $urandom_range(7) == 0 ? 16'd2 : 16'd1;
       end else begin
         cmd_valid = 1'b0;
         cmd_data = 'x;
@@ -205,6 +237,7 @@ module reset_x_top_tb;
     rst_n = 1'b0;
     #(core_reset_ns);
     rst_n = 1'b1;
+    reset_seen = 1'b1;
   endtask
 
   task automatic register_reset();
@@ -212,6 +245,7 @@ module reset_x_top_tb;
     reg_rst_n = 1'b0;
     #(REG_RESET_NS);
     reg_rst_n = 1'b1;
+    reset_seen = 1'b1;
   endtask
 
   // MAIN
@@ -238,7 +272,9 @@ module reset_x_top_tb;
     nonzero_cycles = 0;
     acknowledges = 0;
     words_sent = 0;
+    reset_reads = 0;
     register_busy = 1'b0;
+    reset_seen = 1'b0;
 
     // Everything unknown at power-up, clocks aside.
     rst_n = 1'bx;
@@ -295,7 +331,8 @@ module reset_x_top_tb;
 
     $display("%0d cycles judged, %0d unknown outputs, %0d with samples, %0d acknowledges, %0d command words",
              checks, errors, nonzero_cycles, acknowledges, words_sent);
-    if (checks < 1500 || nonzero_cycles == 0 || acknowledges < 10 || words_sent < 50)
+    $display("CTRL and REVISION read after %0d resets", reset_reads);
+    if (checks < 1500 || nonzero_cycles == 0 || acknowledges < 10 || words_sent < 50 || reset_reads < 4)
       $error("RESET X FAIL too little traffic");
     else if (errors > 0)
       $error("RESET X FAIL");
