@@ -37,6 +37,10 @@ SIMULATE_FILES = $(SIMULATE) -nospecify --timescale 1ns/1ps --threads 1 --build-
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 EQUIVALENCE = eqcheck --config
 
+# Two versions of the top's RTL: each one's netlist against both RTLs,
+# on both clocks, tiles compared at their pins.
+PROVE_RTL_EQUIVALENCE_TOP = THREADS=$(THREADS) tools/equiv_rtl.sh --clock clk --clock reg_clk --blackbox dds_tile
+
 TOOL_VERSIONS = $(SYNTH_VERSION) $(PNR_VERSION)
 
 # The equivalence job: reference, scan-free netlist copy and job file.
