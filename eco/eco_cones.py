@@ -976,7 +976,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--out", help="folder of the cone files, or of verify.txt with --verify")
     parser.add_argument("--words", type=int, default=256, help="64-bit words of random patterns")
-    parser.add_argument("--seed", default="eco1")
+    parser.add_argument("--seed", default="eco", help="seed of the random patterns")
     parser.add_argument("--zero", action="append", help="input held at 0 (default scan_en, test_mode)")
     parser.add_argument("--skip-output", action="append", help="output left out (default scan_out*)")
     parser.add_argument("--held", default="*u_metal_bit*", help="tie cells that keep the old value")

@@ -16,7 +16,6 @@ read_constraints $sdc
 kit_wires $signal_layers $clock_layers
 set block [ord::get_db_block]
 source $eco_dir/cones/plan.tcl
-file mkdir $eco_dir/final
 
 # NAMES
 
@@ -30,25 +29,19 @@ proc eco_find_inst {block name} {
   return $inst
 }
 
-# TIMING BEFORE
-
-read_spef -corner slow $build_dir/final/${design}_ss.spef
-read_spef -corner fast $build_dir/final/${design}_ff.spef
-
-proc register_slacks {registers report} {
-  set handle [open $report w]
-  foreach name $registers {
-    set inst [eco_find_inst [ord::get_db_block] $name]
-    foreach {scene side} {slow max fast min} {
-      with_output_to_variable text {
-        report_checks -path_delay $side -scenes $scene -to [get_pins [$inst getName]/D] -format slack_only
-      }
-      set slacks [regexp -all -inline -line {^\S.*\s(-?[0-9]+\.[0-9]+)$} $text]
-      set value [expr {[llength $slacks] ? [lindex $slacks end] : "none"}]
-      puts $handle [format "%-50s %-4s %-3s %s" $name $scene $side $value]
-    }
+# A cone input is an existing net, named as a net (cut) or as the net on a
+# pin of a layout instance (pin). Instance names are kept by synthesis of
+# either grade, where numbered net names are not.
+proc eco_cut_net {block target} {
+  lassign $target kind name pin
+  if {$kind eq "pin"} {
+    set iterm [[eco_find_inst $block $name] findITerm $pin]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+  } else {
+    set net [$block findNet $name]
   }
-  close $handle
+  if {$net eq "NULL"} { error "eco: no net for {$target} in the layout" }
+  return $net
 }
 
 set changed_registers {}
@@ -56,8 +49,6 @@ foreach entry $eco_registers {
   lassign $entry register status output clock instance
   if {$status eq "changed"} { lappend changed_registers $instance }
 }
-register_slacks $changed_registers $eco_dir/slack_before.rpt
-puts "before the ECO, worst slack, setup and hold at slow, then at fast: [worst_slacks]"
 
 # FREE SPARES
 
@@ -96,10 +87,8 @@ proc eco_distance {a b} {
 set anchors {}
 foreach gate $eco_gates {
   foreach {pin target} [lindex $gate 2] {
-    if {[lindex $target 0] ne "cut"} continue
-    set net [$block findNet [lindex $target 1]]
-    if {$net eq "NULL"} { error "eco: no net [lindex $target 1] in the layout" }
-    set driver [$net getFirstOutput]
+    if {[lindex $target 0] ni {cut pin}} continue
+    set driver [[eco_cut_net $block $target] getFirstOutput]
     if {$driver ne "NULL"} { lappend anchors [eco_location [$driver getInst]] }
   }
 }
@@ -138,6 +127,36 @@ if {$short} {
   error "eco: $short spare kinds are short within $spare_reach um of the cone, nothing was changed"
 }
 
+# A reach check alone stops here, before the parasitics are read.
+if {[info exists ::env(ECO_REACH_ONLY)] && $::env(ECO_REACH_ONLY)} {
+  puts "eco reach: every kind has enough free spares within $spare_reach um, nothing was changed"
+  exit
+}
+
+# TIMING BEFORE
+
+read_spef -corner slow $build_dir/final/${design}_ss.spef
+read_spef -corner fast $build_dir/final/${design}_ff.spef
+
+proc register_slacks {registers report} {
+  set handle [open $report w]
+  foreach name $registers {
+    set inst [eco_find_inst [ord::get_db_block] $name]
+    foreach {scene side} {slow max fast min} {
+      with_output_to_variable text {
+        report_checks -path_delay $side -scenes $scene -to [get_pins [$inst getName]/D] -format slack_only
+      }
+      set slacks [regexp -all -inline -line {^\S.*\s(-?[0-9]+\.[0-9]+)$} $text]
+      set value [expr {[llength $slacks] ? [lindex $slacks end] : "none"}]
+      puts $handle [format "%-50s %-4s %-3s %s" $name $scene $side $value]
+    }
+  }
+  close $handle
+}
+
+register_slacks $changed_registers $eco_dir/slack_before.rpt
+puts "before the ECO, worst slack, setup and hold at slow, then at fast: [worst_slacks]"
+
 # MAPPING
 
 # New registers first, on the free spare flop of their clock nearest the
@@ -174,7 +193,7 @@ proc eco_net {target} {
   global block net_of
   lassign $target kind name
   switch $kind {
-    cut { return [$block findNet $name] }
+    cut - pin { return [eco_cut_net $block $target] }
     register { return [dict get $net_of register:$name] }
     new {
       if {![dict exists $net_of $name]} {
@@ -213,8 +232,8 @@ foreach gate $eco_gates {
   set points {}
   foreach {pin target} $pins {
     lassign $target kind net_name
-    if {$kind eq "cut"} {
-      set driver [[$block findNet $net_name] getFirstOutput]
+    if {$kind in {cut pin}} {
+      set driver [[eco_cut_net $block $target] getFirstOutput]
       if {$driver ne "NULL"} { lappend points [eco_location [$driver getInst]] }
     } elseif {[dict exists $position $kind:$net_name]} {
       lappend points [dict get $position $kind:$net_name]
@@ -326,6 +345,7 @@ close $handle
 
 # LAYOUT
 
+file mkdir $eco_dir/final
 write_db $eco_dir/final/$design.odb
 write_def $eco_dir/final/$design.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $eco_dir/final/$design.v

@@ -21,8 +21,9 @@ check-grade-outline:
 	done; exit $$status
 
 # The compare must fail on a 1,250 MHz tile whose bc_mute is one M5 track
-# (0.048 um) east of its place in the 1,000 MHz tile, and on one whose
-# eighth row starts one site east.
+# (0.048 um) east of its place in the 1,000 MHz tile, on one whose M5
+# obstruction is moved east by as much, and on one whose eighth row starts
+# one site east.
 check-grade-outline-fault:
 	mkdir -p $(GRADE_FAULT)
 	awk '$$1 == "PIN" { pin = $$2 } $$1 == "END" && $$2 == pin { pin = "" } \
@@ -33,6 +34,14 @@ check-grade-outline-fault:
 	  > $(GRADE_FAULT)/compare_lef.log
 	grep -q 'FAIL bc_mute: M5 RECT .* only in $(GRADE_FAULT)/dds_tile.lef' $(GRADE_FAULT)/compare_lef.log
 	tail -1 $(GRADE_FAULT)/compare_lef.log
+	awk '$$1 == "OBS" { obs = 1 } obs && $$1 == "END" && NF == 1 { obs = 0 } obs && $$1 == "LAYER" { layer = $$2 } \
+	  obs && layer == "M5" && $$1 == "RECT" { $$2 += 0.048; $$4 += 0.048; layer = "" } { print }' \
+	  $(BUILD)/dds_tile_1250/views/dds_tile.lef > $(GRADE_FAULT)/dds_tile_obs.lef
+	! cmp -s $(BUILD)/dds_tile_1250/views/dds_tile.lef $(GRADE_FAULT)/dds_tile_obs.lef
+	! python3 scripts/compare_lef.py $(BUILD)/dds_tile/views/dds_tile.lef $(GRADE_FAULT)/dds_tile_obs.lef \
+	  > $(GRADE_FAULT)/compare_obs.log
+	grep 'FAIL OBS: M5 RECT .* only in $(GRADE_FAULT)/dds_tile_obs.lef' $(GRADE_FAULT)/compare_obs.log
+	tail -1 $(GRADE_FAULT)/compare_obs.log
 	sed -e 's/^ROW ROW_7 asap7sc7p5t 432 /ROW ROW_7 asap7sc7p5t 486 /' $(BUILD)/dds_tile_1250/final/dds_tile.def \
 	  > $(GRADE_FAULT)/dds_tile.def
 	! cmp -s $(BUILD)/dds_tile_1250/final/dds_tile.def $(GRADE_FAULT)/dds_tile.def

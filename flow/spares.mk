@@ -48,9 +48,9 @@ ci-spares:
 
 # METAL-ONLY TRIAL AT THE STRIP'S CENTRE
 
-# On a copy of the routed top of release 1.2, one input of every spare at
-# the strip's centre is tied to the output of its nearest logic cell, and
-# the touched nets are routed again in metal alone. The trial shows that a
+# On a copy of the grade's routed top, one input of every spare at the
+# strip's centre is tied to the output of its nearest logic cell, and the
+# touched nets are routed again in metal alone. The trial shows that a
 # patch there can be routed without moving a cell.
 SPARE_TRIAL := $(TOP)/spare_trial
 

@@ -16,8 +16,8 @@ class Abstract:
         self.database_microns = None
         self.header = collections.defaultdict(list)
         self.pins = collections.OrderedDict()
-        self.obstruction_layers = 0
-        self.obstruction_shapes = 0
+        self.obstructions = collections.Counter()
+        self.obstruction_sections = 0
         self.errors = []
 
 
@@ -123,6 +123,8 @@ def read_lef(path):
                 abstract.pins[pin_name] = pin
                 state = "pin"
             elif words == ["OBS"]:
+                abstract.obstruction_sections += 1
+                layer = None
                 state = "obs"
             elif words == ["END", abstract.macro]:
                 state = "done"
@@ -165,17 +167,25 @@ def read_lef(path):
                 unparsed()
             continue
 
-        # Obstructions are only counted.
+        # Obstructions, keyed by layer like the pin shapes
         if state == "obs":
             if words == ["END"]:
                 state = "macro"
             elif words[0] == "END":
                 unparsed("OBS not closed")
                 break
-            elif words[0] == "LAYER":
-                abstract.obstruction_layers += 1
-            elif words[0] in ("RECT", "POLYGON", "VIA"):
-                abstract.obstruction_shapes += 1
+            elif words[0] == "LAYER" and statement and len(body) > 1:
+                layer = " ".join(body[1:])
+            elif words[0] in ("RECT", "POLYGON", "VIA") and statement:
+                key = shape(body)
+                if key is None:
+                    unparsed()
+                elif key[0] != "VIA" and layer is None:
+                    unparsed("a shape before any LAYER")
+                else:
+                    abstract.obstructions[(layer if key[0] != "VIA" else "", key)] += 1
+            else:
+                unparsed()
             continue
 
         if state == "done" and words[0] == "MACRO":
@@ -238,6 +248,14 @@ def compare(first, second):
                         for pin in (one, other)]
             if grouping[0] != grouping[1]:
                 differences.append(f"{name}: the same shapes, grouped into PORTs or CLASSes differently")
+
+    if first.obstruction_sections != second.obstruction_sections:
+        differences.append(f"OBS: {first.obstruction_sections} sections in {first.path}, "
+                           f"{second.obstruction_sections} in {second.path}")
+    for one, other in ((first, second), (second, first)):
+        for (layer, key), count in sorted((one.obstructions - other.obstructions).items(), key=str):
+            differences.append(f"OBS: {port_text(layer, key)} only in {one.path}"
+                               + (f" ({count} times)" if count > 1 else ""))
     return differences, len(names)
 
 
@@ -259,10 +277,8 @@ def main():
     differences, pins = compare(*abstracts)
     for difference in differences:
         print(f"FAIL {difference}")
-    for abstract in abstracts:
-        print(f"OBS not compared: {abstract.obstruction_shapes} shapes on {abstract.obstruction_layers} layers "
-              f"in {abstract.path}")
-    print(f"LEF compare {level}: {len(differences)} differences in {pins} pins")
+    shapes = max(sum(abstract.obstructions.values()) for abstract in abstracts)
+    print(f"LEF compare {level}: {len(differences)} differences in {pins} pins and {shapes} obstruction shapes")
     return 1 if differences else 0
 
 
