@@ -134,3 +134,60 @@ proc place_fill {} {
   filler_placement $fill_cells
   global_connect
 }
+
+# TAP BALANCE
+
+# Each tap's tree is built apart from the others, and at the tiles' clock
+# pins the four came out up to 10 ps apart after the tree and again after
+# routing, where the centre's taps ran late. Every tap starts at the trunk's
+# buffer and then takes the size that brings its tiles nearest the four taps'
+# mean, a few picoseconds a size. A whole buffer in series would add 15 ps or
+# more, and padding every tap to the latest one moved the port registers'
+# mean arrival, which the port budgets are timed from, by as much. The parasitics are
+# estimated from placement, or with "extracted" those already read are kept,
+# since a buffer of another size leaves the wires as they are.
+proc tap_tile_arrival {tap parasitics} {
+  global tiles_per_tap
+  if {$parasitics ne "extracted"} {
+    estimate_parasitics -$parasitics
+  }
+  set values {}
+  for {set tile [expr {$tap * $tiles_per_tap}]} {$tile < ($tap + 1) * $tiles_per_tap} {incr tile} {
+    lappend values [clock_arrival [get_pins u_tile_$tile/clk] slow]
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc balance_taps {parasitics} {
+  global tile_count tiles_per_tap trunk_cell tap_cells
+  set tap_count [expr {$tile_count / $tiles_per_tap}]
+  set before [lmap tap [lsearch -all [lrepeat $tap_count tap] tap] { get_property [get_cells clkbuf_tap_$tap] ref_name }]
+  for {set tap 0} {$tap < $tap_count} {incr tap} {
+    unset_dont_touch [get_cells clkbuf_tap_$tap]
+    replace_cell [get_cells clkbuf_tap_$tap] $trunk_cell
+  }
+  set arrivals {}
+  for {set tap 0} {$tap < $tap_count} {incr tap} {
+    lappend arrivals [tap_tile_arrival $tap $parasitics]
+  }
+  set target [expr {[tcl::mathop::+ {*}$arrivals] / $tap_count}]
+  for {set tap 0} {$tap < $tap_count} {incr tap} {
+    set inst [get_cells clkbuf_tap_$tap]
+    set best_cell $trunk_cell
+    set best_gap [expr {abs($target - [lindex $arrivals $tap])}]
+    foreach cell $tap_cells {
+      replace_cell $inst $cell
+      set gap [expr {abs($target - [tap_tile_arrival $tap $parasitics])}]
+      if {$gap < $best_gap} {
+        set best_gap $gap
+        set best_cell $cell
+      }
+    }
+    replace_cell $inst $best_cell
+    set_dont_touch $inst
+    puts [format "tap %d: %s, tile pins at %.1f ps, from %.1f ps, against %.1f ps" $tap $best_cell \
+      [tap_tile_arrival $tap $parasitics] [lindex $arrivals $tap] $target]
+  }
+  set after [lmap tap [lsearch -all [lrepeat $tap_count tap] tap] { get_property [get_cells clkbuf_tap_$tap] ref_name }]
+  return [expr {$after ne $before}]
+}

@@ -47,6 +47,11 @@ clock_tree_synthesis \
 report_cts -out_file $report_dir/cts.rpt
 detailed_placement
 
+# TAPS
+
+balance_taps placement
+detailed_placement
+
 # BALANCE
 
 # The centre's tree is shallower than a tap's, and each gated tree of the

@@ -36,13 +36,23 @@ with_output_to_variable limits {report_check_types -max_slew -max_capacitance -v
 puts [format "routed top: setup %.1f ps, hold %.1f ps, limits %s" $setup $hold \
   [expr {[string trim $limits] eq "" ? "met" : "missed"}]]
 
+# TAPS ON EXTRACTED WIRES
+
+# The estimates that balanced the taps after the tree misread the routed
+# trunk by up to 10 ps, so the taps are balanced again on the extracted
+# wires. A tap buffer of another size needs the round below.
+set taps_changed [balance_taps extracted]
+lassign [worst_slacks] setup_slow hold_slow setup_fast hold_fast
+set setup [expr {min($setup_slow, $setup_fast)}]
+set hold [expr {min($hold_slow, $hold_fast)}]
+
 # ECO ROUND
 
 # A round runs only where the routed top misses a margin, so that a clean
 # layout reaches the final stage unchanged. The repairs on global routes stop
 # at 5 ps of hold on estimates that read some paths up to 10 ps better than
 # the extraction does, so the round holds hold to 10 ps on extracted wires.
-if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || [string trim $limits] ne ""} {
+if {$taps_changed || $setup < $eco_setup_margin || $hold < $eco_hold_margin || [string trim $limits] ne ""} {
   remove_fillers
   global_route -start_incremental
   repair_design

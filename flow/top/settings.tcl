@@ -154,6 +154,7 @@ set spare_strap_margin 0.3
 set tiles_per_tap 4
 set trunk_root_cell BUFx16f_ASAP7_75t_L
 set trunk_cell BUFx12f_ASAP7_75t_L
+set tap_cells {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set tree_max_slew 45
 set tree_max_skew 20
