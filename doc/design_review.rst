@@ -249,7 +249,10 @@ Spare cells, metal revision and ECO 1
 
 One review of the plan's section on spares, the metal revision and ECO 1
 worked it against the RTL of release 1.1 and the sign-off's rules for
-frozen layouts, equivalence and ECOs, and found these cases.
+frozen layouts, equivalence and ECOs, and found these cases. Release 1.3
+adds no unit, clock, mode, port or floorplan change and so has no review
+round of its own, because its function was reviewed here with release 1.2.
+The last column names the checks of release 1.3 first, then those of 1.2.1.
 
 .. list-table::
    :header-rows: 1
@@ -268,9 +271,10 @@ frozen layouts, equivalence and ECOs, and found these cases.
      - serious
      - MUTE_ON_ERROR is CTRL bit 8, which already reaches the core as
        ``core_wdata[3]``. The patch needs one core flop.
-     - ECO 1's bench runs ``error_mute`` (CTRL written with bit 8 set and
-       clear and read back whole) at both grades; the ECO's equivalence
-       with the synthesized patched RTL in ``dds_top_eco1`` and
+     - sign-off bench run ``test=alignment,error_mute`` (CTRL written with
+       bit 8 set and clear and read back whole) at both grades,
+       ``function-error-mute-fault``, and ``equiv-rtl-base`` against
+       1.2.1's RTL; in 1.2.1 the ECO's equivalence in ``dds_top_eco1`` and
        ``dds_top_1250_eco1``, runs 023 and 025
    * - E2
      - Synthesis builds a register's enable and reset from AO and OA cells,
@@ -279,17 +283,19 @@ frozen layouts, equivalence and ECOs, and found these cases.
      - The ECO maps its cones with every cell but the spare kinds on
        dont_use, and checks that each kind has enough free spares within
        the reach of the cone before it changes anything.
-     - the ECO runs at both grades (12 gates on 4 INVx2, 5 NAND2x1 and
-       3 OAI21x1, and one spare flop), the reach check's fault run, and the
-       equivalence, runs 023 and 025
+     - ``eco-reach`` at both grades with ECO 1's gates as its plan, and
+       ``eco-reach-fault``, run 027; the mapping itself last ran in ECO 1
+       at both grades (12 gates on 4 INVx2, 5 NAND2x1 and 3 OAI21x1, and
+       one spare flop), with its equivalence, runs 023 and 025
    * - E3
      - The bench of 1.2 expects REVISION 0x00000100 after every reset, so
        every run of 1.2 fails on the ECO's 0x00000101.
      - minor
      - The bench takes the METAL byte from one parameter, which ECO 1's
        bench patch sets to 0x01 as its only change to the runs of 1.2.
-     - the 12 runs of 1.2 on the patched design with the patched bench
-       (``eco1-bench``), and the ECO's sign-off bench, runs 023 and 025
+     - every sign-off bench run, which reads REVISION 0x00000200 after
+       each reset, and ``function-revision-fault``; in 1.2.1 the patched
+       bench (``eco1-bench``), runs 023 and 025
    * - E4
      - global_connect skips a dont_touch cell, so spares set dont_touch
        after placement have no supply, and the database refuses to rewire
@@ -298,15 +304,17 @@ frozen layouts, equivalence and ECOs, and found these cases.
      - Supplies are connected before the gates are set dont_touch, and the
        ECO lifts dont_touch from each spare and tie cell for the change and
        sets it again.
-     - the grid and LVS checks of the four sign-offs of 1.2, run 022; the
-       ECO at both grades, runs 023 and 025
+     - the grid and LVS checks of the four sign-offs and ``spare-trial``,
+       which rewires spares, run 027; in 1.2.1 the ECO at both grades, runs
+       023 and 025
    * - E5
      - With spares only in the control strip, the 1,024 port buffers under
        the tiles are about 80 um from any spare.
      - minor
      - Small clusters of inverters, buffers, NAND2 and NOR2 stand in the
        port-buffer strip, seeded at twelve equal parts of its buffers.
-     - ``check-spares-top`` at both grades, run 022
+     - ``check-spares-top`` at both grades, worst reach 31.2 and 33.7 um
+       against 40 um, run 027
    * - E6
      - The kit has no scan flop with an asynchronous reset and the RTL has
        no such flop, so such a spare could neither sit on a chain nor serve
@@ -316,7 +324,7 @@ frozen layouts, equivalence and ECOs, and found these cases.
        patch builds any reset from spare gates (ECO 1's flop takes its
        reset from the cone).
      - ``scan-shift-tile`` and ``scan-shift-top`` through every chain with
-       the spare flops on them, run 022
+       the spare flops on them, run 027
    * - E7
      - The strip's centre left gcell edges one track over and, after the
        top's ECO route, a spacing violation that only moving cells cleared
@@ -327,5 +335,7 @@ frozen layouts, equivalence and ECOs, and found these cases.
        and kept off the M7 strap columns. Before 1.2 was released, a trial
        tied one input of every spare at the centre to its nearest local
        signal and routed the touched nets again in metal alone.
-     - ``spare-trial`` at both grades, run 022 (87 spares and 70 nets at 1,000 MHz, 75 and 56 at 1,250 MHz, 0 router violations); the
-       ECO routes at both grades ended with no violation, runs 023 and 025
+     - ``spare-trial`` at both grades, run 027 (87 spares and 66 nets at
+       1,000 MHz, 99 and 74 at 1,250 MHz, 0 router violations), and
+       ``eco-reach``; in 1.2 and 1.2.1 the trial of run 022 and the ECO
+       routes, which ended with no violation, runs 023 and 025

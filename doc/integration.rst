@@ -13,15 +13,16 @@ interface, and the arithmetic, resets and latency in the Yungas-DDS
 specification. These notes give what is needed to place the macro, connect
 it and sign it off in the chip.
 
-Figures name the run that made them. Run 025 is ``make signoff`` of both
-speed grades of releases 1.2 and 1.2.1 from a clean checkout, run 022 that of
-release 1.2 alone, run 019 that of release 1.1, run 015 that of release
-1.0.1, and run 010 that of release 1.0. Release 1.2 has new base layers, so
-figures of runs before 022 that depend on the layout (port slack, clock
-arrivals, drop) describe 1.1 and are marked with their run; the outline and
+These notes describe release 1.3. Figures name the run that made them.
+Run 027 is ``make signoff`` of both speed grades of release 1.3 from a clean
+checkout, run 025 that of releases 1.2 and 1.2.1, run 022 that of release
+1.2 alone, run 019 that of release 1.1, run 015 that of release 1.0.1, and
+run 010 that of release 1.0. Release 1.2 has new base layers, so figures of
+runs before 022 that depend on the layout (port slack, clock arrivals, drop)
+describe 1.1 and are marked with their run. Release 1.3 lays the top out
+again, so top figures of runs 022 and 025 describe the tops of 1.2 and
+1.2.1. The tile is that of release 1.2 in 1.2.1 and 1.3, and the outline and
 pins of every level are those of run 010 at both grades in every release.
-The tile views of 1.2.1 are those of 1.2, since ECO 1 changes only the
-top.
 
 Speed grades
 ------------
@@ -33,9 +34,9 @@ modules). Either grade drops into the same place in the chip floorplan.
 
 What is the same at both grades:
 
-- the die, core, rows and every pin's layer and shape at both levels,
-  which ``make check-grade-outline`` compares between the grades' LEFs and
-  final DEFs
+- the die, core, rows, every pin's layer and shape and the obstructions at
+  both levels, which ``make check-grade-outline`` compares between the
+  grades' LEFs and final DEFs
 - module, port, clock and mode names, the register map and the command
   packet
 - the cycle behaviour of every register: the tile's 12 stages and 17
@@ -55,9 +56,9 @@ What differs:
   synthesized and laid out against its own clock
 - power and static drop, which grow with the clock (see Power)
 
-``make handoff`` writes the 1,000 MHz views to ``build/handoff/`` and
-``make handoff GRADE=1250`` the 1,250 MHz views to ``build/handoff_1250/``,
-each with its own manifest. The file names inside are the same.
+``make handoff`` writes the 1,000 MHz views to ``build/handoff/`` and the
+1,250 MHz views to ``build/handoff_1250/``, each with its own manifest. The
+file names inside are the same.
 
 Metal revision, spares and metal changes
 ----------------------------------------
@@ -70,6 +71,8 @@ release   BASE   METAL  REVISION reads     change
 ========= ====== ====== ================== ==============================
 1.2       0x01   0x00   0x00000100         new base layers with spares
 1.2.1     0x01   0x01   0x00000101         ECO 1 in metal only
+1.3       0x02   0x00   0x00000200         ECO 1 in the base layers, top
+                                           laid out again
 ========= ====== ====== ================== ==============================
 
 Releases before 1.2 read 0 at 0x18. BASE changes only with new base layers.
@@ -84,9 +87,11 @@ the ungated core clock and on the scan chains (the register interface's
 cluster on ``reg_clk``), so a patch that uses one changes neither a clock
 tree nor a chain. Every logic cell of the tile has each kind within 20 um,
 and every logic cell of the top within 40 um (the port-buffer strip under
-the tiles holds inverters, buffers, NAND2 and NOR2 only). The counts are in
-the specification, section Metal revision and spare cells. Spares count in
-utilization and in the views' area, not in the function's cell count.
+the tiles holds inverters, buffers, NAND2 and NOR2 only). In release 1.3 the
+worst reach is 16.3 and 17.3 um in the tile and 31.2 and 33.7 um at the top,
+at 1,000 and 1,250 MHz (run 027). The counts are in the specification,
+section Metal revision and spare cells. Spares count in utilization and in
+the views' area, not in the function's cell count.
 
 A metal ECO changes the metal and via layers of the GDS, the netlist (spare
 cells that take part in the function, and moved tie connections), the SPEF
@@ -95,21 +100,22 @@ layers (every cell in its place, fill included), the LEF, the pins and the
 outline, the clock trees, the scan chains and, with its new control bits at
 their reset value, the cycle behaviour of the release before it. The
 sign-off of each ECO compares its layout with the release's base layers
-cell by cell, and ``make handoff-eco1`` checks that the ECO's LEF equals the
-release's.
+cell by cell, and its hand-off checks that the ECO's LEF equals the
+release's (specification, section ECO procedure).
 
 Views
 -----
 
-``make handoff`` checks the views and gathers them into ``build/handoff/``
-(``make handoff RUN=NNN`` names the recorded run). Release 1.2.1 takes the
-tile's files from there and the top's from ``build/handoff_eco1/``, which
-``make handoff-eco1`` fills with the ECO top's GDS, LEF, Liberty for each
-corner, netlist, SPEF, written SDCs, flat timing and lane alignment, with a
-manifest of its own (``_1250`` in both names for the other grade). Nothing
-there is committed. ``MANIFEST.txt`` lists every file with its size, SHA-256, the run
-and the commit that made it. A commit with ``-dirty`` was made from a
-checkout with changes.
+``make handoff`` checks the views of both levels at both grades and
+gathers each grade's into its own folder, ``build/handoff/`` and
+``build/handoff_1250/`` (``make handoff RUN=NNN`` names the recorded run).
+It takes the final layouts and GDS as they stand and never starts a layout
+run, holds each grade's tile to the DEF of release 1.2, and then compares
+the two grades' outlines and pins, LEF obstructions included
+(``check-grade-outline``). Nothing there is committed.
+``MANIFEST.txt`` lists every file with its size, SHA-256, the run and the
+commit that made it. A commit with ``-dirty`` was made from a checkout with
+changes.
 
 .. list-table::
    :header-rows: 1
@@ -140,6 +146,19 @@ checkout with changes.
      - the same views of the tile
    * - ``MANIFEST.txt``
      - size, SHA-256, run and commit of every file
+
+Release 1.2.1 is built from its own commit, 022bd77, in a worktree with a
+build folder of its own, because its ``make signoff`` rebuilds the layouts
+of release 1.2 under the folder names that release 1.3 uses::
+
+    git worktree add ../yungas-1.2.1 022bd77
+    cd ../yungas-1.2.1 && mkdir ../build-1.2.1 && ln -s ../build-1.2.1 build && make signoff
+
+The run holds the rebuilt DEFs to release 1.2's hashes before it makes
+ECO 1, so it must keep the default THREADS (8), the thread count of the
+released layouts. Its ``handoff/`` and ``handoff_1250/`` then hold release
+1.2's views, and ``handoff_eco1/`` and ``handoff_1250_eco1/`` the tops of
+1.2.1, whose tiles are those of 1.2.
 
 Before gathering, ``make check-views`` checks at both levels that:
 

@@ -117,12 +117,12 @@ addr   name     access reset      fields
 ====== ======== ====== ========== ==============================================
 0x00   ID       RO     0x59444453 "YDDS"
 0x04   CTRL     RW     0x00000001 bit 0 ENABLE, bit 1 MUTE, bit 2 SYNC_EN,
-                                  bit 8 MUTE_ON_ERROR (from release 1.2.1)
+                                  bit 8 MUTE_ON_ERROR
 0x08   STATUS   RO/W1C 0x00040000 see below
 0x0C   ARM      RW     0          bits 2:0 PROFILE, bit 8 ARMED
 0x10   COMMIT   WO     0          bits 2:0 PROFILE, bit 8 ARM
 0x14   BSN      RO     0          bits 15:0 the next expected ``cmd_bsn``
-0x18   REVISION RO     0x00000100 bits 7:0 METAL, bits 15:8 BASE
+0x18   REVISION RO     0x00000200 bits 7:0 METAL, bits 15:8 BASE
 0x20   STAGE0   RW     0          start_freq[31:0]
 0x24   STAGE1   RW     0          rate[15:0], start_freq[47:32]
 0x28   STAGE2   RW     0          rate[47:16]
@@ -159,25 +159,35 @@ bits  name          meaning
 - STAGE0 to STAGE6, ID and REVISION belong to the register clock and are
   answered there. A core reset leaves the staging words, ``reg_rst_n``
   clears them.
-- REVISION gives the revision of the layout. BASE (0x01 from release 1.2)
-  changes with the base layers, METAL with a change in the metal layers
-  alone (0x00 in release 1.2). Bits 31:16 read 0. Neither reset changes it,
-  and a write is acknowledged and ignored.
+- REVISION gives the revision of the layout. BASE changes with the base
+  layers, METAL with a change in the metal layers alone (see the table
+  below). Bits 31:16 read 0. Neither reset changes it, and a write is
+  acknowledged and ignored.
 - Every other address, unmapped ones included, is answered by the core
   through the crossing. No ``reg_ack`` rises while the register clock's copy
   of ``rst_n`` is low, for any address. A ``reg_ack`` already high stays
   high until ``reg_req`` falls.
 - A write-1-to-clear in the same cycle as a new error leaves the bit set.
-- CTRL bits 31:9 and 7:3 read 0. In releases before 1.2.1, bit 8 reads 0
-  and ignores writes.
+- CTRL bits 31:9 and 7:3 read 0. Before release 1.2.1 bit 8 read 0 as well
+  and ignored writes.
 - After ``rst_n`` falls, ``reg_ack`` can still rise for at most three
   ``reg_clk`` edges, for an access that the core performed before its logic
   took the reset. The bank is then cleared by the reset.
 - CTRL, STATUS, ARM, BSN and the bank belong to the core and are cleared by
   ``rst_n``.
 
-Mute on command error (release 1.2.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+========= ====== ====== ==================
+release   BASE   METAL  REVISION reads
+========= ====== ====== ==================
+1.2       0x01   0x00   0x00000100
+1.2.1     0x01   0x01   0x00000101
+1.3       0x02   0x00   0x00000200
+========= ====== ====== ==================
+
+Releases before 1.2 read 0 at 0x18.
+
+Mute on command error
+~~~~~~~~~~~~~~~~~~~~~
 
 While CTRL.MUTE_ON_ERROR is 1 and STATUS.BSN_ERROR or STATUS.FRAME_ERROR is
 1, every lane is muted. A lost or malformed packet can leave the waveform
@@ -185,7 +195,7 @@ on a profile that the sequencer did not mean, and the block then stops
 transmitting it until software has looked at the error. The error mute
 takes CTRL.MUTE's path, so all 64 lanes mute and unmute on the same sample.
 The bit is cleared by ``rst_n`` and kept by ``reg_rst_n``. With the bit 0
-the block behaves exactly as release 1.2.
+an error only sets its flag, as in release 1.2.
 
 Let edge F be the ``clk`` edge at which the mute condition starts, that is,
 the edge that sets a flag while the bit is 1, or the edge at which the

@@ -13,7 +13,8 @@ and the sine table are logic.
 
 Ports, registers and the command packet format are given in the interface
 document (Yungas-DDS interface). This document gives the arithmetic, the
-control behaviour, resets, latency and the physical plan.
+control behaviour, resets, latency and the physical plan of release 1.3, and
+names earlier releases where they differ.
 
 Arithmetic
 ----------
@@ -234,9 +235,16 @@ The limit is 20 cycles. The same path carries ``sync_in``.
 Mute and enable
 ~~~~~~~~~~~~~~~
 
-- ``bc_mute`` is set while idle, while CTRL.MUTE is set, and while the tiles
-  are being stopped. Every lane of a muted cycle is 0, and mute acts on a
-  cycle boundary, the same sample in all 64 lanes.
+- ``bc_mute`` is set while idle, while CTRL.MUTE or the error mute is set,
+  and while the tiles are being stopped. Every lane of a muted cycle is 0,
+  and mute acts on a cycle boundary, the same sample in all 64 lanes.
+- The error mute (``error_mute`` from ``reg_if``) is the AND of
+  CTRL.MUTE_ON_ERROR and the OR of STATUS.BSN_ERROR and STATUS.FRAME_ERROR.
+  MUTE_ON_ERROR is a core flop, cleared by ``rst_n``. ``dds_top`` ORs the
+  error mute with CTRL.MUTE into the ramp controller's ``ctrl_mute`` input
+  (``mute_request``), so both take the same path and latency into every
+  lane, and the controller keeps the ports that its unit bench drives. The
+  interface, section Mute on command error, gives the edges and the cases.
 - Clearing CTRL.ENABLE mutes first, sends 16 muted words for the tile
   pipelines to drain, and then clears ``bc_enable``. The tiles' clock gates
   close and the outputs hold 0. Setting CTRL.ENABLE releases the mute and
@@ -522,17 +530,18 @@ inputs (bc\_ bus)  250 ps         720 ps         526 ps
 outputs (sample)   550 ps         420 ps         226 ps
 ================== ============== ============== ==============
 
-Metal revision and spare cells (release 1.2)
---------------------------------------------
+Metal revision and spare cells
+------------------------------
 
 A production macro must be able to take a late functional fix in the metal
-layers alone. Release 1.2 therefore adds a revision that metal can set and
-spare cells at both levels of both grades. It has new base layers and keeps
-the outline and pins of release 1.1.
+layers alone. Release 1.2 therefore added a revision that metal can set and
+spare cells at both levels of both grades, in new base layers with the
+outline and pins of release 1.1. Release 1.3 keeps both, with the same spare
+plan.
 
 REVISION holds BASE in bits 15:8 and METAL in bits 7:0 (the interface,
-section Register map). Release 1.2 reads 0x00000100 and release 1.2.1 reads
-0x00000101. BASE is constant logic in ``reg_if`` and changes only with new
+section Register map). Release 1.3 reads 0x00000200, BASE 0x02 and METAL
+0x00. BASE is constant logic in ``reg_if`` and changes only with new
 base layers. Each METAL bit is a ``metal_bit`` wrapper that holds one TIEHI
 and one TIELO cell, and the bit's net leaves from one of them. Synthesis
 keeps both cells, and the layout sets them dont_touch once their supplies
@@ -625,7 +634,7 @@ Counts and reach
 Spares take sites, so they count in utilization, but not in the function's
 cell count (they are named ``spare_<cluster>_<kind>_<n>``). With n clusters
 in the tile, and c in the control strip and p in the port-buffer strip, the
-layouts of release 1.2 hold:
+layouts of release 1.3 hold (run 027):
 
 =========================== =============== =============== ===============
                             formula         1,000 MHz       1,250 MHz
@@ -634,15 +643,18 @@ tile clusters               n               18              16
 tile gates and flops        12n             216             192
 tile cells with ties        16n             288             256
 tile utilization (spares)                   63.45% (0.97%)  66.87% (0.87%)
-top clusters                c + p           31 + 20         30 + 20
-top gates and flops         12c + 3 + 6p    495             483
-top cells with ties         16c + 3 + 8p    659             643
+tile worst reach                            16.3 um         17.3 um
+top clusters                c + p           32 + 20         32 + 20
+top gates and flops         12c + 3 + 6p    507             507
+top cells with ties         16c + 3 + 8p    675             675
+top worst reach                             31.2 um         33.7 um
 =========================== =============== =============== ===============
 
 Each cluster row has two taps, which the utilization counts with the
-spares. The tile's spares are 1.5% of its 14,504 logic cells at 1,000 MHz,
-and the top's 1.8% of its logic cells (run 022). The seeds and the cover
-set these counts.
+spares. The tile is that of release 1.2, and its spares are 1.5% of its
+14,504 logic cells at 1,000 MHz. The tops of release 1.2 held 31 + 20 and
+30 + 20 clusters, 1.8% of their logic cells (run 022). The seeds and the
+cover set these counts.
 
 The reach check measures, for each kind, the Manhattan distance between the
 centres of every logic cell and of the nearest spare of that kind in the
@@ -654,40 +666,55 @@ buffers of the same ports there. Ties, taps and fill are not measured
 out the cluster that serves the worst cell of the worst kind, and the check
 must then fail.
 
-ECO procedure (release 1.2.1 and later)
----------------------------------------
+A trial on a copy of each grade's routed top shows that metal alone reaches
+the spares at the strip's centre (``make spare-trial``). One input of every
+spare there is tied to the output of its nearest logic cell, and the touched
+nets are routed again without moving a cell. On release 1.3 it connected
+87 spares on 66 nets at 1,000 MHz and 99 on 74 at 1,250 MHz, with no
+violation (run 027).
 
-After release 1.2, a functional change is made in metal alone, on the
-routed top of release 1.2 at each grade. The rules are these:
+ECO procedure
+-------------
 
-- The RTL, constraints, layout scripts and testbenches of release 1.2 stay
-  as they are, so make rebuilds the databases of 1.2. The rebuild must
-  reproduce the released layout, because the ECO changes only its metal.
+After a release, a functional change is made in metal alone, on the routed
+top of that release at each grade. Release 1.3 is the base of the next such
+change. The rules are these:
+
+- The RTL, constraints, layout scripts and testbenches of the release stay
+  as they are, so make rebuilds its databases. The rebuild must reproduce
+  the released layout, because the ECO changes only its metal.
+  ``check-eco-base`` holds the rebuilt DEFs of both levels to the hashes in
+  ``eco/<name>/base.sha256``, which ``eco-base-hashes`` writes from the
+  release's own run.
 - An ECO keeps its RTL, model and testbench changes as patches in
-  ``eco/<name>/``, which make applies to copies in the ECO's build folder.
-- An ECO has its own sign-off configuration at each grade (for ECO 1,
-  ``dds_top_eco1`` and ``dds_top_1250_eco1``). It includes the locked limits
-  of its grade and reads the 1.2 tile of that grade. Its [frozen] table
-  starts from the final DEF of 1.2 and keeps the base layers, pins, outline
-  and clock tree, and its goals allow no cell to be added, removed, moved or
-  resized.
+  ``eco/<name>/``, which make applies to copies in the ECO's build folder
+  (``dds_top_<name>``, or ``dds_top_1250_<name>`` at the other grade).
+- An ECO has its own sign-off configuration at each grade
+  (``signoff/dds_top_<name>.toml`` and ``signoff/dds_top_1250_<name>.toml``).
+  It includes the locked limits of its grade and reads the tile of that
+  grade. Its [frozen] table starts from the release's final DEF and keeps
+  the base layers, pins, outline and clock tree, and its goals allow no cell
+  to be added, removed, moved or resized.
 
 Steps
 ~~~~~
 
-``make eco1`` (``make GRADE=1250 eco1`` for the other grade) runs these steps
-on the top, which is the only level that ECO 1 changes:
+The stage changes only the top. Each of its targets takes the ECO's folder
+name and the METAL byte that the change sets, and makes what it needs
+first, for example ``make ECO=eco2 ECO_METAL=0x01 metal-eco``
+(``GRADE=1250`` for the other grade). The steps are these:
 
 1. Synthesis of the whole patched RTL. Its netlist is the reference for
    equivalence and the source of the cones.
-2. Cones. The routed netlist of 1.2 and the patched netlist are simulated on
-   the same 16,384 random patterns, with ``scan_en`` and ``test_mode`` at 0
-   and the METAL ties at their old values. Each register that is new, or
-   that captures a different value, has its fan-in cone walked back from D.
-   The cone is cut at each net whose signature matches a net of the routed
-   top, and the patch reads that net as it is. Where synthesis has folded
-   the new term into an existing gate (an OR of mute causes, a read mux),
-   the cone takes the old net and adds the term with one gate.
+2. Cones. The routed netlist of the release and the patched netlist are
+   simulated on the same 16,384 random patterns, with ``scan_en`` and
+   ``test_mode`` at 0 and the METAL ties at their old values. Each register
+   that is new, or that captures a different value, has its fan-in cone
+   walked back from D. The cone is cut at each net whose signature matches
+   a net of the routed top, and the patch reads that net as it is. Where
+   synthesis has folded the new term into an existing gate (an OR of mute
+   causes, a read mux), the cone takes the old net and adds the term with
+   one gate.
 3. Mapping. The cones are synthesized again with every cell but the seven
    spare gate kinds on dont_use. Otherwise synthesis builds the enables and
    resets of registers from AO and OA cells (AO32 and OA331 in runs 009 and
@@ -714,12 +741,7 @@ on the top, which is the only level that ECO 1 changes:
    violation.
 8. Views. The database, DEF, netlists and parasitics for the three corners
    are written, with the slack of the changed registers and the used spare
-   flops before and after. The GDS is merged as for release 1.2
-   (``make gds-eco1``).
-
-The final netlist is then proved equivalent to the patched RTL, with the
-tiles as boxes (``make equiv-eco1``), and the ECO is signed off on its own
-configuration (``make signoff-eco1``).
+   flops before and after. The GDS is merged as for the release.
 
 No cell may be added or resized, so setup and hold of new paths are met with
 spare buffers and the choice of routing layers only. A spare flop at the top
@@ -728,21 +750,226 @@ so a path between them carries the skew between those branches. The ECO
 script reports slack but repairs none, and sign-off holds setup and hold at
 both corners.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - target
+     - work
+   * - ``eco-sources``
+     - copies of ``rtl/``, the top bench and the model with the ECO's
+       patches applied
+   * - ``synth-eco``
+     - step 1
+   * - ``cones-eco``
+     - steps 2 and 3, written as the plan of the layout step
+   * - ``metal-eco``
+     - steps 4 to 8 on the release's routed top
+   * - ``gds-eco``
+     - the GDS of the ECO top
+   * - ``equiv-eco``
+     - the final netlist against the patched RTL, with the tiles as boxes
+   * - ``signoff-eco``
+     - the ECO's own sign-off configuration
+   * - ``handoff-eco``
+     - the ECO top's views at three corners, its LEF against the release's
+       (``check-eco-lef``), the written SDCs, flat timing and lane
+       alignment, gathered into ``build/handoff_<name>/``
+       (``build/handoff_1250_<name>/``) with a manifest
+   * - ``check-eco-base``
+     - the rebuilt DEFs against the release's hashes
+
+Reach on release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+The spares of release 1.3 must take a change of ECO 1's size. At each grade
+``make signoff`` runs the stage up to step 4 on the routed top
+(``eco-reach``), with ECO 1's gates as the stage mapped them in run 025 for
+its plan (``tests/cases/eco1_reach_plan.tcl``): 4 INVx2, 5 NAND2x1,
+3 OAI21x1 and one flop on ``clk``. The plan names each cut net of release
+1.2 as a pin of the register that it came from, because register names are
+the same at both grades and net numbers are not. The check reads the layout
+and changes nothing. Its fault run (``eco-reach-fault``) asks for one
+NAND2x1 more than the check found free, and the stage must then stop with
+the top's database and DEF unchanged and no ECO layout written.
+
+======== =================== ===================
+kind     1,000 MHz           1,250 MHz
+         (needed, free)      (needed, free)
+======== =================== ===================
+INVx2    4, 6                4, 9
+NAND2x1  5, 6                5, 8
+OAI21x1  3, 3                3, 4
+SDFHx1   1, 2                1, 3
+======== =================== ===================
+
+The table counts free spares within 40 um of the cone's centre (run 027).
+At 1,000 MHz every free OAI21x1 within reach is needed.
+
 ECO 1 (release 1.2.1)
 ~~~~~~~~~~~~~~~~~~~~~
 
-ECO 1 adds CTRL bit 8, MUTE_ON_ERROR, at both grades. Bit 8 of the write
-data already crosses into the core for ARM and COMMIT, so the change needs
-one register on ``clk``, which takes a spare flop, and no new crossing. The
-register is cleared by ``rst_n`` and written by a CTRL write. Its AND with
-the OR of STATUS.BSN_ERROR and STATUS.FRAME_ERROR joins CTRL.MUTE's term at
-the ramp controller's mute register, so the error mute has CTRL.MUTE's
-latency in every lane. CTRL reads the bit in bit 8, and METAL becomes 0x01.
-The behaviour is given in the interface, section Mute on command error
-(release 1.2.1). The model patch adds the error mute. The testbench patch
-sets the METAL byte that the runs of release 1.2 expect to 0x01, its only
-change to them, and adds five runs of the error mute (each error kind with
-the bit set and clear, a clear and a new error in one cycle, an error during
-a switch and a reversal, CTRL.MUTE with the error mute, and each reset
-alone), which check the edge and the lane alignment of every mute and
-unmute. The tile is unchanged.
+ECO 1 added CTRL bit 8, MUTE_ON_ERROR, in metal alone on the tops of
+release 1.2 at both grades. Write data bit 8 already crossed into the core
+for ARM and COMMIT, so the change needed one register on ``clk`` and no new
+crossing. The stage mapped its cones onto 12 spare gates (4 INVx2,
+5 NAND2x1 and 3 OAI21x1) and one spare flop, moved METAL bit 0 to its
+TIEHI, and routed 37 nets again at 1,000 MHz and 34 at 1,250 MHz (runs 023
+and 025). Its patches and its configurations ``dds_top_eco1`` and
+``dds_top_1250_eco1`` belong to release 1.2.1, commit 022bd77, which is
+built from its own checkout (Yungas-DDS integration notes, section Views).
+
+Release 1.3 has the same function in its base layers, cycle for cycle
+(section Mute and enable). ``reg_if`` holds the bit in the flop
+``ctrl_mute_on_error``, written from ``core_wdata[3]`` by a CTRL write, and
+every METAL bit is back on its TIELO. ECO 1's patch had given the ramp
+controller an input of its own for the error mute, and release 1.3 ORs the
+mute with CTRL.MUTE in ``dds_top`` instead.
+
+Verification
+------------
+
+The top testbench checks every lane against the reference model and every
+register read against its register model, and the tile has a bench of its
+own. Sign-off runs each bench on the RTL, on the synthesized and final
+netlists, for coverage and for mutants.
+
+Top testbench runs
+~~~~~~~~~~~~~~~~~~
+
+The top testbench of release 1.3 holds the twelve tests of release 1.2 and
+the five error-mute tests of ECO 1, and it expects REVISION 0x00000200
+(METAL 0x00 from the bench parameter ``METAL_REVISION``). Sign-off takes at
+most twelve runs of a bench, so we pair some tests in one run. The same
+twelve runs are listed in ``design.json`` and ``designs/dds_top_1250.json``,
+and every check that runs the bench (the bench on the RTL, the simulation of
+the synthesized and final netlists, coverage and mutants) runs all of them,
+so every test is run by every check at both grades.
+
+A run names its tests and their seeds as lists in the same order, for
+example ``+test=race,error_mute_race +seed=5,14``. Each test keeps its seed
+of release 1.2 or 1.2.1. The first test starts from power-on, as before.
+Each later test starts from both resets together at their minimum length,
+with REVISION and its neighbours read after them, and finds the scoreboard
+and the register model as after power-on. The register clock keeps one
+phase through a run, so only tests with the same ``reg_phase_ns`` are
+paired. A run prints ``BENCH PASS`` once, after its last test, and a failure
+names the test that failed. A run of one test drives the same stimulus as
+in release 1.2.
+
+The workload run stays alone because the power check takes its activity
+from the run named after it. The switching and enable runs stay alone
+because they are the longest at gate level (about 9 s each in the netlist
+simulation of release 1.2's sign-off). Every error-mute test is short (at
+most 0.13 s at gate level), so each is paired with a test of release 1.2
+that has the same register clock phase and a related subject.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 24 40
+
+   * - run
+     - plusargs
+     - earlier runs (seed, ``reg_phase_ns``)
+     - what the run checks
+   * - 1
+     - ``+test=workload +seed=1``
+     - 1.2 run 1 (1, 0.3)
+     - sustained workload, ``FIGURE samples_per_cycle``, activity for power
+   * - 2
+     - ``+test=switching +seed=2``
+     - 1.2 run 2 (2, 0.3)
+     - switching and reversal, triggers against automatic switches and
+       reversals, one-shot chains, a reversal after 2^18 + 3 cycles
+   * - 3
+     - ``+test=latency,error_mute_switch +seed=3,15``
+     - 1.2 run 3 (3, 0.3), 1.2.1 ``error_mute_switch`` (15, 0.3)
+     - trigger latency and ``FIGURE trigger_latency_cycles``, then the
+       error mute one edge before, at and after a profile switch and a
+       reversal
+   * - 4
+     - ``+test=alignment,error_mute +seed=4,13``
+     - 1.2 run 4 (4, 0.3), 1.2.1 ``error_mute`` (13, 0.3)
+     - lane alignment after phase reset, switch, reversal, mute and unmute,
+       lane phase carries, then each error kind with MUTE_ON_ERROR set and
+       clear, the mute and unmute lane by lane, CTRL bit 8 read
+   * - 5
+     - ``+test=race,error_mute_race +seed=5,14 +reg_phase_ns=1.3``
+     - 1.2 run 5 (5, 1.3), 1.2.1 ``error_mute_race`` (14, 1.3)
+     - commits racing switches, a command and a register commit on one
+       edge, then a flag's clear and a new error on one edge and two edges
+       either side
+   * - 6
+     - ``+test=ports,error_mute_ctrl +seed=6,16 +reg_phase_ns=2.1``
+     - 1.2 run 6 (6, 2.1), 1.2.1 ``error_mute_ctrl`` (16, 2.1)
+     - both ports with collisions and back-pressure, register map, BSN and
+       malformed packets, REVISION written and read, then CTRL.MUTE and
+       ENABLE with the error mute
+   * - 7
+     - ``+test=reset_core +seed=7``
+     - 1.2 run 7 (7, 0.3)
+     - core reset alone in mid-traffic and an access in the first cycle
+       after it
+   * - 8
+     - ``+test=reset_sweep +seed=8``
+     - 1.2 run 8 (8, 0.3)
+     - core reset in each cycle of a register transfer, ``reg_ack`` after
+       the core reset
+   * - 9
+     - ``+test=reset_reg,error_mute_reset +seed=9,17 +reg_phase_ns=3.7``
+     - 1.2 run 9 (9, 3.7), 1.2.1 ``error_mute_reset`` (17, 3.7)
+     - register port reset alone, both resets together and offset, REVISION
+       after each, then the error mute across ``reg_rst_n`` (kept) and
+       ``rst_n`` (cleared)
+   * - 10
+     - ``+test=enable +seed=10``
+     - 1.2 run 10 (10, 0.3)
+     - enable and disable, length and dwell bits 18 to 23, ramps of
+       2^i + 3 cycles for length bits 6 to 17
+   * - 11
+     - ``+test=random +seed=11 +reg_phase_ns=0.8``
+     - 1.2 run 11 (11, 0.8)
+     - random traffic on both ports with triggers and syncs
+   * - 12
+     - ``+test=random +seed=12 +reg_phase_ns=4.2``
+     - 1.2 run 12 (12, 4.2)
+     - random traffic on both ports with triggers and syncs
+
+``function-error-mute-fault`` runs the five runs that hold an error-mute
+test on a register interface whose error mute is tied to 0. Each must pass
+its first test and then fail in its error-mute test at the first mute, where
+the 64 lanes do not change on the model's sample. CI and ``make signoff``
+run it at both grades.
+
+ECO 1's sign-off ran only seven of release 1.2's twelve runs beside the five
+error-mute runs, and two mutants survived there: the ramp controller's
+``work_ramp_len[17]`` stuck at 0, which the enable run catches, and profile
+entry 1's clock gate enable with its reset term inverted, which the
+switching, enable and random runs catch. The twelve runs above catch both,
+as we saw with the simulator at both periods. Whether the sign-off's own
+sample of mutants is caught in full is left to the release run.
+
+Release 1.3 against release 1.2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make equiv-rtl-base`` proves the top RTL of release 1.3 equal to the
+patched RTL of release 1.2.1: release 1.2's RTL from commit cd0628f with
+ECO 1's RTL patch from commit 022bd77. The reference then takes release
+1.3's REVISION by a substitution that must change exactly two lines of
+``reg_if.sv`` (METAL 0x01 to 0x00 and BASE 0x01 to 0x02), so that the two
+sides must agree in every other bit. Each side is synthesized as the top
+is, and each netlist is proved against both RTLs on ``clk`` and
+``reg_clk``, with the tiles as boxes compared at their pins. The ramp
+controller's ports differ between the sides, so the proof is made on the
+whole top. Its fault run (``equiv-rtl-base-fault``) gives the error mute
+BSN_ERROR alone (``tests/cases/equiv_rtl_base_fault.patch``). Each netlist
+must still match its own RTL and differ from the other side's at the mute
+of a tile (``u_tile_N.bc_mute``). The RTL is the same at both grades, so
+``make signoff`` runs the proof and its fault once, after both grades.
+
+The tile takes no change after release 1.2, and make rebuilds it from the
+same files. ``check-tile-base`` holds each grade's final DEF to release
+1.2's hash in ``flow/tile_base.sha256``, so that the tile's layout and views
+are those of 1.2. The rebuild is repeatable only at a fixed thread count, so
+``make signoff`` keeps the default THREADS (8). The fault run changes one
+character of a copy of the DEF, and the check must fail.
