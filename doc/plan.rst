@@ -436,6 +436,13 @@ Clocks
   pins and the four stage B banks above them. Stage B's arrival is matched
   to the tile registers' arrival, the tile pin's latency plus the tile's own
   insertion from its Liberty view.
+- Each tap's tree is built on its own, so the four trees differ. From
+  release 1.3 each tap buffer takes the size (BUFx4f to BUFx24) that brings
+  its four tile pins nearest the mean of the four taps, first on placement
+  estimates after the tree and again on the extracted wires of the routed
+  top, where a changed size starts the ECO round. The mean is kept because
+  the port budgets are timed from the port registers' mean arrival. The
+  trace and its figures are in run 027's record.
 - Inside the tile one ICG clocks every register, so every register sits at
   one depth behind it.
 - Skew between registers of any two tiles is at most 100 ps at every
