@@ -588,3 +588,4 @@ include flow/spares.mk
 include flow/bench.mk
 include eco/eco.mk
 include flow/proof.mk
+include flow/power.mk
