@@ -321,3 +321,14 @@ failing test.
      - 0
      - as run 025
      - as run 025
+   * - 027
+     - db0068e
+     - both, both grades
+     - make signoff from a clean checkout, release 1.3: SIGNOFF PASS on all four configurations, 98 passed, 0 failed; tile DEFs equal to release 1.2's; top RTL proved equal to 1.2.1's apart from REVISION; the skew trace and tap balance in 027-traces.rst
+     - 1,000 MHz tile +38.0, top +119.1; 1,250 MHz tile +36.0, top +26.1
+     - 0
+     - 1,000 MHz tile +13.4, top +10.0; 1,250 MHz tile +12.3, top +9.3
+     - 0 at 1,000 MHz; the 1,250 MHz top 1 gcell edge over, routability check passed
+     - 0
+     - die 3,211 and 79,379 at both grades
+     - tile 14,792 and 15,770, top 29,574 and 29,942 placed

@@ -27,34 +27,34 @@ dds_tile_1250,timed_endpoints,6542
 dds_tile_1250,wire_length_um,60862.2
 dds_top,bench_samples_per_cycle,64
 dds_top,bench_trigger_latency_cycles,17
-dds_top,cell_area_um2,4162.85
+dds_top,cell_area_um2,4189.34
 dds_top,core_area_um2,77542.3
 dds_top,die_area_um2,79378.7
 dds_top,excepted_endpoints,6536
 dds_top,exceptions,28
-dds_top,hold_slack_ns,0.009646
+dds_top,hold_slack_ns,0.010046
 dds_top,max_delays_ns,1
 dds_top,period_ns,1
-dds_top,power_mw,125.729
-dds_top,setup_slack_ns,0.102769
-dds_top,synth_cells,14907
-dds_top,timed_endpoints,30574
-dds_top,wire_length_um,326027
+dds_top,power_mw,125.558
+dds_top,setup_slack_ns,0.119092
+dds_top,synth_cells,15035
+dds_top,timed_endpoints,30580
+dds_top,wire_length_um,322124
 dds_top_1250,bench_samples_per_cycle,64
 dds_top_1250,bench_trigger_latency_cycles,17
-dds_top_1250,cell_area_um2,4260.68
+dds_top_1250,cell_area_um2,4335.36
 dds_top_1250,core_area_um2,77542.3
 dds_top_1250,die_area_um2,79378.7
 dds_top_1250,excepted_endpoints,6536
 dds_top_1250,exceptions,28
-dds_top_1250,hold_slack_ns,0.009162
+dds_top_1250,hold_slack_ns,0.00931
 dds_top_1250,max_delays_ns,1.8
 dds_top_1250,period_ns,0.8
-dds_top_1250,power_mw,164.461
-dds_top_1250,setup_slack_ns,0.038013
-dds_top_1250,synth_cells,15140
-dds_top_1250,timed_endpoints,30572
-dds_top_1250,wire_length_um,335322
+dds_top_1250,power_mw,164.242
+dds_top_1250,setup_slack_ns,0.026059
+dds_top_1250,synth_cells,15087
+dds_top_1250,timed_endpoints,30580
+dds_top_1250,wire_length_um,332955
 dds_top_1250_eco1,bench_samples_per_cycle,64
 dds_top_1250_eco1,bench_trigger_latency_cycles,17
 dds_top_1250_eco1,cell_area_um2,4260.68
