@@ -313,7 +313,7 @@ The last column names the checks of release 1.3 first, then those of 1.2.1.
      - minor
      - Small clusters of inverters, buffers, NAND2 and NOR2 stand in the
        port-buffer strip, seeded at twelve equal parts of its buffers.
-     - ``check-spares-top`` at both grades, worst reach 31.2 and 33.7 um
+     - ``check-spares-top`` at both grades, worst reach 30.8 and 36.5 um
        against 40 um, run 027
    * - E6
      - The kit has no scan flop with an asynchronous reset and the RTL has

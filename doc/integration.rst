@@ -88,7 +88,7 @@ cluster on ``reg_clk``), so a patch that uses one changes neither a clock
 tree nor a chain. Every logic cell of the tile has each kind within 20 um,
 and every logic cell of the top within 40 um (the port-buffer strip under
 the tiles holds inverters, buffers, NAND2 and NOR2 only). In release 1.3 the
-worst reach is 16.3 and 17.3 um in the tile and 31.2 and 33.7 um at the top,
+worst reach is 16.3 and 17.3 um in the tile and 30.8 and 36.5 um at the top,
 at 1,000 and 1,250 MHz (run 027). The counts are in the specification,
 section Metal revision and spare cells. Spares count in utilization and in
 the views' area, not in the function's cell count.
@@ -309,18 +309,18 @@ drops add: 0.5% in the tile and 2.5% at the top.
 ====================================== ============== ============== =====
 figure                                 1,000 MHz      1,250 MHz      run
 ====================================== ============== ============== =====
-power at the workload, TT              125.7 mW       164.5 mW       025
-of it in the 16 tiles                  115.2 mW       150.6 mW       025
-one tile at the workload, TT           7.20 mW        9.41 mW        025
-energy a cycle, whole macro            125.7 pJ       131.6 pJ       025
-static drop in the tile, VDD and VSS   0.29%, 0.37%   0.43%, 0.41%   025
-static drop at the top, VDD and VSS    1.40%, 1.33%   1.83%, 1.74%   025
-static drop of both levels, the same   1.69%, 1.70%   2.26%, 2.15%   025
+power at the workload, TT              125.6 mW       164.2 mW       027
+of it in the 16 tiles                  115.2 mW       150.6 mW       027
+one tile at the workload, TT           7.20 mW        9.41 mW        027
+energy a cycle, whole macro            125.6 pJ       131.4 pJ       027
+static drop in the tile, VDD and VSS   0.29%, 0.37%   0.43%, 0.41%   027
+static drop at the top, VDD and VSS    1.40%, 1.33%   1.84%, 1.74%   027
+static drop of both levels, the same   1.69%, 1.70%   2.27%, 2.15%   027
 ====================================== ============== ============== =====
 
-The figures are those of release 1.2.1. Its tops draw within 0.01 mW of
-the tops of 1.2 at the workload. In release 1.1 the macro drew 125.1 and
-162.8 mW (run 019).
+The figures are those of release 1.3, whose tops draw within 0.3 mW of
+those of release 1.2.1 (125.7 and 164.5 mW, run 025). In release 1.1 the
+macro drew 125.1 and 162.8 mW (run 019).
 
 Power at 1,250 MHz is 1.31 times that at 1,000 MHz in a tile: 1.25 from
 the clock, the rest from the wider carry networks and repair buffers of
@@ -328,6 +328,45 @@ the grade's own synthesis and layout (6.6% more cells in a tile).
 
 The workload is the top testbench's sustained chirp, which also measures the
 throughput of 64 samples a cycle.
+
+Power by group and unit
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make power-units`` splits each level's sign-off power run by the
+report's groups and by units of the design, and gives each flop's
+clock-pin power. The reports of run 027 are in ``runs/027-power-*.txt``.
+Figures in mW at the TT workload:
+
+======================================== ============== ==============
+figure                                   1,000 MHz      1,250 MHz
+======================================== ============== ==============
+tile, internal, switching, leakage       4.26, 2.94,    5.62, 3.79,
+                                         0.007          0.009
+tile, clock, sequential, combinational   0.78, 2.97,    1.01, 3.77,
+                                         3.45           4.63
+tile, clock tree buffers                 0.78 (10.9%)   1.01 (10.7%)
+tile, flop clock pins                    1.87 (26.0%)   2.36 (25.0%)
+tile, coarse table                       1.21           1.49
+tile, amplitude                          0.99           1.44
+tile, correction                         0.42           0.58
+top's own cells                          10.36          13.67
+top, clock tree buffers                  3.11 (30.0%)   3.91 (28.6%)
+top, flop clock pins                     4.80           6.02
+top, broadcast trunk and stage B banks   4.58           5.79
+top, command interface                   0.95           1.18
+top, port-buffer strip                   0.67           1.47
+top, spares                              0.04           0.05
+======================================== ============== ==============
+
+The clock takes most of the top's own power. Its tree and the flops' clock
+pins draw 7.9 of 10.4 mW at 1,000 MHz, and the profile bank, whose clocks
+are gated, draws 0.07 mW. In the tile the tree and the clock pins draw
+2.65 of 7.20 mW, and the coarse table and the amplitude multipliers are the
+largest blocks of logic. A flop's clock-pin power is the internal power
+that the timer gives it on the sign-off's netlist, parasitics and activity
+once its other pins stop toggling. Synthesized logic has no hierarchy in
+its names, so each logic cell is counted with the unit whose registers it
+feeds most.
 
 Clocks and timing
 -----------------
@@ -366,10 +405,12 @@ for hold; ``reg_clk`` and the shift mode are as above. The sign-off's
 clock arrival figures at SS are 395 ps for ``clk`` and 118 ps for
 ``reg_clk`` at 1,000 MHz, and 390 and 134 ps at 1,250 MHz (run 019).
 
-Clock skew between the registers of any two tiles was 10.6, 10.0 and
-10.4 ps at SS, TT and FF at 1,000 MHz, and 9.8, 8.5 and 8.3 ps at
-1,250 MHz, against 100 ps (run 019, flat). The port registers sat within
-16 ps of their mean clock arrival (run 010).
+Clock skew between the registers of any two tiles is 11.0, 9.0 and 8.1 ps
+at SS, TT and FF at 1,000 MHz, and 22.5, 17.7 and 14.7 ps at 1,250 MHz,
+against 100 ps (run 027, flat). At 1,250 MHz about 10 ps of it is the
+tile's own spread, from its spare flops ahead of the clock gate, and the
+rest lies between the trunk's taps (run 027's trace). The port registers
+sat within 16 ps of their mean clock arrival (run 010).
 
 Port budgets
 ~~~~~~~~~~~~

@@ -654,7 +654,7 @@ tile worst reach                            16.3 um         17.3 um
 top clusters                c + p           32 + 20         32 + 20
 top gates and flops         12c + 3 + 6p    507             507
 top cells with ties         16c + 3 + 8p    675             675
-top worst reach                             31.2 um         33.7 um
+top worst reach                             30.8 um         36.5 um
 =========================== =============== =============== ===============
 
 Each cluster row has two taps, which the utilization counts with the
@@ -677,7 +677,7 @@ A trial on a copy of each grade's routed top shows that metal alone reaches
 the spares at the strip's centre (``make spare-trial``). One input of every
 spare there is tied to the output of its nearest logic cell, and the touched
 nets are routed again without moving a cell. On release 1.3 it connected
-87 spares on 66 nets at 1,000 MHz and 99 on 74 at 1,250 MHz, with no
+87 spares on 66 nets at 1,000 MHz and 99 on 70 at 1,250 MHz, with no
 violation (run 027).
 
 ECO procedure
