@@ -332,3 +332,14 @@ failing test.
      - 0
      - die 3,211 and 79,379 at both grades
      - tile 14,792 and 15,770, top 29,574 and 29,942 placed
+   * - 028
+     - 656eb33
+     - all four
+     - signoff run --release on all four configurations, SIGNOFF PASS (release 1.3)
+     - as run 027
+     - 0
+     - as run 027
+     - as run 027
+     - 0
+     - as run 027
+     - as run 027
