@@ -439,12 +439,14 @@ TOP_GATES := $(TOP)/final/dds_top.v $(TILE)/final/dds_tile.v
 reset-x-top: $(TOP_GATES)
 	mkdir -p $(RESET_X_TOP)
 	printf '%s\n' $(KIT_RTL_MODELS) $(TOP_ALL_RTL) tb/reset_x_top_tb.sv > $(RESET_X_TOP)/rtl.f
-	$(call SIMULATE_FILES,$(RESET_X_TOP)/rtl.f,reset_x_top_tb) +period_ns=$(CLK_PERIOD_NS) 2>&1 | tee $(RESET_X_TOP)/rtl.log
+	$(call SIMULATE_FILES,$(RESET_X_TOP)/rtl.f,reset_x_top_tb) +period_ns=$(CLK_PERIOD_NS) $(REVISION_ARG) 2>&1 \
+	  | tee $(RESET_X_TOP)/rtl.log
 	grep -q 'RESET X PASS' $(RESET_X_TOP)/rtl.log
 	$(PYTHON_ENV) python3 scripts/gate_netlist.py $(addprefix --netlist ,$(TOP_GATES)) --top dds_top \
 	  --models $(KIT_CELL_MODELS) --out $(RESET_X_TOP)/cells.v
 	printf '%s\n' $(KIT_CELL_MODELS) $(RESET_X_TOP)/cells.v $(TOP_GATES) tb/reset_x_top_tb.sv > $(RESET_X_TOP)/netlist.f
-	$(call SIMULATE_FILES,$(RESET_X_TOP)/netlist.f,reset_x_top_tb) +period_ns=$(CLK_PERIOD_NS) 2>&1 | tee $(RESET_X_TOP)/netlist.log
+	$(call SIMULATE_FILES,$(RESET_X_TOP)/netlist.f,reset_x_top_tb) +period_ns=$(CLK_PERIOD_NS) $(REVISION_ARG) 2>&1 \
+	  | tee $(RESET_X_TOP)/netlist.log
 	grep -q 'RESET X PASS' $(RESET_X_TOP)/netlist.log
 
 # The check must fail on a top whose read data register keeps no reset.
@@ -454,7 +456,8 @@ reset-x-top-fault:
 	! cmp -s rtl/reg_if.sv $(RESET_X_TOP)/fault/reg_if.sv
 	printf '%s\n' $(KIT_RTL_MODELS) $(patsubst rtl/reg_if.sv,$(RESET_X_TOP)/fault/reg_if.sv,$(TOP_ALL_RTL)) \
 	  tb/reset_x_top_tb.sv > $(RESET_X_TOP)/fault/rtl.f
-	! $(call SIMULATE_FILES,$(RESET_X_TOP)/fault/rtl.f,reset_x_top_tb) +period_ns=$(CLK_PERIOD_NS) > $(RESET_X_TOP)/fault/rtl.log 2>&1
+	! $(call SIMULATE_FILES,$(RESET_X_TOP)/fault/rtl.f,reset_x_top_tb) +period_ns=$(CLK_PERIOD_NS) $(REVISION_ARG) \
+	  > $(RESET_X_TOP)/fault/rtl.log 2>&1
 	grep -q 'RESET X FAIL' $(RESET_X_TOP)/fault/rtl.log
 
 # RESET ORDER
@@ -539,7 +542,7 @@ CI_STEPS := model-test function-tile function-top function-bc-pipe function-bc-p
   check-bump-sources bump-sources-fault check-grade-benches check-grade-benches-fault reset-order reset-order-fault \
   function-tile@1250 function-top@1250 ci-flow@1250 equiv-place-tile@1250 check-floorplan-tile@1250 \
   check-floorplan-top@1250 check-bump-sources@1250 ci-spares function-revision function-revision-fault \
-  function-error-mute-fault function-error-mute-fault@1250
+  function-revision-plusarg-fault function-error-mute-fault function-error-mute-fault@1250
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)

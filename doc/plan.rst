@@ -844,109 +844,185 @@ netlists, for coverage and for mutants.
 Top testbench runs
 ~~~~~~~~~~~~~~~~~~
 
-The top testbench of release 1.3 holds the twelve tests of release 1.2 and
-the five error-mute tests of ECO 1, and it expects REVISION 0x00000200
-(METAL 0x00 from the bench parameter ``METAL_REVISION``). Sign-off takes at
-most twelve runs of a bench, so we pair some tests in one run. The same
-twelve runs are listed in ``design.json`` and ``designs/dds_top_1250.json``,
-and every check that runs the bench (the bench on the RTL, the simulation of
-the synthesized and final netlists, coverage and mutants) runs all of them,
-so every test is run by every check at both grades.
+The top testbench holds the twelve tests of release 1.2, the five
+error-mute tests of ECO 1 and four gating tests, which are written against
+release 1.3 for the clock gates of release 1.4 (section Gating cases below).
+It has no parameter. Every run names the REVISION that the design must
+read, as 8 hex digits (``+revision=00000200`` for release 1.3), and the
+bench checks every read of REVISION against it. A run without a readable
+value stops at once with ``BENCH FAIL`` and a ``bench:`` message. The
+four-state reset bench takes the same plusarg and checks the value that it
+reads after each reset. Without it, or with another value than the design
+reads, it ends with ``RESET X FAIL``. make reads the value from the first
+run in ``design.json`` for its own bench targets, and an ECO's alignment run
+expects the release's BASE with the ECO's METAL byte.
+
+Sign-off takes at most twelve runs of a bench, so a run holds several
+tests. The same twelve runs are listed in ``design.json`` and
+``designs/dds_top_1250.json``, and every check that runs the bench (the
+bench on the RTL, the simulation of the synthesized and final netlists,
+coverage and mutants) runs all of them, so every test is run by every check
+at both grades.
 
 A run names its tests and their seeds as lists in the same order, for
 example ``+test=race,error_mute_race +seed=5,14``. Each test keeps its seed
-of release 1.2 or 1.2.1. The first test starts from power-on, as before.
-Each later test starts from both resets together at their minimum length,
-with REVISION and its neighbours read after them, and finds the scoreboard
-and the register model as after power-on. The register clock keeps one
-phase through a run, so only tests with the same ``reg_phase_ns`` are
-paired. A run prints ``BENCH PASS`` once, after its last test, and a failure
-names the test that failed. A run of one test drives the same stimulus as
-in release 1.2.
+of release 1.2 or 1.2.1, and the gating tests take seeds 18 to 21. The
+first test starts from power-on, as before. Each later test starts from
+both resets together at their minimum length, with REVISION and its
+neighbours read after them, and finds the scoreboard and the register model
+as after power-on. The register clock keeps one phase through a run, so
+only tests with the same ``reg_phase_ns`` share a run. A run prints
+``BENCH PASS`` once, after its last test, and a failure names the test that
+failed. A run of one test drives the same stimulus as in release 1.2.
 
-The workload run stays alone because the power check takes its activity
-from the run named after it. The switching and enable runs stay alone
-because they are the longest at gate level (about 9 s each in the netlist
-simulation of release 1.2's sign-off). Every error-mute test is short (at
-most 0.13 s at gate level), so each is paired with a test of release 1.2
-that has the same register clock phase and a related subject.
+The workload run stays alone and unchanged apart from ``+revision``, because
+the power check takes its activity from it and release 1.4 is judged on the
+same activity. The switching and enable runs stay alone because they are
+the longest at gate level (about 9 s each in the netlist simulation of
+release 1.2's sign-off). Every error-mute test is short (at most 0.13 s at
+gate level), so each is paired with a test of release 1.2 that has the same
+register clock phase and a related subject. The gating tests join short
+runs. The one-bit rate test, the longest of them, joins the latency run.
+
+=== ====================================== ================
+run tests, in order                        ``reg_phase_ns``
+=== ====================================== ================
+1   workload                               0.3
+2   switching                              0.3
+3   latency, error_mute_switch, gate_rate  0.3
+4   alignment, error_mute                  0.3
+5   race, error_mute_race                  1.3
+6   ports, error_mute_ctrl                 2.1
+7   reset_core, gate_resets                0.3
+8   reset_sweep, gate_amplitude            0.3
+9   reset_reg, error_mute_reset            3.7
+10  enable                                 0.3
+11  random, gate_events                    0.8
+12  random                                 4.2
+=== ====================================== ================
+
+A run's plusargs are ``+test`` and ``+seed`` with these lists,
+``+reg_phase_ns`` where the phase is not 0.3 ns, and ``+revision``, for
+example ``+test=random,gate_events +seed=11,20 +reg_phase_ns=0.8
++revision=00000200``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 24 40
+   :widths: 20 6 6 68
 
-   * - run
-     - plusargs
-     - earlier runs (seed, ``reg_phase_ns``)
-     - what the run checks
-   * - 1
-     - ``+test=workload +seed=1``
-     - 1.2 run 1 (1, 0.3)
+   * - test
+     - run
+     - seed
+     - what it checks
+   * - ``workload``
+     - 1
+     - 1
      - sustained workload, ``FIGURE samples_per_cycle``, activity for power
-   * - 2
-     - ``+test=switching +seed=2``
-     - 1.2 run 2 (2, 0.3)
+   * - ``switching``
+     - 2
+     - 2
      - switching and reversal, triggers against automatic switches and
        reversals, one-shot chains, a reversal after 2^18 + 3 cycles
-   * - 3
-     - ``+test=latency,error_mute_switch +seed=3,15``
-     - 1.2 run 3 (3, 0.3), 1.2.1 ``error_mute_switch`` (15, 0.3)
-     - trigger latency and ``FIGURE trigger_latency_cycles``, then the
-       error mute one edge before, at and after a profile switch and a
+   * - ``latency``
+     - 3
+     - 3
+     - trigger latency and ``FIGURE trigger_latency_cycles``
+   * - ``error_mute_switch``
+     - 3
+     - 15
+     - the error mute one edge before, at and after a profile switch and a
        reversal
-   * - 4
-     - ``+test=alignment,error_mute +seed=4,13``
-     - 1.2 run 4 (4, 0.3), 1.2.1 ``error_mute`` (13, 0.3)
+   * - ``gate_rate``
+     - 3
+     - 18
+     - each of the 48 rate bits set and cleared between otherwise equal
+       profiles, with a moved sample in every tile
+   * - ``alignment``
+     - 4
+     - 4
      - lane alignment after phase reset, switch, reversal, mute and unmute,
-       lane phase carries, then each error kind with MUTE_ON_ERROR set and
-       clear, the mute and unmute lane by lane, CTRL bit 8 read
-   * - 5
-     - ``+test=race,error_mute_race +seed=5,14 +reg_phase_ns=1.3``
-     - 1.2 run 5 (5, 1.3), 1.2.1 ``error_mute_race`` (14, 1.3)
-     - commits racing switches, a command and a register commit on one
-       edge, then a flag's clear and a new error on one edge and two edges
-       either side
-   * - 6
-     - ``+test=ports,error_mute_ctrl +seed=6,16 +reg_phase_ns=2.1``
-     - 1.2 run 6 (6, 2.1), 1.2.1 ``error_mute_ctrl`` (16, 2.1)
+       lane phase carries
+   * - ``error_mute``
+     - 4
+     - 13
+     - each error kind with MUTE_ON_ERROR set and clear, the mute and unmute
+       lane by lane, CTRL bit 8 read
+   * - ``race``
+     - 5
+     - 5
+     - commits racing switches, a command and a register commit on one edge
+   * - ``error_mute_race``
+     - 5
+     - 14
+     - a flag's clear and a new error on one edge and two edges either side
+   * - ``ports``
+     - 6
+     - 6
      - both ports with collisions and back-pressure, register map, BSN and
-       malformed packets, REVISION written and read, then CTRL.MUTE and
-       ENABLE with the error mute
-   * - 7
-     - ``+test=reset_core +seed=7``
-     - 1.2 run 7 (7, 0.3)
-     - core reset alone in mid-traffic and an access in the first cycle
-       after it
-   * - 8
-     - ``+test=reset_sweep +seed=8``
-     - 1.2 run 8 (8, 0.3)
-     - core reset in each cycle of a register transfer, ``reg_ack`` after
-       the core reset
-   * - 9
-     - ``+test=reset_reg,error_mute_reset +seed=9,17 +reg_phase_ns=3.7``
-     - 1.2 run 9 (9, 3.7), 1.2.1 ``error_mute_reset`` (17, 3.7)
+       malformed packets, REVISION written and read
+   * - ``error_mute_ctrl``
+     - 6
+     - 16
+     - CTRL.MUTE and ENABLE with the error mute
+   * - ``reset_core``
+     - 7
+     - 7
+     - core reset alone in mid-traffic and an access in the first cycle after
+       it
+   * - ``gate_resets``
+     - 7
+     - 21
+     - the first profile after a core reset, a register port reset and both,
+       each with the rate and amplitude of the profile before; a core reset
+       in mid-ramp, then the ramp's NEXT entry written and started by a
+       trigger, and again by another profile's automatic switch
+   * - ``reset_sweep``
+     - 8
+     - 8
+     - core reset in each cycle of a register transfer, ``reg_ack`` after the
+       core reset
+   * - ``gate_amplitude``
+     - 8
+     - 19
+     - each of the 16 amplitude bits set and cleared between otherwise equal
+       profiles, with a moved sample in every tile
+   * - ``reset_reg``
+     - 9
+     - 9
      - register port reset alone, both resets together and offset, REVISION
-       after each, then the error mute across ``reg_rst_n`` (kept) and
-       ``rst_n`` (cleared)
-   * - 10
-     - ``+test=enable +seed=10``
-     - 1.2 run 10 (10, 0.3)
-     - enable and disable, length and dwell bits 18 to 23, ramps of
-       2^i + 3 cycles for length bits 6 to 17
-   * - 11
-     - ``+test=random +seed=11 +reg_phase_ns=0.8``
-     - 1.2 run 11 (11, 0.8)
+       after each
+   * - ``error_mute_reset``
+     - 9
+     - 17
+     - the error mute across ``reg_rst_n`` (kept) and ``rst_n`` (cleared)
+   * - ``enable``
+     - 10
+     - 10
+     - enable and disable, length and dwell bits 18 to 23, ramps of 2^i + 3
+       cycles for length bits 6 to 17
+   * - ``random``
+     - 11, 12
+     - 11, 12
      - random traffic on both ports with triggers and syncs
-   * - 12
-     - ``+test=random +seed=12 +reg_phase_ns=4.2``
-     - 1.2 run 12 (12, 4.2)
-     - random traffic on both ports with triggers and syncs
+   * - ``gate_events``
+     - 11
+     - 20
+     - rate and amplitude changing in the cycle of a mute and an unmute (at a
+       switch, a reversal and a dwell's end), of a phase reset by sync (at a
+       reversal, a dwell's end and a switch), of a switch of the amplitude
+       alone and of the rate alone, a reversal and a dwell's end; six
+       one-cycle profiles switching back to back; a reversal with
+       R = 2^47; a switch, one rate bit and one amplitude bit changed while
+       the tiles are stopped, seen from the first sample after ENABLE
 
 ``function-error-mute-fault`` runs the five runs that hold an error-mute
 test on a register interface whose error mute is tied to 0. Each must pass
 its first test and then fail in its error-mute test at the first mute, where
 the 64 lanes do not change on the model's sample. CI and ``make signoff``
-run it at both grades.
+run it at both grades. ``function-revision-plusarg-fault`` runs the top
+bench without ``+revision``, and the four-state bench without it and with
+00000201, and each must fail with its own line. CI and ``make signoff`` run
+it beside ``function-revision-fault``.
 
 ECO 1's sign-off ran only seven of release 1.2's twelve runs beside the five
 error-mute runs, and two mutants survived there: the ramp controller's
@@ -955,6 +1031,66 @@ entry 1's clock gate enable with its reset term inverted, which the
 switching, enable and random runs catch. The twelve runs above catch both,
 as we saw with the simulator at both periods. Whether the sign-off's own
 sample of mutants is caught in full is left to the release run.
+
+Gating cases
+~~~~~~~~~~~~
+
+Release 1.4 is to gate the clocks of the registers that hold rate and
+amplitude: the tile's input registers of both, its amplitude delay line
+(stages 2 to 8) and its copies of the rate, and rate and amplitude in stage
+A and in each stage B bank. A gate whose enable misses a change leaves a
+register at its old value. The benches are frozen before that change, so
+the four gating tests are written against release 1.3, where they pass,
+and judge release 1.4 as they are. Every cycle of every test is checked by
+the scoreboard in all 64 lanes, and every event also lane by lane, as in
+the alignment test.
+
+Each case of ``gate_rate`` and ``gate_amplitude`` changes one bit between a
+profile A and a profile B that is A with that bit changed, each bit set
+once and cleared once (96 rate cases, 32 amplitude cases). The profiles play
+on entry 7, which has a one-cycle ramp, names itself as NEXT and has
+RESTART, so each cycle restarts it and the broadcast word is that of the
+last packet. Packets follow back to back, so each profile plays for 8
+cycles. A register that kept A's value of the bit would compute B's lanes
+with it.
+
+A stale bit b of the rate moves the phase of sample k by T(k-1) x 2^b.
+T(k-1) is 2,016 at most and 0 for lanes 0 and 1 of tile 0, and the fold
+reads phase bits 47:28 only, so for b up to 17 the move is below one step
+of the fold, and an arbitrary phase shows it in a few samples per million.
+The bench therefore places one lane. For lane 3 of tile t (k = 4t + 3,
+so k and T(k-1) are odd and every bit moves it) it picks a phase at most
+the move below a step, or at the step, with top bits where one step changes
+the rounded sample, and solves P + kF + T(k-1)R = phase for the start
+frequency F modulo 2^48, which k, being odd, allows. Where the move spans
+whole steps, and for amplitude, any phase with a differing sample will do.
+
+The profile before each change is placed so that the change itself moves a
+sample in one tile. The profiles after it keep B's rate and amplitude and
+change only start phase and frequency, so that a stale bit would stay
+stale, and they go on until the model's samples with A's bit differ from
+B's in all 16 tiles, because a stale stage B bank feeds one tile. Each is
+the best of four candidates, each placed in a tile not yet covered. A case
+that the model cannot sensitize stops as a bench error. In the sign-off's
+runs ``gate_rate`` sent about 700 profiles in 5,700 cycles and
+``gate_amplitude`` 64 in 580. The four gating tests add about 9,700 cycles
+to the runs at each grade, 8,400 of them with live samples.
+
+A mismatch in a case names it, for example ``rate bit 0 cleared: sample
+word matches no expected state``. On a copy of the tile whose bit 0 of
+``rate_in`` loads only while another rate bit changes, ``gate_rate`` stops
+there at the first change of that bit, in lane 3 of tile 0.
+
+``gate_events`` places each mute and unmute by a CTRL write on a
+``reg_clk`` edge clear of ``clk``, so that its first changed sample is
+known. Two one-cycle profiles that name each other make every cycle a
+switch of rate and amplitude, a triangle of one-cycle ramps makes every
+cycle a reversal, and one with one-cycle dwells ends a dwell every other
+cycle. Their rates are multiples of 2^36 and their frequency 2^42, so their
+words repeat every two or four cycles, and the bench checks that none of
+them has a zero sample. The ramp controller's working copies hold through
+a core reset in release 1.3, so ``gate_resets`` resets the core in
+mid-ramp and then writes and starts the ramp's NEXT entry.
 
 Release 1.3 against release 1.2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

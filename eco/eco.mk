@@ -193,16 +193,18 @@ flat-timing-eco: $(FLAT_INPUTS) scripts/flat_timing.tcl
 	  tail -1 $(ECO_FLAT)/timing_$$corner.rpt; \
 	done; exit $$status
 
-# Lane alignment of the patched design with the patched bench.
+# Lane alignment of the patched design with the patched bench, which must
+# read the release's BASE with the ECO's METAL byte.
 ECO_ALIGNMENT := $(ECO_BUILD)/lane_alignment
+ECO_REVISION = $(shell printf '%.6s%02x' $(EXPECTED_REVISION) $(ECO_METAL))
 
 .PHONY: lane-alignment-eco
 lane-alignment-eco: $(ECO_SRC)/patched.sha model/sine_table.hex
 	mkdir -p $(ECO_ALIGNMENT)
 	rm -f $(ECO_ALIGNMENT)/lane_alignment.txt
 	printf '%s\n' $(KIT_RTL_MODELS) $(ECO_ALL_RTL) $(ECO_SRC)/tb/dds_top_tb.sv > $(ECO_ALIGNMENT)/files.f
-	$(call SIMULATE_FILES,$(ECO_ALIGNMENT)/files.f,dds_top_tb) +test=alignment +seed=4 +period_ns=$(CLK_PERIOD_NS) 2>&1 \
-	  | tee $(ECO_ALIGNMENT)/sim.log | tail -1
+	$(call SIMULATE_FILES,$(ECO_ALIGNMENT)/files.f,dds_top_tb) +test=alignment +seed=4 +period_ns=$(CLK_PERIOD_NS) \
+	  +revision=$(ECO_REVISION) 2>&1 | tee $(ECO_ALIGNMENT)/sim.log | tail -1
 	python3 scripts/lane_alignment.py --log $(ECO_ALIGNMENT)/sim.log --out $(ECO_ALIGNMENT)/lane_alignment.txt
 
 # The written SDCs read the ECO's layout and sign-off parasitics through a

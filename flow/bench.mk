@@ -1,21 +1,28 @@
 # REVISION REGISTER
 
+# Both top benches take the REVISION that they expect from the run. Every
+# run of design.json names it, and make takes it from the first. A missing
+# or unreadable value leaves the argument empty, and the benches stop on it.
+EXPECTED_REVISION := $(shell python3 -c 'import json, re, sys; \
+  print(re.search(r"\+revision=(\S*)", json.load(sys.stdin)["bench"]["plusargs"][0]).group(1))' < design.json 2> /dev/null)
+REVISION_ARG := +revision=$(EXPECTED_REVISION)
+
 # The top bench reads REVISION and its neighbours after every reset. The
 # ports run also writes it, and the register port run covers each reset
 # alone and both together, then the error mute across each reset. Both are
 # the sign-off's runs, on the RTL at the grade's period.
 REVISION := $(VERIF)/revision
 
-.PHONY: function-revision function-revision-fault
+.PHONY: function-revision function-revision-fault function-revision-plusarg-fault
 
 function-revision: model/sine_table.hex
 	mkdir -p $(REVISION)
 	printf '%s\n' $(KIT_RTL_MODELS) $(TOP_ALL_RTL) tb/dds_top_tb.sv > $(REVISION)/files.f
 	$(call SIMULATE_FILES,$(REVISION)/files.f,dds_top_tb) +test=ports,error_mute_ctrl +seed=6,16 \
-	  +reg_phase_ns=2.1 +period_ns=$(CLK_PERIOD_NS) 2>&1 | tee $(REVISION)/ports.log | tail -2
+	  +reg_phase_ns=2.1 +period_ns=$(CLK_PERIOD_NS) $(REVISION_ARG) 2>&1 | tee $(REVISION)/ports.log | tail -2
 	grep -q 'BENCH PASS' $(REVISION)/ports.log
 	$(call SIMULATE_FILES,$(REVISION)/files.f,dds_top_tb) +test=reset_reg,error_mute_reset +seed=9,17 \
-	  +reg_phase_ns=3.7 +period_ns=$(CLK_PERIOD_NS) 2>&1 | tee $(REVISION)/reset_reg.log | tail -2
+	  +reg_phase_ns=3.7 +period_ns=$(CLK_PERIOD_NS) $(REVISION_ARG) 2>&1 | tee $(REVISION)/reset_reg.log | tail -2
 	grep -q 'BENCH PASS' $(REVISION)/reset_reg.log
 
 # The bench must fail on a register port whose tie cells give METAL 0x04.
@@ -26,9 +33,28 @@ function-revision-fault: model/sine_table.hex
 	printf '%s\n' $(KIT_RTL_MODELS) $(patsubst rtl/reg_if.sv,$(REVISION)/fault/reg_if.sv,$(TOP_ALL_RTL)) \
 	  tb/dds_top_tb.sv > $(REVISION)/fault/files.f
 	! $(call SIMULATE_FILES,$(REVISION)/fault/files.f,dds_top_tb) +test=reset_reg,error_mute_reset +seed=9,17 \
-	  +reg_phase_ns=3.7 +period_ns=$(CLK_PERIOD_NS) > $(REVISION)/fault/reset_reg.log 2>&1
+	  +reg_phase_ns=3.7 +period_ns=$(CLK_PERIOD_NS) $(REVISION_ARG) > $(REVISION)/fault/reset_reg.log 2>&1
 	grep -q 'BENCH FAIL reset_reg' $(REVISION)/fault/reset_reg.log
 	grep -m 1 'REVISION reads 00000204, expected 00000200' $(REVISION)/fault/reset_reg.log
+
+# Each bench must stop on a run that names no REVISION, and the four-state
+# bench must fail on one that names another value than the RTL reads.
+REVISION_PLUSARG := $(REVISION)/plusarg
+
+function-revision-plusarg-fault: model/sine_table.hex
+	mkdir -p $(REVISION_PLUSARG)
+	printf '%s\n' $(KIT_RTL_MODELS) $(TOP_ALL_RTL) tb/dds_top_tb.sv > $(REVISION_PLUSARG)/top.f
+	! $(call SIMULATE_FILES,$(REVISION_PLUSARG)/top.f,dds_top_tb) +test=reset_reg,error_mute_reset +seed=9,17 \
+	  +reg_phase_ns=3.7 +period_ns=$(CLK_PERIOD_NS) > $(REVISION_PLUSARG)/top.log 2>&1
+	grep -q 'BENCH FAIL reset_reg' $(REVISION_PLUSARG)/top.log
+	grep -m 1 'bench: no +revision plusarg with the expected REVISION' $(REVISION_PLUSARG)/top.log
+	printf '%s\n' $(KIT_RTL_MODELS) $(TOP_ALL_RTL) tb/reset_x_top_tb.sv > $(REVISION_PLUSARG)/reset_x.f
+	! $(call SIMULATE_FILES,$(REVISION_PLUSARG)/reset_x.f,reset_x_top_tb) +period_ns=$(CLK_PERIOD_NS) \
+	  > $(REVISION_PLUSARG)/reset_x_none.log 2>&1
+	grep -m 1 'RESET X FAIL bench: no +revision plusarg with the expected REVISION' $(REVISION_PLUSARG)/reset_x_none.log
+	! $(call SIMULATE_FILES,$(REVISION_PLUSARG)/reset_x.f,reset_x_top_tb) +period_ns=$(CLK_PERIOD_NS) \
+	  +revision=00000201 > $(REVISION_PLUSARG)/reset_x_other.log 2>&1
+	grep -m 1 'RESET X FAIL REVISION reads $(EXPECTED_REVISION) after reset, expected 00000201' $(REVISION_PLUSARG)/reset_x_other.log
 
 # ACKNOWLEDGE AFTER THE CORE RESET
 
@@ -52,13 +78,13 @@ endef
 reset-sweep-late: model/sine_table.hex
 	$(call sweep_late_files,$(SWEEP_LATE),$(LATE_COPY))
 	$(call SIMULATE_FILES,$(SWEEP_LATE)/files.f,dds_top_tb) +test=reset_sweep +seed=8 \
-	  +period_ns=$(CLK_PERIOD_NS) 2>&1 | tee $(SWEEP_LATE)/sim.log | tail -2
+	  +period_ns=$(CLK_PERIOD_NS) $(REVISION_ARG) 2>&1 | tee $(SWEEP_LATE)/sim.log | tail -2
 	grep -q 'BENCH PASS' $(SWEEP_LATE)/sim.log
 
 reset-sweep-late-fault: model/sine_table.hex
 	$(call sweep_late_files,$(SWEEP_LATE)/fault,$(TWO_EDGES_LATE))
 	! $(call SIMULATE_FILES,$(SWEEP_LATE)/fault/files.f,dds_top_tb) +test=reset_sweep +seed=8 \
-	  +period_ns=$(CLK_PERIOD_NS) > $(SWEEP_LATE)/fault/sim.log 2>&1
+	  +period_ns=$(CLK_PERIOD_NS) $(REVISION_ARG) > $(SWEEP_LATE)/fault/sim.log 2>&1
 	grep -q 'BENCH FAIL reset_sweep' $(SWEEP_LATE)/fault/sim.log
 	grep -m 1 'reg_ack rose on reg_clk edge 4 after rst_n fell' $(SWEEP_LATE)/fault/sim.log
 
@@ -66,7 +92,7 @@ reset-sweep-late-fault: model/sine_table.hex
 
 # Each sign-off run that holds an error-mute test must get through its first
 # test and then fail in the error-mute test, at its first mute, on a register
-# port whose error mute is tied off.
+# port whose error mute is tied off. Each run names the REVISION itself.
 ERROR_MUTE_FAULT := $(VERIF)/error_mute_fault
 ERROR_MUTE_OFF := s/^  assign error_mute = ctrl_mute_on_error & (bsn_error | frame_error);/  assign error_mute = 1'b0;/
 
@@ -85,7 +111,7 @@ function-error-mute-fault: model/sine_table.hex
 	while read -r args; do \
 	  tests=$$(echo "$$args" | sed -e 's/^+test=//' -e 's/ .*//'); \
 	  first=$${tests%%,*}; \
-	  test=$${tests##*,}; \
+	  test=$$(echo "$$tests" | tr ',' '\n' | grep '^error_mute'); \
 	  log=$(ERROR_MUTE_FAULT)/$$test.log; \
 	  ! $(call SIMULATE_FILES,$(ERROR_MUTE_FAULT)/files.f,dds_top_tb) $$args +period_ns=$(CLK_PERIOD_NS) \
 	    < /dev/null > $$log 2>&1 || exit 1; \

@@ -61,9 +61,9 @@ check-grade-benches:
 # The check must fail on a 1,250 MHz top that leaves out the core reset run.
 check-grade-benches-fault:
 	mkdir -p $(GRADE_FAULT)
-	sed -e '/"+test=reset_core +seed=7",/d' designs/dds_top_1250.json > $(GRADE_FAULT)/dds_top_1250.json
+	sed -e '/"+test=reset_core[ ,]/d' designs/dds_top_1250.json > $(GRADE_FAULT)/dds_top_1250.json
 	! cmp -s designs/dds_top_1250.json $(GRADE_FAULT)/dds_top_1250.json
 	! python3 scripts/check_grade_benches.py $(GRADE_PERIODS) design.json $(GRADE_FAULT)/dds_top_1250.json \
 	  > $(GRADE_FAULT)/benches.log
-	grep -q 'FAIL bench.plusargs: run "+test=reset_core +seed=7" .* is missing from' $(GRADE_FAULT)/benches.log
+	grep -q 'FAIL bench.plusargs: run "+test=reset_core[ ,].* is missing from' $(GRADE_FAULT)/benches.log
 	tail -1 $(GRADE_FAULT)/benches.log

@@ -148,8 +148,8 @@ lane-alignment: model/sine_table.hex
 	mkdir -p $(LANE_ALIGNMENT)
 	rm -f $(LANE_ALIGNMENT)/lane_alignment.txt
 	printf '%s\n' $(KIT_RTL_MODELS) $(TOP_ALL_RTL) tb/dds_top_tb.sv > $(LANE_ALIGNMENT)/files.f
-	$(call SIMULATE_FILES,$(LANE_ALIGNMENT)/files.f,dds_top_tb) +test=alignment +seed=4 +period_ns=$(CLK_PERIOD_NS) 2>&1 \
-	  | tee $(LANE_ALIGNMENT)/sim.log
+	$(call SIMULATE_FILES,$(LANE_ALIGNMENT)/files.f,dds_top_tb) +test=alignment +seed=4 +period_ns=$(CLK_PERIOD_NS) \
+	  $(REVISION_ARG) 2>&1 | tee $(LANE_ALIGNMENT)/sim.log
 	python3 scripts/lane_alignment.py --log $(LANE_ALIGNMENT)/sim.log --out $(LANE_ALIGNMENT)/lane_alignment.txt
 
 # The parser must pass a clean four-lane log and fail one with a failing
@@ -246,8 +246,8 @@ OWN_CHECKS := check-tile-base utilization-tile vt-share-tile equiv-tile equiv-re
 FAULT_CHECKS := check-tile-base-fault equiv-top-fault equiv-release-tile-fault scan-shift-tile-fault reset-x-tile-fault \
   reset-x-top-fault flat-timing-fault skew-tiles-fault ir-levels-fault check-channels-top-fault check-views-fault \
   lane-alignment-fault bump-sources-fault function-bc-pipe-fault ramp-counters-fault reset-order-fault \
-  check-spares-fault eco-reach-fault function-revision-fault function-error-mute-fault reset-sweep-late-fault \
-  power-units-fault
+  check-spares-fault eco-reach-fault function-revision-fault function-revision-plusarg-fault function-error-mute-fault \
+  reset-sweep-late-fault power-units-fault
 
 # Both speed grades, one after the other, then the checks between them and
 # the proof of the top's RTL against release 1.2.1's, which holds for both.

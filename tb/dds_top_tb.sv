@@ -1,6 +1,4 @@
-module dds_top_tb #(
-  parameter logic [7:0] METAL_REVISION = 8'h00      // METAL field that REVISION must read
-);
+module dds_top_tb;
 
   import sine_pkg::*;
 
@@ -146,8 +144,6 @@ module dds_top_tb #(
   localparam logic [7:0] ADDR_STAGE0 = 8'h20;
 
   localparam logic [31:0] ID_VALUE = 32'h5944_4453;
-  localparam logic [7:0]  BASE_REVISION = 8'h02;
-  localparam logic [31:0] REVISION_VALUE = {16'h0000, BASE_REVISION, METAL_REVISION};
   localparam logic [31:0] CTRL_ENABLE  = 32'h1;
   localparam logic [31:0] CTRL_MUTE    = 32'h2;
   localparam logic [31:0] CTRL_SYNC_EN = 32'h4;
@@ -230,6 +226,7 @@ module dds_top_tb #(
   // BENCH STATE
 
   string  test_name = "workload";
+  logic [31:0] expected_revision = '0;  // from +revision
   longint cycle = 0;                    // clk rising edges so far
   logic   verbose = 1'b0;
   logic   quiet_lines = 1'b0;           // no noise on lines that cmd_valid qualifies
@@ -313,6 +310,13 @@ module dds_top_tb #(
   // it has printed its own findings.
   logic  holding = 1'b0;
   string held_error = "";
+
+  // A case of the one-bit tests is named from the first sample of its
+  // change, so that a mismatch says which bit it caught.
+  string  case_labels [int];            // by the cmd_bsn of the packet that starts the case
+  longint label_edges[$];
+  string  label_names[$];
+  string  case_label = "";
 
   // expected words of recent cycles
   word_t         cache_key [4];
@@ -782,6 +786,10 @@ module dds_top_tb #(
     logic          live;
     state_t        kept[$];
     got = sample;
+    while (label_edges.size() != 0 && label_edges[0] <= cycle) begin
+      case_label = label_names.pop_front();
+      void'(label_edges.pop_front());
+    end
 
     // gate windows that have ended settle the gate
     while (gate_windows.size() != 0 && gate_windows[0].hi < cycle) begin
@@ -819,6 +827,7 @@ module dds_top_tb #(
 
     if (kept.size() == 0) begin
       if (!holding || held_error == "") report_mismatch(got, old_closed);
+      if (!holding && case_label != "") fail({case_label, ": sample word matches no expected state"});
       if (!holding) fail("sample word matches no expected state");
       if (held_error == "") held_error = $sformatf("sample word at edge %0d matches no expected state", cycle);
       kept = candidates;
@@ -837,6 +846,15 @@ module dds_top_tb #(
     if (live) judged_live++;
   endtask
 
+  function automatic string differing_tiles(logic [1023:0] got, logic [1023:0] expected);
+    string text;
+    text = "";
+    for (int t = 0; t < lane_count / 4; t++) begin
+      if (got[64*t +: 64] != expected[64*t +: 64]) text = $sformatf("%s %0d", text, t);
+    end
+    return text;
+  endfunction
+
   task automatic report_mismatch(input logic [1023:0] got, input logic closed);
     logic [1023:0] expected;
     word_t         w;
@@ -853,6 +871,7 @@ module dds_top_tb #(
     $display("  state: running %b profile %0d segment %0d count %0d armed %b/%0d",
              candidates[0].running, candidates[0].profile, candidates[0].segment,
              candidates[0].count, candidates[0].armed, candidates[0].arm_profile);
+    $display("  tiles that differ:%s", differing_tiles(got, expected));
     shown = 0;
     for (int k = 0; k < lane_count && shown < 6; k++) begin
       if (got[16*k +: 16] != expected[16*k +: 16]) begin
@@ -952,6 +971,11 @@ module dds_top_tb #(
                          w.profile, 32'h0) < 0)
             fail("bench: no free event slot");
           last_eop_edge = cycle + 1;
+          if (case_labels.exists(int'(w.bsn))) begin
+            label_edges.push_back(cycle + 1 + COMMIT_DELAY + COMMIT_TO_SAMPLE);
+            label_names.push_back(case_labels[int'(w.bsn)]);
+            case_labels.delete(int'(w.bsn));
+          end
           if (bsn_started && w.bsn != bsn_next) begin
             if (bsn_known) bsn_error_model = 1'b1;
           end
@@ -1182,7 +1206,7 @@ module dds_top_tb #(
         if (quiet && bsn_known && data[15:0] != bsn_next)
           fail($sformatf("BSN reads %h, expected %h", data[15:0], bsn_next));
       ADDR_REVISION:
-        if (data != REVISION_VALUE) fail($sformatf("REVISION reads %h, expected %h", data, REVISION_VALUE));
+        if (data != expected_revision) fail($sformatf("REVISION reads %h, expected %h", data, expected_revision));
       8'h20, 8'h24, 8'h28, 8'h2C, 8'h30, 8'h34:
         if (data != stage_model[(word_addr - 8'h20) >> 2])
           fail($sformatf("STAGE%0d reads %h, expected %h", (word_addr - 8'h20) >> 2, data,
@@ -1879,6 +1903,7 @@ module dds_top_tb #(
   localparam int ALIGN_LENGTH = 8;
 
   longint aligned_edge;                 // earliest first new sample of the last event
+  int     aligned_events = 0;           // events of the test with every lane on the model's sample
 
   // the next cycle of the same segment
   function automatic word_t carry_on(word_t w);
@@ -1900,7 +1925,7 @@ module dds_top_tb #(
   // The model changes every lane in the cycle of the event, except that
   // the first unchanged lanes may not depend on it in that cycle (lanes 0
   // and 1 of a reversal have phases P and P + F in either ramp).
-  task automatic align_event(input string name, input longint at, input align_kind_t kind, input int unchanged,
+  task automatic align_lanes(input string name, input longint at, input align_kind_t kind, input int unchanged,
                              output logic [1023:0] word_at);
     logic [1023:0] seen [ALIGN_LENGTH];
     logic [1023:0] model [ALIGN_LENGTH];
@@ -1963,6 +1988,50 @@ module dds_top_tb #(
     if (failures != 0) fail($sformatf("%s: %0d lanes do not change on the model's sample", name, failures));
     release_held();
     if (!model_aligned) fail($sformatf("bench: the model's samples for %s do not all change at edge %0d", name, at));
+    aligned_events++;
+  endtask
+
+  // Events are checked in one agent process, as register accesses are,
+  // because the simulator inlines the lane check at every call.
+  typedef struct {
+    string       name;
+    longint      at;
+    align_kind_t kind;
+    int          unchanged;
+  } align_request_t;
+
+  align_request_t align_requests[$];
+  int             align_issued = 0;
+  int             align_finished = 0;
+  event           align_finish;
+  logic [1023:0]  align_result = '0;
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (align_requests.size() != 0) begin
+        align_request_t request;
+        request = align_requests.pop_front();
+        align_lanes(request.name, request.at, request.kind, request.unchanged, align_result);
+        align_finished++;
+        ->align_finish;
+      end
+    end
+  end
+
+  task automatic align_event(input string name, input longint at, input align_kind_t kind, input int unchanged,
+                             output logic [1023:0] word_at);
+    align_request_t request;
+    int             ticket;
+    request.name = name;
+    request.at = at;
+    request.kind = kind;
+    request.unchanged = unchanged;
+    ticket = align_issued;
+    align_issued++;
+    align_requests.push_back(request);
+    while (align_finished <= ticket) @(align_finish);
+    word_at = align_result;
   endtask
 
   task automatic test_alignment();
@@ -3418,6 +3487,536 @@ module dds_top_tb #(
     wait_edges(30);
   endtask
 
+  // TEST: ONE-BIT CHANGES OF RATE AND AMPLITUDE
+
+  // Each case changes one bit of rate or amplitude between two profiles
+  // that are otherwise equal, on an entry that restarts itself every cycle,
+  // so the broadcast word is that of the last commit. A register that kept
+  // the old value of the bit would compute the new profile's lanes with it.
+  // The profiles after the change keep the new rate and amplitude and move
+  // only start phase and frequency, so such a bit would stay stale, and the
+  // case goes on until the model has moved a sample in every tile with it.
+  //
+  // A stale low rate bit moves a lane's phase by T(k-1) * 2^b at most,
+  // below one step of the fold for b up to 17. Each profile therefore puts
+  // lane 3 of one tile (k odd, T(k-1) odd) on a phase where the stale value
+  // moves its sample, by solving for the start frequency.
+  localparam int BIT_ENTRY = 7;
+  localparam int BIT_CANDIDATES = 4;    // profiles tried for each one sent after the change
+
+  function automatic word_t restart_word(profile_t p);
+    word_t w;
+    w = '0;
+    w.phase = {p.phase_offset, 16'h0};
+    w.freq = p.start_freq;
+    w.rate = p.rate;
+    w.amp = p.amplitude;
+    return w;
+  endfunction
+
+  function automatic profile_t with_field(profile_t p, logic amplitude_field, profile_t source);
+    profile_t result;
+    result = p;
+    if (amplitude_field) result.amplitude = source.amplitude;
+    else result.rate = source.rate;
+    return result;
+  endfunction
+
+  function automatic profile_t flip_bit(profile_t p, logic amplitude_field, int index);
+    profile_t result;
+    result = p;
+    if (amplitude_field) result.amplitude[index] = !p.amplitude[index];
+    else result.rate[index] = !p.rate[index];
+    return result;
+  endfunction
+
+  // Tiles in which the old profile's rate or amplitude moves a sample of p
+  function automatic logic [15:0] moved_tiles(profile_t p, profile_t old, logic amplitude_field, inout int lanes);
+    logic [1023:0] good;
+    logic [1023:0] stale;
+    logic [15:0]   tiles;
+    good = word_samples(restart_word(p));
+    stale = word_samples(restart_word(with_field(p, amplitude_field, old)));
+    tiles = '0;
+    for (int k = 0; k < lane_count; k++) begin
+      if (good[16*k +: 16] != stale[16*k +: 16]) begin
+        tiles[k / 4] = 1'b1;
+        lanes++;
+      end
+    end
+    return tiles;
+  endfunction
+
+  // A profile with the field of template and a random start phase, whose
+  // lane 3 of the tile sits where the old field moves its sample. A small
+  // phase move needs the lane just below a step of the fold, or at it.
+  function automatic logic place_lane(int tile, profile_t template, profile_t old, logic amplitude_field,
+                                      output profile_t p);
+    int          k;
+    logic [47:0] delta;
+    logic [47:0] target;
+    logic [47:0] start;
+    logic [27:0] low;
+    logic [15:0] stale_amplitude;
+    logic        found;
+    k = 4 * tile + 3;
+    delta = amplitude_field ? 48'h0 : rate_multiple(k) * (old.rate - template.rate);
+    stale_amplitude = amplitude_field ? old.amplitude : template.amplitude;
+    found = 1'b0;
+    target = '0;
+    for (int attempt = 0; attempt < 400 && !found; attempt++) begin
+      low = 28'($urandom);
+      if (delta != 0 && delta < 48'h1000_0000) low = 28'hfff_ffff - 28'($urandom % 32'(delta));
+      if (delta != 0 && -delta < 48'h1000_0000) low = 28'($urandom % 32'(-delta));
+      target = {20'($urandom), low};
+      found = sine_sample(target, template.amplitude) != sine_sample(target + delta, stale_amplitude);
+    end
+    start = {32'($urandom), 16'h0};
+    p = template;
+    p.phase_offset = start[47:16];
+    p.start_freq = (target - start - rate_multiple(k) * template.rate) * inverse_48(48'(k));
+    return found;
+  endfunction
+
+  // The profile before a change of the given bit, with the field of source,
+  // placed so that the change moves a sample in the tile
+  task automatic place_before_change(input profile_t source, input int index, input logic amplitude_field,
+                                     input int tile, output profile_t p);
+    profile_t changed;
+    if (!place_lane(tile, flip_bit(source, amplitude_field, index), source, amplitude_field, changed))
+      fail($sformatf("bench: no phase of tile %0d moves with bit %0d", tile, index));
+    p = with_field(changed, amplitude_field, source);
+  endtask
+
+  task automatic send_bit_profile(input profile_t p, inout logic [15:0] packet_bsn, input string label);
+    if (label != "") case_labels[int'(packet_bsn)] = label;
+    queue_packet(BIT_ENTRY, p, 1'b0, packet_bsn);
+    packet_bsn++;
+    while (cmd_packets.size() + cmd_queue.size() > 24) @(negedge clk);
+  endtask
+
+  function automatic int pick_uncovered(logic [15:0] covered);
+    int tiles[$];
+    for (int t = 0; t < 16; t++) begin
+      if (!covered[t]) tiles.push_back(t);
+    end
+    return tiles[$urandom % tiles.size()];
+  endfunction
+
+  task automatic one_bit_cases(input logic amplitude_field, input profile_t first);
+    int          width;
+    string       field_name;
+    string       label;
+    profile_t    current;               // on sample before the change
+    profile_t    changed;
+    profile_t    leading;               // the next case's profile before its change, sent last
+    profile_t    candidate;
+    profile_t    best;
+    logic [15:0] covered;
+    logic [15:0] gain;
+    logic [15:0] best_gain;
+    logic [15:0] packet_bsn;
+    logic        last_case;
+    int          tile;
+    int          candidate_lanes;
+    int          best_lanes;
+    int          profiles;
+    int          lanes;
+    longint      first_edge;
+    width = amplitude_field ? 16 : 48;
+    field_name = amplitude_field ? "amplitude" : "rate";
+    first_edge = cycle;
+    profiles = 1;
+    lanes = 0;
+
+    place_before_change(first, 0, amplitude_field, 0, current);
+    play(BIT_ENTRY, current, 10);
+    expect_running(BIT_ENTRY, {field_name, " bits"});
+    packet_bsn = bsn_next;
+
+    for (int index = 0; index < 2 * width; index++) begin
+      changed = flip_bit(current, amplitude_field, index / 2);
+      label = $sformatf("%s bit %0d %s", field_name, index / 2,
+                        (amplitude_field ? changed.amplitude[index / 2] : changed.rate[index / 2]) ? "set" : "cleared");
+      last_case = index + 1 == 2 * width;
+      leading = changed;
+      if (!last_case) place_before_change(changed, (index + 1) / 2, amplitude_field, (index + 1) % 16, leading);
+
+      // The change itself, then the next case's first profile, then
+      // profiles placed in tiles not yet covered, each the best of a few
+      covered = '0;
+      for (int step = 0; covered != 16'hffff || step < 2; step++) begin
+        if (step == 1 && last_case) continue;
+        best = changed;
+        best_gain = '0;
+        best_lanes = 0;
+        for (int attempt = 0; attempt < (step < 2 ? 1 : BIT_CANDIDATES); attempt++) begin
+          tile = -1;
+          candidate = step == 0 ? changed : leading;
+          if (step >= 2) begin
+            tile = pick_uncovered(covered);
+            if (!place_lane(tile, changed, current, amplitude_field, candidate))
+              fail($sformatf("bench: %s, no phase of tile %0d moves", label, tile));
+          end
+          candidate_lanes = 0;
+          gain = moved_tiles(candidate, current, amplitude_field, candidate_lanes) & ~covered;
+          if (tile >= 0 && !gain[tile]) fail($sformatf("bench: %s, the lane placed in tile %0d does not move", label, tile));
+          if (attempt == 0 || $countones(gain) > $countones(best_gain)) begin
+            best = candidate;
+            best_gain = gain;
+            best_lanes = candidate_lanes;
+          end
+        end
+        if (step == 0 && best_gain == 0) fail($sformatf("bench: %s moves no sample at the change", label));
+        covered |= best_gain;
+        lanes += best_lanes;
+        if (step != 1) begin
+          send_bit_profile(best, packet_bsn, step == 0 ? label : "");
+          profiles++;
+        end
+      end
+
+      if (!last_case) begin
+        send_bit_profile(leading, packet_bsn, "");
+        profiles++;
+      end
+      current = leading;
+    end
+
+    wait_commands_sent();
+    wait_edges(OUTPUT_DELAY + 10);
+    case_label = "";
+    $display("%s bits: %0d cases, %0d profiles, a moved sample in all 16 tiles in every case, %0d moved lanes, %0d core edges",
+             field_name, 2 * width, profiles, lanes, cycle - first_edge);
+  endtask
+
+  function automatic logic [15:0] large_amplitude();
+    logic [15:0] amplitude;
+    amplitude = 16'($urandom_range(16'h4000, 16'h7fff));
+    return ($urandom % 2) ? -amplitude : amplitude;
+  endfunction
+
+  task automatic test_gate_rate();
+    one_bit_cases(1'b0, make_profile(48'h0, {16'($urandom), 32'($urandom)}, 1, 0, large_amplitude(), 32'h0,
+                                     next_is(BIT_ENTRY) | RESTART));
+  endtask
+
+  task automatic test_gate_amplitude();
+    one_bit_cases(1'b1, make_profile(48'h0, {16'($urandom), 32'($urandom)}, 1, 0, 16'($urandom), 32'h0,
+                                     next_is(BIT_ENTRY) | RESTART));
+  endtask
+
+  // TEST: RATE AND AMPLITUDE AT EVENTS
+
+  function automatic logic live_word(word_t w);
+    logic [1023:0] samples;
+    samples = word_samples(w);
+    for (int k = 0; k < lane_count; k++) begin
+      if (samples[16*k +: 16] == 0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // A profile's first words, a triangle's stepped through its segments, must
+  // have no zero sample, so that a mute or unmute in any of them shows in
+  // all 64 lanes.
+  function automatic logic live_profile(profile_t p, int words);
+    word_t w;
+    int    length;
+    int    dwell;
+    int    position;
+    w = restart_word(p);
+    length = int'(p.ramp_len);
+    dwell = int'(p.dwell);
+    for (int i = 0; i < words; i++) begin
+      position = (length + dwell == 0) ? 0 : i % (2 * (length + dwell));
+      w.rate = 48'h0;
+      if (position < length) w.rate = p.rate;
+      else if (position >= length + dwell && position < 2 * length + dwell) w.rate = -p.rate;
+      if (!live_word(w)) return 1'b0;
+      w = carry_on(w);
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic expect_live_words(input profile_t p, input int words, input string name);
+    if (!live_profile(p, words)) fail($sformatf("bench: %s has a zero sample in its first %0d words", name, words));
+  endtask
+
+  // Edge of the first sample that a CTRL write changes if it is queued now.
+  // Exact while the reg_clk rise that takes it is clear of clk edges.
+  function automatic longint predicted_write_edge();
+    return longint'($floor(taking_rise($realtime) / clk_period + 0.5)) + longint'(register_delay);
+  endfunction
+
+  // A CTRL write whose first changed sample is reference + n * spacing
+  // edges, checked lane by lane there. Requests are held back by whole
+  // reg_clk cycles until one lands on such an edge.
+  task automatic ctrl_at(input logic [31:0] value, input align_kind_t kind, input string name,
+                         input longint reference, input int spacing);
+    int            requests_seen;
+    int            tries;
+    longint        at;
+    logic [1023:0] samples;
+    if (register_delay < 0) fail("bench: register delay not measured");
+    tries = 0;
+    forever begin
+      wait_clear_request_edge();
+      at = predicted_write_edge();
+      if (at > reference && (at - reference) % spacing == 0) break;
+      tries++;
+      if (tries > 40) fail($sformatf("bench: no CTRL write lands on an event for %s", name));
+      @(posedge reg_clk);
+    end
+    requests_seen = request_count;
+    fork
+      reg_write_word(ADDR_CTRL, value);
+      begin
+        wait_request_taken(requests_seen);
+        if (request_edge + register_delay != at)
+          fail($sformatf("bench: %s taken for edge %0d, predicted %0d", name, request_edge + register_delay, at));
+        align_event(name, at, kind, 0, samples);
+      end
+    join
+    wait_edges(10);
+  endtask
+
+  // Sends a profile armed and triggers it. Returns the trigger's sampling
+  // edge, so the new profile's first sample is on sample from sampled + 17.
+  task automatic arm_and_trigger(input int index, input profile_t p, output longint sampled);
+    queue_packet(index, p, 1'b1, bsn_next);
+    wait_commands_sent();
+    wait_edges(8);
+    trigger(sampled);
+  endtask
+
+  task automatic test_gate_events();
+    profile_t      first;
+    profile_t      second;
+    profile_t      chain [6];
+    profile_t      changed;
+    longint        sampled;
+    logic [1023:0] samples;
+    longint        first_edge;
+    first_edge = cycle;
+
+    reg_write_word(ADDR_CTRL, CTRL_ENABLE | CTRL_SYNC_EN);
+    measure_register_delay(7, restarting_tone(7, 48'h0400_0000_0000, 16'h7fff, 32'h0200_0000),
+                           restarting_tone(7, 48'h0c00_0000_0000, 16'h5000, 32'ha000_0000));
+
+    // switches that change the amplitude alone, then the rate alone; phase
+    // and frequency carry on
+    play(6, steady_tone(), 30);
+    arm_and_trigger(0, make_profile(48'h0400_0000_0000, 48'h0, 0, 0, 16'h5000, 32'h0, TRI), sampled);
+    align_event("switch_amplitude", sampled + TRIGGER_DELAY, ALIGN_WORDS, 0, samples);
+    wait_edges(10);
+    arm_and_trigger(1, make_profile(48'h0400_0000_0000, 48'h0010_0000_0000, 12, 0, 16'h5000, 32'h0, TRI), sampled);
+    align_event("switch_rate", sampled + TRIGGER_DELAY, ALIGN_WORDS, 2, samples);
+    wait_edges(20);
+
+    // Mute edges where rate and amplitude change in every cycle: two
+    // one-cycle profiles that name each other, then triangles of one-cycle
+    // segments. The rates are multiples of 2^36, so each triangle repeats
+    // its words every two or four cycles.
+    first = make_profile(48'h0400_0000_0000, 48'h0000_4000_0000, 1, 0, 16'h7fff, 32'h0200_0000, next_is(3) | RESTART);
+    second = make_profile(48'h0400_0000_0000, -48'h0000_4000_0000, 1, 0, 16'h5a00, 32'h0300_0000, next_is(2) | RESTART);
+    expect_live_words(first, 1, "first switching profile");
+    expect_live_words(second, 1, "second switching profile");
+    queue_packet(3, second, 1'b0, bsn_next);
+    wait_commands_sent();
+    play(2, first, 30);
+    ctrl_at(CTRL_ENABLE | CTRL_MUTE | CTRL_SYNC_EN, ALIGN_MUTE_ON, "mute_on_switch", cycle, 1);
+    ctrl_at(CTRL_ENABLE | CTRL_SYNC_EN, ALIGN_MUTE_OFF, "mute_off_switch", cycle, 1);
+
+    first = make_profile(48'h0400_0000_0000, 48'h0030_0000_0000, 1, 0, 16'h7fff, 32'h0200_0000, TRI | RESTART);
+    expect_live_words(first, 4, "reversing triangle");
+    play(4, first, 30);
+    ctrl_at(CTRL_ENABLE | CTRL_MUTE | CTRL_SYNC_EN, ALIGN_MUTE_ON, "mute_on_reversal", cycle, 1);
+    ctrl_at(CTRL_ENABLE | CTRL_SYNC_EN, ALIGN_MUTE_OFF, "mute_off_reversal", cycle, 1);
+
+    // UP, DWELL, DOWN, DWELL of one cycle each: a dwell ends every other cycle
+    first = make_profile(48'h0400_0000_0000, 48'h0030_0000_0000, 1, 1, 16'h6000, 32'h0200_0000, TRI | RESTART);
+    expect_live_words(first, 8, "dwelling triangle");
+    arm_and_trigger(5, first, sampled);
+    ctrl_at(CTRL_ENABLE | CTRL_MUTE | CTRL_SYNC_EN, ALIGN_MUTE_ON, "mute_on_dwell_end", sampled + TRIGGER_DELAY, 2);
+    ctrl_at(CTRL_ENABLE | CTRL_SYNC_EN, ALIGN_MUTE_OFF, "mute_off_dwell_end", sampled + TRIGGER_DELAY, 2);
+
+    // phase reset by sync at a reversal, at a dwell's end and at a switch
+    // of the amplitude alone
+    arm_and_trigger(1, make_profile(48'h0234_5678_9abc, 48'h0012_3456_789b, 6, 0, 16'h7fff, 32'h0abc_0000, TRI | RESTART),
+                    sampled);
+    plan_pulse(1'b0, 1'b1, sampled + 6);
+    align_event("sync_reversal", sampled + TRIGGER_DELAY + 6, ALIGN_WORDS, 0, samples);
+    wait_edges(10);
+    arm_and_trigger(2, make_profile(48'h0321_0000_0000, -48'h0004_5678_0000, 4, 3, 16'h6abc, 32'h4321_0000, TRI | RESTART),
+                    sampled);
+    plan_pulse(1'b0, 1'b1, sampled + 7);
+    align_event("sync_dwell_end", sampled + TRIGGER_DELAY + 7, ALIGN_WORDS, 0, samples);
+    wait_edges(10);
+    play(6, steady_tone(), 30);
+    queue_packet(3, make_profile(48'h0400_0000_0000, 48'h0, 0, 0, 16'h4c00, 32'h0, TRI), 1'b1, bsn_next);
+    wait_commands_sent();
+    wait_edges(8);
+    pulse(1'b1, 1'b1, sampled);
+    align_event("sync_switch_amplitude", sampled + TRIGGER_DELAY, ALIGN_WORDS, 0, samples);
+    wait_edges(10);
+
+    // reversal and dwell's end alone, lanes 0 and 1 unchanged
+    arm_and_trigger(4, make_profile(48'h0123_0000_0000, -48'h0007_6543_2100, 5, 0, 16'h6fff, 32'h2222_0000, TRI | RESTART),
+                    sampled);
+    align_event("reversal_rate", sampled + TRIGGER_DELAY + 5, ALIGN_WORDS, 2, samples);
+    wait_edges(10);
+    arm_and_trigger(5, make_profile(48'h0321_0000_0000, 48'h0005_0000_1234, 3, 4, 16'h7abc, 32'h3333_0000, TRI | RESTART),
+                    sampled);
+    align_event("dwell_end_rate", sampled + TRIGGER_DELAY + 7, ALIGN_WORDS, 2, samples);
+    wait_edges(10);
+
+    // a one-shot profile's dwell ends in an automatic switch
+    queue_packet(1, make_profile(48'h0777_0000_0000, -48'h0002_3456_0000, 9, 0, 16'h4400, 32'h0, TRI), 1'b0, bsn_next);
+    wait_commands_sent();
+    arm_and_trigger(0, make_profile(48'h0155_0000_0000, 48'h0006_0000_4321, 2, 3, 16'h7fff, 32'h1357_0000,
+                                    next_is(1) | RESTART), sampled);
+    align_event("dwell_end_switch", sampled + TRIGGER_DELAY + 5, ALIGN_WORDS, 0, samples);
+    wait_edges(10);
+
+    // reversal where R = 2^47, so the broadcast rate stays as it is
+    play(2, make_profile(48'h0100_0000_0000, 48'h8000_0000_0000, 2, 0, 16'h7fff, 32'h0, TRI | RESTART), 20);
+    play(6, steady_tone(), 20);
+
+    // Switches back to back at the minimum segment length, round a loop of
+    // six one-cycle profiles: rate and amplitude, amplitude alone with rate
+    // 0, rate alone, one rate bit, one amplitude bit with a restart.
+    chain[0] = make_profile(48'h0500_0000_0000, 48'h0003_2100_0000, 1, 0, 16'h7fff, 32'h1000_0000, next_is(1) | RESTART);
+    chain[1] = make_profile(48'h0520_0000_0000, 48'h0003_2100_0000, 0, 1, 16'h6000, 32'h0, next_is(2));
+    chain[2] = make_profile(48'h0480_0000_0000, 48'h0003_2100_0000, 0, 0, 16'h5000, 32'h0, next_is(3));
+    chain[3] = make_profile(48'h0480_0000_0000, 48'h0004_4000_0000, 1, 0, 16'h5000, 32'h0, next_is(4));
+    chain[4] = make_profile(48'h0480_0000_0000, 48'h0004_4010_0000, 1, 0, 16'h5000, 32'h0, next_is(5));
+    chain[5] = make_profile(48'h0480_0000_0000, 48'h0004_4010_0000, 1, 0, 16'h5001, 32'h0700_0000, next_is(0) | RESTART);
+    for (int i = 1; i < 6; i++) queue_packet(i, chain[i], 1'b0, bsn_next + 16'(i - 1));
+    wait_commands_sent();
+    arm_and_trigger(0, chain[0], sampled);
+    align_event("chain_start", sampled + TRIGGER_DELAY, ALIGN_WORDS, 0, samples);
+    wait_edges(36);
+    arm_and_trigger(6, steady_tone(), sampled);
+    wait_edges(30);
+
+    // Changes while the block is disabled and the tiles stopped: a switch
+    // of rate and amplitude, then one rate bit and one amplitude bit on a
+    // profile that restarts itself. Each shows from the first sample after
+    // ENABLE.
+    first = make_profile(48'h0400_0000_0000, 48'h0000_4000_0000, 1, 0, 16'h7fff, 32'h0200_0000, next_is(1) | RESTART);
+    second = make_profile(48'h0380_0000_0000, -48'h0000_6000_0000, 1, 0, 16'h6543, 32'h0280_0000, next_is(2) | RESTART);
+    expect_live_words(second, 1, "profile switched to while stopped");
+    play(1, first, 30);
+    reg_write_word(ADDR_CTRL, CTRL_SYNC_EN);
+    wait_edges(60);
+    arm_and_trigger(2, second, sampled);
+    wait_edges(30);
+    ctrl_at(CTRL_ENABLE | CTRL_SYNC_EN, ALIGN_MUTE_OFF, "enable_switch", cycle, 1);
+
+    for (int field = 0; field < 2; field++) begin
+      for (int attempt = 0; attempt == 0 || !live_word(restart_word(changed)); attempt++) begin
+        if (attempt == 20) fail("bench: no live profile for a change while stopped");
+        first = make_profile(48'h0, {16'($urandom), 32'($urandom)}, 1, 0, large_amplitude(), 32'h0, next_is(1) | RESTART);
+        place_before_change(first, field == 0 ? 29 : 2, 1'(field), 9, first);
+        changed = flip_bit(first, 1'(field), field == 0 ? 29 : 2);
+      end
+      play(1, first, 30);
+      reg_write_word(ADDR_CTRL, CTRL_SYNC_EN);
+      wait_edges(60);
+      queue_packet(1, changed, 1'b0, bsn_next);
+      wait_commands_sent();
+      wait_edges(30);
+      ctrl_at(CTRL_ENABLE | CTRL_SYNC_EN, ALIGN_MUTE_OFF, field == 0 ? "enable_rate_bit" : "enable_amplitude_bit",
+              cycle, 1);
+    end
+
+    $display("gate events: %0d events with all 64 lanes on the model's sample, %0d core edges", aligned_events,
+             cycle - first_edge);
+  endtask
+
+  // TEST: FIRST PROFILES AFTER RESETS
+
+  // The first profile after each reset keeps the rate and amplitude of the
+  // one before it. Then a core reset comes in mid-profile, and the profile's
+  // NEXT entry is written and switched to, once by a trigger and once by
+  // the automatic switch of another profile.
+  task automatic test_gate_resets();
+    profile_t      running;
+    profile_t      first;
+    profile_t      long_ramp;
+    profile_t      next_entry;
+    longint        sampled;
+    logic [1023:0] samples;
+    longint        first_edge;
+    first_edge = cycle;
+
+    running = make_profile(48'h0400_0000_0000, 48'h0000_4000_0000, 2000, 0, 16'h7fff, 32'h0200_0000, TRI | RESTART);
+    play(5, running, 30);
+    core_reset(40);
+    wait_ready();
+    first = make_profile(48'h0380_0000_0000, 48'h0000_4000_0000, 2000, 0, 16'h7fff, 32'h0280_0000, TRI | RESTART);
+    expect_live_words(first, 1, "first profile after the core reset");
+    queue_packet(5, first, 1'b1, 16'h0300);
+    wait_commands_sent();
+    wait_edges(8);
+    trigger(sampled);
+    align_event("core_reset_first", sampled + TRIGGER_DELAY, ALIGN_MUTE_OFF, 0, samples);
+    wait_edges(10);
+
+    register_reset(8);
+    first = make_profile(48'h0440_0000_0000, 48'h0000_4000_0000, 2000, 0, 16'h7fff, 32'h0240_0000, TRI | RESTART);
+    stage_profile(first);
+    reg_commit(6, 1'b1);
+    trigger(sampled);
+    align_event("register_reset_first", sampled + TRIGGER_DELAY, ALIGN_WORDS, 0, samples);
+    wait_edges(10);
+
+    fork
+      core_reset(40);
+      register_reset(8);
+    join
+    wait_ready();
+    first = make_profile(48'h0300_0000_0000, 48'h0000_4000_0000, 2000, 0, 16'h7fff, 32'h0180_0000, TRI | RESTART);
+    expect_live_words(first, 1, "first profile after both resets");
+    stage_profile(first);
+    reg_commit(1, 1'b1);
+    trigger(sampled);
+    align_event("both_resets_first", sampled + TRIGGER_DELAY, ALIGN_MUTE_OFF, 0, samples);
+    wait_edges(10);
+
+    // core reset in mid-ramp, then the ramp's NEXT entry armed and triggered
+    long_ramp = make_profile(48'h0200_0000_0000, 48'h0001_2345_0000, 300, 0, 16'h7000, 32'h1000_0000, next_is(4) | RESTART);
+    next_entry = make_profile(48'h0600_0000_0000, -48'h0002_0000_0000, 6, 2, 16'h6200, 32'h5000_0000, TRI | RESTART);
+    expect_live_words(next_entry, 1, "NEXT entry after the core reset");
+    play(3, long_ramp, 100);
+    core_reset(40);
+    wait_ready();
+    queue_packet(4, next_entry, 1'b1, 16'h0400);
+    wait_commands_sent();
+    wait_edges(8);
+    trigger(sampled);
+    align_event("reset_next_trigger", sampled + TRIGGER_DELAY, ALIGN_MUTE_OFF, 0, samples);
+    wait_edges(30);
+    expect_running(4, "NEXT entry after the core reset");
+
+    // the same, the NEXT entry written by the register port and reached
+    // by a short profile's automatic switch
+    play(3, long_ramp, 100);
+    core_reset(40);
+    wait_ready();
+    stage_profile(next_entry);
+    reg_commit(4, 1'b0);
+    arm_and_trigger(3, make_profile(48'h0300_0000_0000, 48'h0003_0000_0000, 1, 3, 16'h7100, 32'h0800_0000,
+                                    next_is(4) | RESTART), sampled);
+    align_event("reset_next_switch", sampled + TRIGGER_DELAY + 4, ALIGN_WORDS, 0, samples);
+    wait_edges(30);
+    expect_running(4, "automatic switch to the NEXT entry after the core reset");
+
+    $display("gate resets: %0d events with all 64 lanes on the model's sample, %0d core edges", aligned_events,
+             cycle - first_edge);
+  endtask
+
   // RUN
 
   // A run can name several tests, each with its own seed, as in
@@ -3459,6 +4058,10 @@ module dds_top_tb #(
       "error_mute_switch": test_error_mute_switch();
       "error_mute_ctrl":   test_error_mute_ctrl();
       "error_mute_reset":  test_error_mute_reset();
+      "gate_rate":         test_gate_rate();
+      "gate_amplitude":    test_gate_amplitude();
+      "gate_events":       test_gate_events();
+      "gate_resets":       test_gate_resets();
       default:             fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -3479,7 +4082,24 @@ module dds_top_tb #(
     live_cycles = 0;
     judged_cycles = 0;
     judged_live = 0;
+    aligned_events = 0;
+    case_label = "";
+    case_labels.delete();
+    label_edges.delete();
+    label_names.delete();
     most_candidates = candidates.size();
+  endfunction
+
+  function automatic logic hex_word(input string text, output logic [31:0] value);
+    value = '0;
+    if (text.len() != 8) return 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      byte c;
+      c = text.getc(i);
+      if (!((c >= "0" && c <= "9") || (c >= "a" && c <= "f") || (c >= "A" && c <= "F"))) return 1'b0;
+    end
+    value = 32'(text.atohex());
+    return 1'b1;
   endfunction
 
   real watchdog_end = 0.0;
@@ -3509,6 +4129,10 @@ module dds_top_tb #(
     end
     verbose = $test$plusargs("verbose");
     quiet_lines = $test$plusargs("quiet_lines");
+
+    // Every run names the REVISION that its release must read.
+    if (!$value$plusargs("revision=%s", text)) fail("bench: no +revision plusarg with the expected REVISION");
+    if (!hex_word(text, expected_revision)) fail($sformatf("bench: +revision=%s is not 8 hex digits", text));
 
     $readmemh("model/sine_table.hex", sine_table);
     for (int a = 0; a < (1 << DEPTH_LOG2); a++) begin

@@ -6,6 +6,7 @@ module reset_x_top_tb;
 
   real clk_ns = 1.0;                        // +period_ns
   real core_reset_ns = 40.0;                // 40 clk and 8 reg_clk cycles, whichever is longer
+  logic [31:0] expected_revision;           // +revision
 
   // DUT
   logic          clk;
@@ -152,7 +153,7 @@ module reset_x_top_tb;
   endtask
 
   // The first accesses after each reset read CTRL, with MUTE_ON_ERROR in
-  // bit 8, and REVISION.
+  // bit 8, and REVISION, which must read the value that the run names.
   task automatic register_access(input logic write, input logic [7:0] address, input logic [31:0] data);
     if (reset_seen) begin
       reset_seen = 1'b0;
@@ -165,6 +166,10 @@ module reset_x_top_tb;
         report_unknown($sformatf("REVISION after reset (%h)", read_data));
       if (read_done) begin
         $display("%0.2f ns: REVISION reads %h after reset", $realtime, read_data);
+        if (read_data !== expected_revision) begin
+          $error("RESET X FAIL REVISION reads %h after reset, expected %h", read_data, expected_revision);
+          $finish;
+        end
         reset_reads++;
       end
     end
@@ -248,9 +253,31 @@ module reset_x_top_tb;
     reset_seen = 1'b1;
   endtask
 
+  function automatic logic hex_word(input string text, output logic [31:0] value);
+    value = '0;
+    if (text.len() != 8) return 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      byte c;
+      c = text.getc(i);
+      if (!((c >= "0" && c <= "9") || (c >= "a" && c <= "f") || (c >= "A" && c <= "F"))) return 1'b0;
+    end
+    value = 32'(text.atohex());
+    return 1'b1;
+  endfunction
+
   // MAIN
   initial begin
-    int seed;
+    int    seed;
+    string revision_text;
+
+    if (!$value$plusargs("revision=%s", revision_text)) begin
+      $error("RESET X FAIL bench: no +revision plusarg with the expected REVISION");
+      $finish;
+    end
+    if (!hex_word(revision_text, expected_revision)) begin
+      $error("RESET X FAIL bench: +revision=%s is not 8 hex digits", revision_text);
+      $finish;
+    end
 
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
