@@ -542,7 +542,8 @@ CI_STEPS := model-test function-tile function-top function-bc-pipe function-bc-p
   check-bump-sources bump-sources-fault check-grade-benches check-grade-benches-fault reset-order reset-order-fault \
   function-tile@1250 function-top@1250 ci-flow@1250 equiv-place-tile@1250 check-floorplan-tile@1250 \
   check-floorplan-top@1250 check-bump-sources@1250 ci-spares function-revision function-revision-fault \
-  function-revision-plusarg-fault function-error-mute-fault function-error-mute-fault@1250
+  function-revision-plusarg-fault function-error-mute-fault function-error-mute-fault@1250 function-stale-fault \
+  function-stale-fault@1250
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
@@ -592,3 +593,4 @@ include flow/bench.mk
 include eco/eco.mk
 include flow/proof.mk
 include flow/power.mk
+include flow/gating.mk

@@ -1077,9 +1077,17 @@ runs ``gate_rate`` sent about 700 profiles in 5,700 cycles and
 to the runs at each grade, 8,400 of them with live samples.
 
 A mismatch in a case names it, for example ``rate bit 0 cleared: sample
-word matches no expected state``. On a copy of the tile whose bit 0 of
-``rate_in`` loads only while another rate bit changes, ``gate_rate`` stops
-there at the first change of that bit, in lane 3 of tile 0.
+word matches no expected state``. ``function-stale-fault`` applies six
+patches from ``tests/cases`` to copies of the RTL. Each holds one bit or
+stage at its old value, as a gate that missed it would: bits 0, 17 and 47
+of the tile's rate input register, bit 0 of its amplitude input register,
+stage 5 of its amplitude delay line, and rate bit 3 of stage B bank 9
+alone. The test that covers each (``gate_rate`` or ``gate_amplitude``) runs
+alone with its seed and must fail, in the case of the patched bit where the
+patch holds one bit. The stale delay line stage fails at the first
+amplitude, before the cases. Release 1.3's twelve runs without the gating
+tests pass on the other five patches. CI and ``make signoff`` run it at
+both grades.
 
 ``gate_events`` places each mute and unmute by a CTRL write on a
 ``reg_clk`` edge clear of ``clk``, so that its first changed sample is

@@ -247,7 +247,7 @@ FAULT_CHECKS := check-tile-base-fault equiv-top-fault equiv-release-tile-fault s
   reset-x-top-fault flat-timing-fault skew-tiles-fault ir-levels-fault check-channels-top-fault check-views-fault \
   lane-alignment-fault bump-sources-fault function-bc-pipe-fault ramp-counters-fault reset-order-fault \
   check-spares-fault eco-reach-fault function-revision-fault function-revision-plusarg-fault function-error-mute-fault \
-  reset-sweep-late-fault power-units-fault
+  reset-sweep-late-fault power-units-fault function-stale-fault
 
 # Both speed grades, one after the other, then the checks between them and
 # the proof of the top's RTL against release 1.2.1's, which holds for both.
