@@ -291,10 +291,14 @@ The last column names the checks of release 1.3 first, then those of 1.2.1.
      - The bench of 1.2 expects REVISION 0x00000100 after every reset, so
        every run of 1.2 fails on the ECO's 0x00000101.
      - minor
-     - The bench takes the METAL byte from one parameter, which ECO 1's
-       bench patch sets to 0x01 as its only change to the runs of 1.2.
+     - The bench took the METAL byte from one parameter, which ECO 1's
+       bench patch set to 0x01 as its only change to the runs of 1.2.
+       From run 029 both top benches take the whole expected value from
+       each run's ``+revision`` and stop without it, so a later release
+       or ECO changes only its runs.
      - every sign-off bench run, which reads REVISION 0x00000200 after
-       each reset, and ``function-revision-fault``; in 1.2.1 the patched
+       each reset, ``function-revision-fault`` and
+       ``function-revision-plusarg-fault``, run 029; in 1.2.1 the patched
        bench (``eco1-bench``), runs 023 and 025
    * - E4
      - global_connect skips a dont_touch cell, so spares set dont_touch
@@ -339,3 +343,94 @@ The last column names the checks of release 1.3 first, then those of 1.2.1.
        1,000 MHz, 99 and 74 at 1,250 MHz, 0 router violations), and
        ``eco-reach``; in 1.2 and 1.2.1 the trial of run 022 and the ECO
        routes, which ended with no violation, runs 023 and 025
+
+Power recovery (release 1.4 plan)
+---------------------------------
+
+One review of the plan's section on power recovery worked it against the
+RTL, benches, power breakdown and traces of release 1.3, and against the
+sign-off's rules for function, mutants and layout. It found these five
+cases. The benches of the top are made ready against release 1.3 before
+any design change, so P2 and P5 name the bench tests that run now. The
+other rows name the checks that the release will run as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - ``bc_pipe`` and ``ramp_ctrl`` have no scan enable or test mode
+       input, and locked benches hold their ports, so a new clock gate in
+       either would have its test pin tied to 0. In a shift cycle with the
+       trunk's change flag 0 and the reset released, a stage B bank's 64
+       flops miss the edge and the chain loses a bit.
+     - serious
+     - ``bc_pipe`` and ``bc_stage`` take a test enable input declared
+       with a default of 0 and driven from ``scan_en`` in ``dds_top``, so
+       the locked ``bc_pipe_tb`` compiles unchanged. The ramp
+       controller's working copies stay ungated (about 0.14 mW).
+     - planned: ``scan-shift-top`` through every chain at both grades and
+       the locked ``bc_pipe_tb`` on the new RTL (``function-bc-pipe``)
+   * - P2
+     - The ramp controller's working copies and the command interface's
+       staging and FIFO words have no reset and load only on their own
+       enables, so release 1.3 holds them through a reset. With the reset
+       ORed into their gates, each reset edge loads them, and after a
+       later commit to entry 4 the start frequency follows entry 0.
+     - serious
+     - Three kinds of enable: a register loaded every cycle takes its
+       change with the reset ORed in, a load-only register without reset
+       takes exactly its load, and a register with a synchronous reset
+       takes its load ORed with the reset.
+     - top bench ``test=gate_resets`` (a core reset in mid-profile, then a
+       commit to the next profile's entry and a switch to it, and the
+       first profile after each reset) on release 1.3 at both grades,
+       run 029; planned: the proof of each level's RTL against 1.3
+   * - P3
+     - A tile runs unmuted with amplitude A and its reset is low for one
+       edge. Release 1.3 sets ``mute_in`` at that edge and clears the
+       amplitude at the next. A flag formed from the broadcast compare
+       alone is 0 at the reset edge, so the delay line keeps A and the
+       word leaves as A times the sine. The 12-cycle minimum tile reset
+       keeps this out of use, but the invariant does not hold across a
+       reset edge.
+     - minor
+     - A carried flag covers the next state of every source of its group,
+       the reset included.
+     - planned: the proof of the tile's RTL against 1.3 with no
+       assumption on the reset's length
+   * - P4
+     - The sign-off replaces a mutant only when a proof from a zero start
+       shows no output change. A carried flag stuck at 1 holds only under
+       the invariant that its register equals its source, so it stays
+       undecided and survives, as stage B bank 0's enable does today.
+       About nine flags and ten enables in the tile, with two or three
+       mutants each, would dominate its draw of control mutants, of which
+       14 of 20 must be caught.
+     - risk
+     - Enables compare a register's input with its output where they can.
+       The unprovable sites of any carried flag are counted against both
+       mutant bars before the RTL is written, with a local compare where
+       the count would go over.
+     - planned: the sign-off's mutant check at both levels and grades
+   * - P5
+     - A tile's rate reaches a lane's phase only as T(n-1) times the rate,
+       at most 2,016 times, and the fold reads phase bits 47 to 28, so a
+       stale rate bit up to bit 17 moves a phase by less than one step and
+       on arbitrary phases changes a sample a few times in a million.
+       Release 1.3's twelve runs pass with rate bit 0, 17 or 47 or
+       amplitude bit 0 of the tile's input registers held stale, and with
+       rate bit 3 of stage B bank 9 held stale.
+     - minor
+     - Each one-bit case of the bench chooses its start phase and
+       frequency so that the stale value would change a sample within a
+       few cycles, in every tile, and the bench's model confirms it before
+       the case counts.
+     - top bench ``test=gate_rate`` and ``test=gate_amplitude`` on release
+       1.3 at both grades and ``function-stale-fault`` (the six stale
+       patches), run 029; planned: the mutant check on the new RTL

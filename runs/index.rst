@@ -343,3 +343,14 @@ failing test.
      - 0
      - as run 027
      - as run 027
+   * - 029
+     - 546e082
+     - dds_top, both grades
+     - top benches ready to be frozen on release 1.3: REVISION from each run, four gating tests; signoff run --only lock, design, bench, gatesim, coverage, mutants passed at both grades; the six stale patches caught (029-gating-benches.rst)
+     - as run 027 (layouts rebuilt equal to run 027's)
+     - 0
+     - as run 027
+     - as run 027
+     - not run
+     - as run 027
+     - as run 027
