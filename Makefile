@@ -34,6 +34,7 @@ TILE_RTL := \
   rtl/sine_pkg.sv \
   rtl/sine_rom.sv \
   rtl/clock_gate.sv \
+  rtl/amplitude_stage.sv \
   rtl/tile_base.sv \
   rtl/tile_lane.sv \
   rtl/dds_tile.sv
@@ -503,7 +504,7 @@ reset-order-fault:
 # BROADCAST PIPELINE
 
 BC_PIPE := $(VERIF)/bc_pipe
-BC_PIPE_RTL := rtl/bc_stage.sv rtl/bc_pipe.sv
+BC_PIPE_RTL := $(KIT_RTL_MODELS) rtl/clock_gate.sv rtl/bc_stage.sv rtl/bc_pipe.sv
 
 .PHONY: function-bc-pipe function-bc-pipe-fault
 function-bc-pipe:
@@ -519,13 +520,13 @@ function-bc-pipe-fault:
 	sed -e 's/(tile_enable\[0\])/()/' -e "s/^endmodule/  assign tile_enable[0] = 1'b1;\nendmodule/" \
 	  rtl/bc_pipe.sv > $(BC_PIPE)/fault/enable_1/bc_pipe.sv
 	! cmp -s rtl/bc_pipe.sv $(BC_PIPE)/fault/enable_1/bc_pipe.sv
-	printf '%s\n' rtl/bc_stage.sv $(BC_PIPE)/fault/enable_1/bc_pipe.sv tb/bc_pipe_tb.sv > $(BC_PIPE)/fault/enable_1/rtl.f
+	printf '%s\n' $(KIT_RTL_MODELS) rtl/clock_gate.sv rtl/bc_stage.sv $(BC_PIPE)/fault/enable_1/bc_pipe.sv tb/bc_pipe_tb.sv > $(BC_PIPE)/fault/enable_1/rtl.f
 	! $(call SIMULATE_FILES,$(BC_PIPE)/fault/enable_1/rtl.f,bc_pipe_tb) > $(BC_PIPE)/fault/enable_1/rtl.log 2>&1
 	grep -m 1 'BC PIPE FAIL cycle [0-9]* bank 0 tile_enable got 1 expected 0' $(BC_PIPE)/fault/enable_1/rtl.log
 	sed -e 's/(tile_enable\[0\])/()/' -e "s/^endmodule/  assign tile_enable[0] = 1'b0;\nendmodule/" \
 	  rtl/bc_pipe.sv > $(BC_PIPE)/fault/enable_0/bc_pipe.sv
 	! cmp -s rtl/bc_pipe.sv $(BC_PIPE)/fault/enable_0/bc_pipe.sv
-	printf '%s\n' rtl/bc_stage.sv $(BC_PIPE)/fault/enable_0/bc_pipe.sv tb/bc_pipe_tb.sv > $(BC_PIPE)/fault/enable_0/rtl.f
+	printf '%s\n' $(KIT_RTL_MODELS) rtl/clock_gate.sv rtl/bc_stage.sv $(BC_PIPE)/fault/enable_0/bc_pipe.sv tb/bc_pipe_tb.sv > $(BC_PIPE)/fault/enable_0/rtl.f
 	! $(call SIMULATE_FILES,$(BC_PIPE)/fault/enable_0/rtl.f,bc_pipe_tb) > $(BC_PIPE)/fault/enable_0/rtl.log 2>&1
 	grep -m 1 'BC PIPE FAIL cycle [0-9]* bank 0 tile_enable got 0 expected 1' $(BC_PIPE)/fault/enable_0/rtl.log
 

@@ -4,6 +4,7 @@
     "rtl/sine_pkg.sv",
     "rtl/sine_rom.sv",
     "rtl/clock_gate.sv",
+    "rtl/amplitude_stage.sv",
     "rtl/tile_base.sv",
     "rtl/tile_lane.sv",
     "rtl/dds_tile.sv"

@@ -35,11 +35,12 @@ function-revision-fault: model/sine_table.hex
 	! $(call SIMULATE_FILES,$(REVISION)/fault/files.f,dds_top_tb) +test=reset_reg,error_mute_reset +seed=9,17 \
 	  +reg_phase_ns=3.7 +period_ns=$(CLK_PERIOD_NS) $(REVISION_ARG) > $(REVISION)/fault/reset_reg.log 2>&1
 	grep -q 'BENCH FAIL reset_reg' $(REVISION)/fault/reset_reg.log
-	grep -m 1 'REVISION reads 00000204, expected 00000200' $(REVISION)/fault/reset_reg.log
+	grep -m 1 'REVISION reads $(shell printf %.6s04 $(EXPECTED_REVISION)), expected $(EXPECTED_REVISION)' $(REVISION)/fault/reset_reg.log
 
 # Each bench must stop on a run that names no REVISION, and the four-state
 # bench must fail on one that names another value than the RTL reads.
 REVISION_PLUSARG := $(REVISION)/plusarg
+OTHER_REVISION := $(shell printf %.6s01 $(EXPECTED_REVISION))
 
 function-revision-plusarg-fault: model/sine_table.hex
 	mkdir -p $(REVISION_PLUSARG)
@@ -53,8 +54,8 @@ function-revision-plusarg-fault: model/sine_table.hex
 	  > $(REVISION_PLUSARG)/reset_x_none.log 2>&1
 	grep -m 1 'RESET X FAIL bench: no +revision plusarg with the expected REVISION' $(REVISION_PLUSARG)/reset_x_none.log
 	! $(call SIMULATE_FILES,$(REVISION_PLUSARG)/reset_x.f,reset_x_top_tb) +period_ns=$(CLK_PERIOD_NS) \
-	  +revision=00000201 > $(REVISION_PLUSARG)/reset_x_other.log 2>&1
-	grep -m 1 'RESET X FAIL REVISION reads $(EXPECTED_REVISION) after reset, expected 00000201' $(REVISION_PLUSARG)/reset_x_other.log
+	  +revision=$(OTHER_REVISION) > $(REVISION_PLUSARG)/reset_x_other.log 2>&1
+	grep -m 1 'RESET X FAIL REVISION reads $(EXPECTED_REVISION) after reset, expected $(OTHER_REVISION)' $(REVISION_PLUSARG)/reset_x_other.log
 
 # ACKNOWLEDGE AFTER THE CORE RESET
 

@@ -9,6 +9,7 @@ module bc_pipe (
   input  logic              mute,
   input  logic              phase_reset,
   input  logic              enable,
+  input  logic              test_enable = 1'b0,
   output logic [15:0][47:0] tile_phase,
   output logic [15:0][47:0] tile_freq,
   output logic [15:0][47:0] tile_rate,
@@ -29,6 +30,21 @@ module bc_pipe (
   logic        trunk_phase_reset;
   logic        trunk_enable;
   logic        trunk_tile_rst_n;
+  logic        change;
+  logic        trunk_change;
+
+  // The change flag is formed once, here, and travels on the trunk with the
+  // word, so no bank compares anything. It is set in reset, because the
+  // banks take the word in reset too.
+  assign change = (rate != trunk_rate) | (amp != trunk_amp);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      trunk_change <= 1'b1;
+    end else begin
+      trunk_change <= change;
+    end
+  end
 
   // The tile reset bit is 1 here and takes the core reset in stage A and
   // stage B, so the tiles leave reset with the first word after it.
@@ -43,6 +59,8 @@ module bc_pipe (
     .phase_reset_in  (phase_reset),
     .enable_in       (enable),
     .tile_rst_n_in   (1'b1),
+    .change_in       (change),
+    .test_enable     (test_enable),
     .phase_out       (trunk_phase),
     .freq_out        (trunk_freq),
     .rate_out        (trunk_rate),
@@ -66,6 +84,8 @@ module bc_pipe (
     .phase_reset_in  (trunk_phase_reset),
     .enable_in       (trunk_enable),
     .tile_rst_n_in   (trunk_tile_rst_n),
+    .change_in       (trunk_change),
+    .test_enable     (test_enable),
     .phase_out       (tile_phase[0]),
     .freq_out        (tile_freq[0]),
     .rate_out        (tile_rate[0]),
@@ -87,6 +107,8 @@ module bc_pipe (
     .phase_reset_in  (trunk_phase_reset),
     .enable_in       (trunk_enable),
     .tile_rst_n_in   (trunk_tile_rst_n),
+    .change_in       (trunk_change),
+    .test_enable     (test_enable),
     .phase_out       (tile_phase[1]),
     .freq_out        (tile_freq[1]),
     .rate_out        (tile_rate[1]),
@@ -108,6 +130,8 @@ module bc_pipe (
     .phase_reset_in  (trunk_phase_reset),
     .enable_in       (trunk_enable),
     .tile_rst_n_in   (trunk_tile_rst_n),
+    .change_in       (trunk_change),
+    .test_enable     (test_enable),
     .phase_out       (tile_phase[2]),
     .freq_out        (tile_freq[2]),
     .rate_out        (tile_rate[2]),
@@ -129,6 +153,8 @@ module bc_pipe (
     .phase_reset_in  (trunk_phase_reset),
     .enable_in       (trunk_enable),
     .tile_rst_n_in   (trunk_tile_rst_n),
+    .change_in       (trunk_change),
+    .test_enable     (test_enable),
     .phase_out       (tile_phase[3]),
     .freq_out        (tile_freq[3]),
     .rate_out        (tile_rate[3]),
@@ -150,6 +176,8 @@ module bc_pipe (
     .phase_reset_in  (trunk_phase_reset),
     .enable_in       (trunk_enable),
     .tile_rst_n_in   (trunk_tile_rst_n),
+    .change_in       (trunk_change),
+    .test_enable     (test_enable),
     .phase_out       (tile_phase[4]),
     .freq_out        (tile_freq[4]),
     .rate_out        (tile_rate[4]),
@@ -171,6 +199,8 @@ module bc_pipe (
     .phase_reset_in  (trunk_phase_reset),
     .enable_in       (trunk_enable),
     .tile_rst_n_in   (trunk_tile_rst_n),
+    .change_in       (trunk_change),
+    .test_enable     (test_enable),
     .phase_out       (tile_phase[5]),
     .freq_out        (tile_freq[5]),
     .rate_out        (tile_rate[5]),
@@ -192,6 +222,8 @@ module bc_pipe (
     .phase_reset_in  (trunk_phase_reset),
     .enable_in       (trunk_enable),
     .tile_rst_n_in   (trunk_tile_rst_n),
+    .change_in       (trunk_change),
+    .test_enable     (test_enable),
     .phase_out       (tile_phase[6]),
     .freq_out        (tile_freq[6]),
     .rate_out        (tile_rate[6]),
@@ -213,6 +245,8 @@ module bc_pipe (
     .phase_reset_in  (trunk_phase_reset),
     .enable_in       (trunk_enable),
     .tile_rst_n_in   (trunk_tile_rst_n),
+    .change_in       (trunk_change),
+    .test_enable     (test_enable),
     .phase_out       (tile_phase[7]),
     .freq_out        (tile_freq[7]),
     .rate_out        (tile_rate[7]),
@@ -234,6 +268,8 @@ module bc_pipe (
     .phase_reset_in  (trunk_phase_reset),
     .enable_in       (trunk_enable),
     .tile_rst_n_in   (trunk_tile_rst_n),
+    .change_in       (trunk_change),
+    .test_enable     (test_enable),
     .phase_out       (tile_phase[8]),
     .freq_out        (tile_freq[8]),
     .rate_out        (tile_rate[8]),
@@ -255,6 +291,8 @@ module bc_pipe (
     .phase_reset_in  (trunk_phase_reset),
     .enable_in       (trunk_enable),
     .tile_rst_n_in   (trunk_tile_rst_n),
+    .change_in       (trunk_change),
+    .test_enable     (test_enable),
     .phase_out       (tile_phase[9]),
     .freq_out        (tile_freq[9]),
     .rate_out        (tile_rate[9]),
@@ -276,6 +314,8 @@ module bc_pipe (
     .phase_reset_in  (trunk_phase_reset),
     .enable_in       (trunk_enable),
     .tile_rst_n_in   (trunk_tile_rst_n),
+    .change_in       (trunk_change),
+    .test_enable     (test_enable),
     .phase_out       (tile_phase[10]),
     .freq_out        (tile_freq[10]),
     .rate_out        (tile_rate[10]),
@@ -297,6 +337,8 @@ module bc_pipe (
     .phase_reset_in  (trunk_phase_reset),
     .enable_in       (trunk_enable),
     .tile_rst_n_in   (trunk_tile_rst_n),
+    .change_in       (trunk_change),
+    .test_enable     (test_enable),
     .phase_out       (tile_phase[11]),
     .freq_out        (tile_freq[11]),
     .rate_out        (tile_rate[11]),
@@ -318,6 +360,8 @@ module bc_pipe (
     .phase_reset_in  (trunk_phase_reset),
     .enable_in       (trunk_enable),
     .tile_rst_n_in   (trunk_tile_rst_n),
+    .change_in       (trunk_change),
+    .test_enable     (test_enable),
     .phase_out       (tile_phase[12]),
     .freq_out        (tile_freq[12]),
     .rate_out        (tile_rate[12]),
@@ -339,6 +383,8 @@ module bc_pipe (
     .phase_reset_in  (trunk_phase_reset),
     .enable_in       (trunk_enable),
     .tile_rst_n_in   (trunk_tile_rst_n),
+    .change_in       (trunk_change),
+    .test_enable     (test_enable),
     .phase_out       (tile_phase[13]),
     .freq_out        (tile_freq[13]),
     .rate_out        (tile_rate[13]),
@@ -360,6 +406,8 @@ module bc_pipe (
     .phase_reset_in  (trunk_phase_reset),
     .enable_in       (trunk_enable),
     .tile_rst_n_in   (trunk_tile_rst_n),
+    .change_in       (trunk_change),
+    .test_enable     (test_enable),
     .phase_out       (tile_phase[14]),
     .freq_out        (tile_freq[14]),
     .rate_out        (tile_rate[14]),
@@ -381,6 +429,8 @@ module bc_pipe (
     .phase_reset_in  (trunk_phase_reset),
     .enable_in       (trunk_enable),
     .tile_rst_n_in   (trunk_tile_rst_n),
+    .change_in       (trunk_change),
+    .test_enable     (test_enable),
     .phase_out       (tile_phase[15]),
     .freq_out        (tile_freq[15]),
     .rate_out        (tile_rate[15]),

@@ -10,6 +10,8 @@ module bc_stage (
   input  logic        phase_reset_in,
   input  logic        enable_in,
   input  logic        tile_rst_n_in,
+  input  logic        change_in,        // rate or amplitude takes a new value here
+  input  logic        test_enable = 1'b0,
   output logic [47:0] phase_out,
   output logic [47:0] freq_out,
   output logic [47:0] rate_out,
@@ -28,8 +30,22 @@ module bc_stage (
   always_ff @(posedge clk) begin
     phase_out <= phase_in;
     freq_out  <= freq_in;
-    rate_out  <= rate_in;
-    amp_out   <= amp_in;
+  end
+
+  // Rate and amplitude hold for a whole segment, so they are clocked only
+  // when a change reaches this stage.
+  logic hold_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (change_in | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    rate_out <= rate_in;
+    amp_out  <= amp_in;
   end
 
   // CONTROL

@@ -3,6 +3,7 @@ module cmd_if (
   input  logic                  clk,
   input  logic                  early_rst_n,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  cmd_valid,
   input  logic [31:0]           cmd_data,
   input  logic                  cmd_sop,
@@ -83,10 +84,24 @@ module cmd_if (
   logic       word_valid;
   word_t      word;
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      fifo[write_pointer] <= in_word;
+  // Each entry is clocked only when it is written. The entries have no
+  // reset, so neither have their gates.
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo
+    logic  entry_clk;
+    word_t stored;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (in_valid & (write_pointer == 2'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= in_word;
     end
+
+    assign fifo[entry] = stored;
   end
 
   assign take = write_pointer != read_pointer;
@@ -178,21 +193,53 @@ module cmd_if (
   // STAGING
 
   // A dropped packet can leave staging half written. Only a whole packet
-  // commits, and it rewrites every word first.
+  // commits, and it rewrites every word first. Each word is clocked only
+  // when it is written, with no reset term, as it has no reset.
   logic [197:0] staging;
+  logic         staging_write;
+  logic [6:0]   staging_enable;
 
-  always_ff @(posedge clk) begin
-    if (word_valid && !word.sop && in_packet) begin
-      case (word_count)
-        3'd1: staging[31:0]    <= word.data;
-        3'd2: staging[63:32]   <= word.data;
-        3'd3: staging[95:64]   <= word.data;
-        3'd4: staging[127:96]  <= word.data;
-        3'd5: staging[159:128] <= word.data;
-        3'd6: staging[191:160] <= word.data;
-        default: staging[197:192] <= word.data[5:0];
-      endcase
+  assign staging_write = word_valid & ~word.sop & in_packet;
+
+  always_comb begin
+    staging_enable = '0;
+    case (word_count)
+      3'd1: staging_enable[0] = staging_write;
+      3'd2: staging_enable[1] = staging_write;
+      3'd3: staging_enable[2] = staging_write;
+      3'd4: staging_enable[3] = staging_write;
+      3'd5: staging_enable[4] = staging_write;
+      3'd6: staging_enable[5] = staging_write;
+      default: staging_enable[6] = staging_write;
+    endcase
+  end
+
+  for (genvar index = 0; index < 6; index++) begin : g_staging
+    logic word_clk;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (staging_enable[index]),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      staging[32*index +: 32] <= word.data;
     end
+  end
+
+  logic last_word_clk;
+
+  clock_gate u_last_word_gate (
+    .clk         (clk),
+    .enable      (staging_enable[6]),
+    .test_enable (scan_en),
+    .gated_clk   (last_word_clk)
+  );
+
+  always_ff @(posedge last_word_clk) begin
+    staging[197:192] <= word.data[5:0];
   end
 
   assign profile = staging;

@@ -46,12 +46,37 @@ module dds_tile (
   logic        mute_in;
 
   always_ff @(posedge gated_clk) begin
-    index_in       <= tile_index;
     phase_in       <= bc_phase;
     freq_in        <= bc_freq;
-    rate_in        <= bc_rate;
-    amplitude_in   <= bc_amp;
     phase_reset_in <= bc_phase_reset;
+  end
+
+  // Rate, amplitude and index hold for a whole segment, so each group is
+  // clocked only when the broadcast word differs from what it holds.
+  logic rate_clk;
+  logic amplitude_clk;
+
+  clock_gate u_rate_gate (
+    .clk         (gated_clk),
+    .enable      ((bc_rate != rate_in) | (tile_index != index_in) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (rate_clk)
+  );
+
+  clock_gate u_amplitude_gate (
+    .clk         (gated_clk),
+    .enable      ((bc_amp != amplitude_in) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (amplitude_clk)
+  );
+
+  always_ff @(posedge rate_clk) begin
+    index_in <= tile_index;
+    rate_in  <= bc_rate;
+  end
+
+  always_ff @(posedge amplitude_clk) begin
+    amplitude_in <= bc_amp;
   end
 
   // Words captured in reset are muted.
@@ -66,6 +91,7 @@ module dds_tile (
   // AMPLITUDE, STAGES 2 TO 8
 
   // Mute zeroes the amplitude here and the word carries it to the lanes.
+  // Each stage has its own gate, opened when its input differs from it.
   logic [15:0] amplitude_2;
   logic [15:0] amplitude_3;
   logic [15:0] amplitude_4;
@@ -73,16 +99,65 @@ module dds_tile (
   logic [15:0] amplitude_6;
   logic [15:0] amplitude_7;
   logic [15:0] amplitude_8;
+  logic [15:0] amplitude_muted;
 
-  always_ff @(posedge gated_clk) begin
-    amplitude_2 <= mute_in ? 16'h0000 : amplitude_in;
-    amplitude_3 <= amplitude_2;
-    amplitude_4 <= amplitude_3;
-    amplitude_5 <= amplitude_4;
-    amplitude_6 <= amplitude_5;
-    amplitude_7 <= amplitude_6;
-    amplitude_8 <= amplitude_7;
-  end
+  assign amplitude_muted = mute_in ? 16'h0000 : amplitude_in;
+
+  amplitude_stage u_amplitude_2 (
+    .clk       (gated_clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .amplitude (amplitude_muted),
+    .delayed   (amplitude_2)
+  );
+
+  amplitude_stage u_amplitude_3 (
+    .clk       (gated_clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .amplitude (amplitude_2),
+    .delayed   (amplitude_3)
+  );
+
+  amplitude_stage u_amplitude_4 (
+    .clk       (gated_clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .amplitude (amplitude_3),
+    .delayed   (amplitude_4)
+  );
+
+  amplitude_stage u_amplitude_5 (
+    .clk       (gated_clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .amplitude (amplitude_4),
+    .delayed   (amplitude_5)
+  );
+
+  amplitude_stage u_amplitude_6 (
+    .clk       (gated_clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .amplitude (amplitude_5),
+    .delayed   (amplitude_6)
+  );
+
+  amplitude_stage u_amplitude_7 (
+    .clk       (gated_clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .amplitude (amplitude_6),
+    .delayed   (amplitude_7)
+  );
+
+  amplitude_stage u_amplitude_8 (
+    .clk       (gated_clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .amplitude (amplitude_7),
+    .delayed   (amplitude_8)
+  );
 
   // STAGES 2 TO 4: BASE AND LANE OFFSETS
 
@@ -93,6 +168,8 @@ module dds_tile (
 
   tile_base u_base (
     .clk         (gated_clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .index       (index_in),
     .phase       (phase_in),
     .freq        (freq_in),

@@ -1,6 +1,8 @@
 // Tile base phase and the phase offsets of lanes 1 to 3.
 module tile_base (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [3:0]  index,            // tile number t
   input  logic [47:0] phase,
   input  logic [47:0] freq,
@@ -26,9 +28,26 @@ module tile_base (
   assign index_wide  = {44'h0, index};
 
   always_ff @(posedge clk) begin
-    partial    <= phase_start + ((freq * index_wide) << 2);
-    index_rate <= 47'(rate * index_wide);
-    freq_2     <= freq;
+    partial <= phase_start + ((freq * index_wide) << 2);
+    freq_2  <= freq;
+  end
+
+  // The copies of rate and t*R hold for a whole segment. Their gate compares
+  // each register's own input with it, t*R included.
+  logic [46:0] index_rate_next;
+  logic        rate_2_clk;
+
+  assign index_rate_next = 47'(rate * index_wide);
+
+  clock_gate u_rate_2_gate (
+    .clk         (clk),
+    .enable      ((rate != rate_2) | (index != index_2) | (index_rate_next != index_rate) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (rate_2_clk)
+  );
+
+  always_ff @(posedge rate_2_clk) begin
+    index_rate <= index_rate_next;
     rate_2     <= rate;
     index_2    <= index;
   end
@@ -49,7 +68,19 @@ module tile_base (
   always_ff @(posedge clk) begin
     base_3    <= partial + ((index_rate_wide * index_wide_2) << 3) - (index_rate_wide << 1);
     tile_freq <= freq_2 + (index_rate_wide << 2);
-    rate_3    <= rate_2;
+  end
+
+  logic rate_3_clk;
+
+  clock_gate u_rate_3_gate (
+    .clk         (clk),
+    .enable      ((rate_2 != rate_3) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (rate_3_clk)
+  );
+
+  always_ff @(posedge rate_3_clk) begin
+    rate_3 <= rate_2;
   end
 
   // STAGE 4: LANE OFFSETS
