@@ -217,6 +217,34 @@ utilization-tile: $(TILE)/final/dds_tile.def
 vt-share-tile: $(TILE)/final/dds_tile.def
 	python3 scripts/check_vt_share.py --def $< --limit 28
 
+# No two clock leaf buffers in one row between two M5 straps. The list of
+# leaf buffers and their spans stays beside the DEF.
+.PHONY: check-leaf-spans-tile check-leaf-spans-fault
+CHECK_LEAF_SPANS = python3 scripts/check_leaf_spans.py --lef $(TILE_CELL_LEF) --def
+LEAF_SPANS_FAULT := $(TILE)/leaf_spans_fault
+
+check-leaf-spans-tile: $(TILE)/final/dds_tile.def
+	$(CHECK_LEAF_SPANS) $< > $(TILE)/final/leaf_spans.txt || { grep -v '^leaf ' $(TILE)/final/leaf_spans.txt; exit 1; }
+	grep -v '^leaf ' $(TILE)/final/leaf_spans.txt
+
+# The check must fail on a copy of the DEF in which the second leaf buffer
+# of the list stands on the first one's site.
+check-leaf-spans-fault: $(TILE)/final/dds_tile.def
+	rm -rf $(LEAF_SPANS_FAULT)
+	mkdir -p $(LEAF_SPANS_FAULT)
+	$(CHECK_LEAF_SPANS) $< > $(LEAF_SPANS_FAULT)/layout.txt || true
+	awk '$$1 == "leaf" && count < 2 { print $$2; count++ }' $(LEAF_SPANS_FAULT)/layout.txt > $(LEAF_SPANS_FAULT)/pair.txt
+	test "$$(wc -l < $(LEAF_SPANS_FAULT)/pair.txt)" = 2
+	awk -v first="$$(sed -n 1p $(LEAF_SPANS_FAULT)/pair.txt)" -v second="$$(sed -n 2p $(LEAF_SPANS_FAULT)/pair.txt)" \
+	  '/^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  NR == FNR { if (inside && $$1 == "-" && $$2 == first) for (i = 3; i < NF; i++) if ($$i == "(") site = $$(i + 1) " " $$(i + 2); next } \
+	  inside && $$1 == "-" && $$2 == second { for (i = 3; i < NF; i++) if ($$i == "(") { split(site, xy); $$(i + 1) = xy[1]; $$(i + 2) = xy[2] } } \
+	  { print }' $< $< > $(LEAF_SPANS_FAULT)/dds_tile.def
+	! cmp -s $< $(LEAF_SPANS_FAULT)/dds_tile.def
+	! $(CHECK_LEAF_SPANS) $(LEAF_SPANS_FAULT)/dds_tile.def > $(LEAF_SPANS_FAULT)/fault.txt
+	grep -F "holds 2 leaf buffers: $$(paste -s -d ' ' $(LEAF_SPANS_FAULT)/pair.txt)" $(LEAF_SPANS_FAULT)/fault.txt
+	tail -1 $(LEAF_SPANS_FAULT)/fault.txt
+
 # One whole sign-off run of the tile, then the own checks. Every part runs,
 # and the target fails if any part does. A recorded run passes --record in
 # SIGNOFF_FLAGS.

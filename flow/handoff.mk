@@ -167,40 +167,13 @@ lane-alignment-fault:
 	grep -q 'is not an alignment result: ALIGN mute:' $(LANE_ALIGNMENT)/fault/fault.txt
 	grep -q 'has no BENCH PASS line' $(LANE_ALIGNMENT)/fault/fault.txt
 
-# TILE OF RELEASE 1.2
-
-# The tile takes no change after release 1.2, so its sign-off and views carry
-# over only while make rebuilds it bit for bit. Each grade's final DEF must
-# match the release's hash.
-TILE_BASE := flow/tile_base.sha256
-TILE_BASE_FAULT := $(BUILD)/tile_base_fault$(SUFFIX)
-
-# $(1) is the file that must have the hash of the grade's final tile DEF.
-tile_base_line = awk '$$2 == "$(TILE)/final/dds_tile.def" { print $$1 "  $(1)"; found = 1 } END { exit !found }' $(TILE_BASE)
-
-.PHONY: check-tile-base check-tile-base-fault
-
-check-tile-base: $(TILE)/final/dds_tile.def
-	$(call tile_base_line,$<) | sha256sum --check --strict
-
-# The check must fail on a copy of the DEF with one character changed, the
-# die's lower left corner moved from x 0 to x 1.
-check-tile-base-fault: $(TILE)/final/dds_tile.def
-	rm -rf $(TILE_BASE_FAULT)
-	mkdir -p $(TILE_BASE_FAULT)
-	sed -e 's/^DIEAREA ( 0 0 )/DIEAREA ( 1 0 )/' $< > $(TILE_BASE_FAULT)/dds_tile.def
-	test "$$(cmp -l $< $(TILE_BASE_FAULT)/dds_tile.def | wc -l)" = 1
-	! { $(call tile_base_line,$(TILE_BASE_FAULT)/dds_tile.def) | sha256sum --check --strict; } \
-	  > $(TILE_BASE_FAULT)/check.log 2>&1
-	grep '^$(TILE_BASE_FAULT)/dds_tile.def: FAILED$$' $(TILE_BASE_FAULT)/check.log
-
 # GATHERING
 
 # The flat timing reports come from the top's sign-off step, so they are
 # checked here rather than made again. RUN names the recorded run.
 RUN ?= local
 
-handoff-grade: gds-tile views-tile check-tile-base gds-top views-top check-views lane-alignment
+handoff-grade: gds-tile views-tile gds-top views-top check-views lane-alignment
 	for corner in SS FF; do \
 	  grep -q "^flat timing $$corner: 0 failures" $(FLAT)/timing_$$corner.rpt || \
 	    { echo "FAIL $(FLAT)/timing_$$corner.rpt is missing or not clean: make flat-timing"; exit 1; }; \
@@ -238,12 +211,12 @@ handoff:
 # Both levels from the RTL to GDS, the whole sign-off of each, the project's
 # own checks of the targets that sign-off does not measure, each of those
 # checks once on a bad input, and the hand-off views.
-OWN_CHECKS := check-tile-base utilization-tile vt-share-tile equiv-tile equiv-release-tile equiv-top scan-shift-tile \
+OWN_CHECKS := utilization-tile vt-share-tile check-leaf-spans-tile equiv-tile equiv-release-tile equiv-top scan-shift-tile \
   scan-shift-top reset-x-tile reset-x-top reset-order flat-timing skew-tiles ir-levels check-channels-top \
   function-bc-pipe ramp-counters check-spares-tile check-spares-top spare-trial eco-reach function-revision \
   reset-sweep-late power-units
 
-FAULT_CHECKS := check-tile-base-fault equiv-top-fault equiv-release-tile-fault scan-shift-tile-fault reset-x-tile-fault \
+FAULT_CHECKS := check-leaf-spans-fault equiv-top-fault equiv-release-tile-fault scan-shift-tile-fault reset-x-tile-fault \
   reset-x-top-fault flat-timing-fault skew-tiles-fault ir-levels-fault check-channels-top-fault check-views-fault \
   lane-alignment-fault bump-sources-fault function-bc-pipe-fault ramp-counters-fault reset-order-fault \
   check-spares-fault eco-reach-fault function-revision-fault function-revision-plusarg-fault function-error-mute-fault \

@@ -439,26 +439,34 @@ proc spare_strap_columns {block layer margin} {
 
 # Each scope is a list: a name prefix, a region (empty for the cells outside
 # the regions in except), the recipe, the cluster's rows, the seed groups,
-# the cover in um, and the clock and extra recipe of each seed in extras.
-# Clusters are added until every logic cell of the scope is within the cover
-# of a cluster's centre, which stays below the reach for the cells that
-# later stages move and for the spread of a cluster's cells.
+# the cover in um, the clock and extra recipe of each seed in extras, and
+# optionally a share in percent. Clusters are added until every logic cell
+# of the scope is within the cover of a cluster's centre, which stays below
+# the reach for the cells that later stages move and for the spread of a
+# cluster's cells. With a share, clusters are then added at the logic cell
+# farthest from any cluster until the recipe's gates and flops reach that
+# share of the scope's logic cells.
 proc spare_place {block scopes keep_off scan_enable clock} {
   set rows [spare_rows $block $keep_off]
   set all_spares {}
   foreach scope $scopes {
-    lassign $scope prefix region except recipe row_count groups cover extras
+    lassign $scope prefix region except recipe row_count groups cover extras share
     set points [spare_scope_points $block $region $except]
     set seeds [spare_merge [spare_seeds $block $groups] [ord::microns_to_dbu [expr {$cover / 2.0}]]]
     set nearest [lrepeat [llength $points] 1000000000000]
     set cluster 0
     set limit [ord::microns_to_dbu $cover]
+    set minimum 0
+    if {$share ne ""} {
+      set per_cluster [tcl::mathop::+ {*}[lmap {master count} $recipe {set count}]]
+      set minimum [expr {int(ceil($share / 100.0 * [llength $points] / $per_cluster))}]
+    }
     while 1 {
       if {$cluster < [llength $seeds]} {
         set target [lindex $seeds $cluster]
       } else {
         lassign [spare_uncovered_target $points $nearest $limit] target distance
-        if {$distance <= $limit} break
+        if {$distance <= $limit && $cluster >= $minimum} break
       }
       set name [format "%s%02d" $prefix $cluster]
       set cluster_recipe $recipe
@@ -481,6 +489,11 @@ proc spare_place {block scopes keep_off scan_enable clock} {
     }
     puts [format "spares %s: %d seeds, %d clusters, farthest logic cell %.1f um from a cluster centre" \
       $prefix [llength $seeds] $cluster [ord::dbu_to_microns [lindex [spare_farthest $points $nearest] 1]]]
+    if {$share ne ""} {
+      puts [format "spares %s: %d gates and flops for %d logic cells, %.2f%% (share %.1f%%)" \
+        $prefix [expr {$cluster * $per_cluster}] [llength $points] \
+        [expr {100.0 * $cluster * $per_cluster / [llength $points]}] $share]
+    }
   }
 
   # Supplies first, since global_connect skips a dont_touch instance. Flops

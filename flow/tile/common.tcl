@@ -62,3 +62,148 @@ proc detail_route {report} {
     -verbose 1
   check_antennas -report_file [file rootname $report]_antenna.rpt
 }
+
+# CLOCK LEAF BUFFERS
+
+# Buffers whose output drives the clock pin of a register.
+proc leaf_buffers {block} {
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+    set driver [[$net getFirstOutput] getInst]
+    if {[regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      dict set leaves [$driver getName] $driver
+    }
+  }
+  dict values $leaves
+}
+
+# Centres of the M5 strap columns, a VDD and a VSS strap closer than 1 um
+# taken as one column.
+proc strap_columns {block layer} {
+  set centres {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer} continue
+        if {[$wire getDX] >= [$wire getDY]} continue
+        lappend centres [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      }
+    }
+  }
+  set gap [ord::microns_to_dbu 1.0]
+  set columns {}
+  foreach x [lsort -integer -unique $centres] {
+    if {[llength $columns] && $x - [lindex $columns end end] < $gap} {
+      lset columns end end+1 $x
+    } else {
+      lappend columns [list $x]
+    }
+  }
+  lmap column $columns {expr {[tcl::mathop::+ {*}$column] / [llength $column]}}
+}
+
+# A rail span is a row between two neighbouring strap columns, named by the
+# row's y and the number of columns west of the cell's centre.
+proc rail_span {columns x0 y width} {
+  set centre [expr {$x0 + $width / 2}]
+  set span 0
+  foreach column $columns {
+    if {$centre >= $column} { incr span }
+  }
+  list $y $span
+}
+
+proc check_leaf_spans {block} {
+  set columns [strap_columns $block M5]
+  set spans {}
+  set leaves [leaf_buffers $block]
+  foreach inst $leaves {
+    set box [$inst getBBox]
+    dict lappend spans [rail_span $columns [$box xMin] [$box yMin] [$box getDX]] [$inst getName]
+  }
+  set shared 0
+  dict for {span names} $spans {
+    if {[llength $names] > 1} {
+      puts "rail span $span holds leaf buffers $names"
+      incr shared
+    }
+  }
+  puts "leaf buffers: [llength $leaves] in [dict size $spans] rail spans"
+  if {[llength $leaves] == 0} { error "no buffer drives a register clock pin" }
+  if {$shared} { error "$shared rail spans hold more than one clock leaf buffer" }
+}
+
+# Every leaf buffer after the first in a rail span moves to the nearest free
+# site, within four rows and 6 um, whose span holds no leaf buffer. All leaf
+# buffers are then FIRM, so that later legalization leaves them in place.
+proc spread_leaf_buffers {block} {
+  set columns [strap_columns $block M5]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+  }
+
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set used {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+      dict lappend used $y [list [$box xMin] [$box xMax]]
+    }
+  }
+
+  set taken {}
+  set movers {}
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [leaf_buffers $block]] {
+    set box [$inst getBBox]
+    set span [rail_span $columns [$box xMin] [$box yMin] [$box getDX]]
+    if {[dict exists $taken $span]} {
+      lappend movers $inst
+    } else {
+      dict set taken $span [$inst getName]
+    }
+  }
+
+  set reach_x [ord::microns_to_dbu 6.0]
+  set row_ys [lsort -integer [dict keys $rows]]
+  foreach inst $movers {
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set width [$box getDX]
+    set index [lsearch -exact $row_ys [$box yMin]]
+    set best {}
+    for {set row [expr {max(0, $index - 4)}]} {$row <= min([llength $row_ys] - 1, $index + 4)} {incr row} {
+      set y [lindex $row_ys $row]
+      lassign [dict get $rows $y] row_x0 row_x1 orient
+      set dy [expr {abs($y - [$box yMin])}]
+      for {set x [expr {$row_x0 + (max($row_x0, $x0 - $reach_x) - $row_x0) / $site_width * $site_width}]} \
+          {$x + $width <= min($row_x1, $x0 + $reach_x + $width)} {incr x $site_width} {
+        set cost [expr {abs($x - $x0) + $dy}]
+        if {[llength $best] && $cost >= [lindex $best 0]} continue
+        if {[dict exists $taken [rail_span $columns $x $y $width]]} continue
+        set free 1
+        foreach interval [dict get $used $y] {
+          if {$x < [lindex $interval 1] && $x + $width > [lindex $interval 0]} {
+            set free 0
+            break
+          }
+        }
+        if {$free} { set best [list $cost $x $y $orient] }
+      }
+    }
+    if {![llength $best]} { error "no free site for leaf buffer [$inst getName] in a span of its own" }
+    lassign $best cost x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    dict lappend used $y [list $x [expr {$x + $width}]]
+    dict set taken [rail_span $columns $x $y $width] [$inst getName]
+    puts [format "leaf buffer %s moved %.3f um" [$inst getName] [ord::dbu_to_microns $cost]]
+  }
+  foreach inst [leaf_buffers $block] { $inst setPlacementStatus FIRM }
+  return [llength $movers]
+}

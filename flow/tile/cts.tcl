@@ -47,27 +47,32 @@ report_cts -out_file $report_dir/cts.rpt
 
 # TREE DEPTH
 
-# Every register hangs behind the one clock gate at the same number of
-# buffers, so that gated and port registers see the same insertion. Spare
-# flops sit on the ungated clock ahead of the gate, and are counted apart.
+# Every register hangs behind the tile's clock gate. The registers that hold
+# for a whole segment sit one gate deeper, behind their own gates, and the
+# tree balances them against the rest. Spare flops hang directly behind the
+# tile's gate, with the registers that a patch would join.
 set depths {}
 set spare_depths {}
+set outer_gates {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm CLK] getNet]
   set cells 0
   set gates 0
+  set outer ""
   while {[llength [$net getBTerms]] == 0} {
     set driver [[$net getFirstOutput] getInst]
     set master [[$driver getMaster] getName]
     if {[string match ICG* $master]} {
       incr gates
+      set outer [$driver getName]
       set net [[$driver findITerm CLK] getNet]
     } else {
       set net [[$driver findITerm A] getNet]
     }
     incr cells
   }
+  dict incr outer_gates $outer
   if {[string match spare_* [$inst getName]]} {
     dict incr spare_depths "$gates gate, $cells cells"
   } else {
@@ -76,9 +81,34 @@ foreach inst [$block getInsts] {
 }
 dict for {depth count} $depths { puts "clock path of $depth: $count registers" }
 dict for {depth count} $spare_depths { puts "clock path of $depth: $count spare flops" }
-if {[dict size $depths] != 1 || ![string match "1 gate*" [lindex [dict keys $depths] 0]]} {
-  error "registers sit at unequal depths in the clock tree"
+dict for {gate count} $outer_gates { puts "outermost clock gate [expr {$gate eq "" ? "none" : $gate}]: $count flops" }
+if {[dict size $outer_gates] != 1 || [lindex [dict keys $outer_gates] 0] eq ""} {
+  error "flops sit outside the tile's clock gate"
 }
+foreach depth [dict keys $depths] {
+  if {![regexp {^[12] gate} $depth]} {
+    error "registers sit at an unexpected depth: $depth"
+  }
+}
+if {[dict size $spare_depths] == 0} {
+  error "no spare flop in the clock tree"
+}
+foreach depth [dict keys $spare_depths] {
+  if {![string match "1 gate*" $depth]} {
+    error "spare flops sit elsewhere than directly behind the tile's clock gate: $depth"
+  }
+}
+
+# CLOCK LEAF BUFFERS APART
+
+# Two leaf buffers side by side in one rail span gave the 1,250 MHz tile of
+# release 1.3 its worst static drop, so no two may share a row between two
+# M5 straps. The tree is legalized first, so that the buffers are moved from
+# their legal sites. Both grades run this step.
+detailed_placement
+puts "leaf buffers moved: [spread_leaf_buffers $block]"
+detailed_placement
+check_leaf_spans $block
 
 # PORT BUDGETS FROM THE TREE
 
@@ -98,6 +128,7 @@ repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
+check_leaf_spans $block
 
 # REPORTS
 

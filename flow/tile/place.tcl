@@ -20,11 +20,26 @@ global_placement -density $place_density -random_seed $place_seed
 
 # SPARE CELLS
 
-# Spare flops hang on the ungated clock and join the chains below.
+# Spare flops hang behind the tile's clock gate, the one gate on the clock
+# pin's net, with the registers that a patch would join. On the ungated
+# clock they had a branch of their own, which widened the tile's clock
+# spread. They join the chains below.
 source flow/spares.tcl
-set spare_scopes [list [list c "" {} $spare_recipe $spare_rows $spare_seed_groups $spare_cover {}]]
+set tile_gates {}
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+    lappend tile_gates [$iterm getInst]
+  }
+}
+if {[llength $tile_gates] != 1} {
+  error "the clock pin reaches [llength $tile_gates] clock gates, not one"
+}
+set gated_clock [[[lindex $tile_gates 0] findITerm GCLK] getNet]
+puts "spare flops on [$gated_clock getName], from [[lindex $tile_gates 0] getName]"
+
+set spare_scopes [list [list c "" {} $spare_recipe $spare_rows $spare_seed_groups $spare_cover {} $spare_share]]
 set scan_enable [[$block findBTerm scan_en] getNet]
-spare_place $block $spare_scopes {} $scan_enable [[$block findBTerm clk] getNet]
+spare_place $block $spare_scopes {} $scan_enable $gated_clock
 
 # SCAN CHAINS
 

@@ -1,10 +1,13 @@
 set design dds_tile
 
 # The speed grade picks the build folder, the functional constraints and a
-# settings file of its own, read last.
+# settings file of its own, read last. A BUILD given to make on its command
+# line reaches the layout through the environment.
 set grade ""
 if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} { set grade _$::env(GRADE) }
-set build_dir build/dds_tile$grade
+set build_root build
+if {[info exists ::env(BUILD)] && $::env(BUILD) ne ""} { set build_root $::env(BUILD) }
+set build_dir $build_root/dds_tile$grade
 set netlist $build_dir/synth/dds_tile.v
 set sdc constraints/dds_tile$grade.func.sdc
 set threads 8
@@ -63,12 +66,16 @@ set place_seed 1
 
 # SPARE CELLS
 
-# About 2% of the logic cells, in clusters of twelve gates and flops with
-# their tie cells, two each of inverters, buffers, NAND2 and NOR2. The seeds are the base arithmetic and three bands of each lane
-# column, and more clusters go where a logic cell is left over 16 um from
-# one, so that every logic cell has each kind within the 20 um reach.
+# Clusters of twelve gates and flops with their tie cells, two each of
+# inverters, buffers, NAND2 and NOR2. The seeds are the base arithmetic and
+# three bands of each lane column, and more clusters go where a logic cell
+# is left over 16 um from one, so that every logic cell has each kind within
+# the 20 um reach. The cover alone gave 1.5% of the logic cells, so clusters
+# are then added at the logic cell farthest from any cluster until the
+# spare gates and flops reach 2% of the logic cells at placement.
 set spare_reach 20
 set spare_cover 16
+set spare_share 2.0                     ;# percent of the logic cells
 set spare_recipe {
   INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2
   AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 1
