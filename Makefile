@@ -567,12 +567,13 @@ function-bc-pipe-fault:
 ci-flow: place-tile early-tile early-top
 
 CI_STEPS := model-test function-tile function-top function-bc-pipe function-bc-pipe-fault ramp-counters \
-  ramp-counters-fault ci-flow equiv-place-tile check-floorplan-tile check-floorplan-top check-floorplan-fault \
+  ramp-counters-fault ci-flow equiv-place-tile check-gate-test-pins check-gate-test-pins-fault check-floorplan-tile \
+  check-floorplan-top check-floorplan-fault \
   check-bump-sources bump-sources-fault check-grade-benches check-grade-benches-fault reset-order reset-order-fault \
-  function-tile@1250 function-top@1250 ci-flow@1250 equiv-place-tile@1250 check-floorplan-tile@1250 \
-  check-floorplan-top@1250 check-bump-sources@1250 ci-spares function-revision function-revision-fault \
-  function-revision-plusarg-fault function-error-mute-fault function-error-mute-fault@1250 function-stale-fault \
-  function-stale-fault@1250
+  function-tile@1250 function-top@1250 ci-flow@1250 equiv-place-tile@1250 check-gate-test-pins@1250 \
+  check-floorplan-tile@1250 check-floorplan-top@1250 check-bump-sources@1250 ci-spares function-revision \
+  function-revision-fault function-revision-plusarg-fault function-error-mute-fault function-error-mute-fault@1250 \
+  function-stale-fault function-stale-fault@1250
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
