@@ -20,20 +20,106 @@ file mkdir $report_dir
 source flow/top/trunk.tcl
 detailed_placement
 
+# GATE LEAVES
+
+# Behind a clock gate whose registers lie within gate_leaf_span along the
+# strip (each stage B bank, stage A, each FIFO entry of the command
+# interface), the registers are cut into clusters of at most
+# tree_cluster_size, halving along the longer side of their box, and each
+# cluster gets one leaf buffer at its centre, inside the bank's fence for a
+# bank. Built by the tree builder, these clusters held about ten registers.
+# The gate's cell is sized up to drive its leaves, whose inputs gave the
+# smallest cell a slew of 100 ps. Such a gate then sits on its tap's or the
+# centre's tree like a register, and the tree builder counts the time behind
+# it when it balances. Left to trees of their own, the banks' gated registers
+# came 40 ps early at FF against their neighbours, and the shift paths
+# between them took 2,500 hold buffers. The staging words and the profile
+# bank's entries spread over 300 um of the strip, so their gates keep trees
+# of their own on the centre's gate branch, which are padded apart below.
+proc leaf_clusters {sinks size} {
+  if {[llength $sinks] <= $size} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set parts [expr {([llength $sinks] + $size - 1) / $size}]
+  set cut [expr {[llength $sinks] * ($parts / 2) / $parts}]
+  return [concat [leaf_clusters [lrange $sinks 0 [expr {$cut - 1}]] $size] \
+    [leaf_clusters [lrange $sinks $cut end] $size]]
+}
+
+set gate_leaves 0
+set leaf_gates 0
+set ungated_net [$block findNet clknet_ungated]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
+  if {$span > $gate_leaf_span} {
+    lappend tree_nets [$gated_net getName]
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster $gate_leaf_driver]
+  set region NULL
+  if {[regexp {^u_bc_pipe\.u_stage_b_(\d+)\.} [$inst getName] -> bank]} {
+    set region [$block findRegion bank_$bank]
+  } else {
+    set clock_iterm [$inst findITerm CLK]
+    $clock_iterm disconnect
+    $clock_iterm connect $ungated_net
+  }
+  set cluster_index 0
+  foreach members [leaf_clusters $sinks $tree_cluster_size] {
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre_x [ord::dbu_to_microns [expr {$sum_x / [llength $members]}]]
+    set centre_y [ord::dbu_to_microns [expr {$sum_y / [llength $members]}]]
+    set name gate_${leaf_gates}_$cluster_index
+    set leaf_net [trunk_buffer $block $name $gate_leaf_cell $centre_x $centre_y $gated_net]
+    if {$region ne "NULL"} {
+      $region addInst [$block findInst clkbuf_$name]
+    }
+    foreach member $members {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    incr cluster_index
+    incr gate_leaves
+  }
+  incr leaf_gates
+}
+global_connect
+detailed_placement
+puts "gate leaves: $gate_leaves leaf buffers behind $leaf_gates clock gates"
+
 # CLOCK TREES
 
 # Below each tap the tree balances the bank registers against the tile
 # registers, which arrive later than the tile's clock pin by the insertion
-# that the tile's view gives. The profile bank's gated clocks and reg_clk get
-# trees of their own. The trees are estimated on M5 (19 ohm/um), where their
-# trunks are routed, and not with the platform's 51 ohm/um for clock wires.
-# Only their roots get double spacing: the nine trees of the centre overlap,
-# and with spacing on half their levels they overflowed its horizontal tracks.
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-  }
-}
+# that the tile's view gives. The centre's gated clocks and reg_clk get
+# trees of their own. The trees are estimated on M5 (19 ohm/um), where
+# their trunks are routed, and not with the platform's 51 ohm/um for clock
+# wires. Only their roots get double spacing: the nine trees of the centre
+# overlap, and with spacing on half their levels they overflowed its
+# horizontal tracks.
 lappend tree_nets [[[$block findBTerm reg_clk] getNet] getName]
 
 set_wire_rc -clock -layer M5
@@ -102,20 +188,46 @@ proc branch_loads {block branch} {
 
 set branch_pins {}
 set bank_pins {}
+set bank_gate_pins {}
 set sample 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set pin [get_pins [$inst getName]/CLK]
-  if {[string match u_bc_pipe.u_stage_b_* [$inst getName]]} {
-    if {[incr sample] % 4 == 0} { lappend bank_pins $pin }
-  } else {
-    set branch [branch_of $inst]
-    if {$branch ne ""} { dict lappend branch_pins $branch $pin }
+  set branch [branch_of $inst]
+  if {[regexp {^u_bc_pipe\.u_stage_b_(\d+)\.} [$inst getName] -> bank]} {
+    if {$branch ne ""} {
+      dict lappend bank_gate_pins $branch $pin
+    } elseif {[incr sample] % 4 == 0} {
+      lappend bank_pins $pin
+    }
+  } elseif {$branch ne ""} {
+    dict lappend branch_pins $branch $pin
   }
 }
 
+# A bank's gated registers should land with the bank's others. Where they
+# come late by more than half a balance step, the gate's clock pin moves up
+# the tap's tree one buffer at a time. Where they come early, the gate is
+# padded below like the centre's gates.
 estimate_parasitics -placement
 set target [mean_arrival $bank_pins]
+dict for {gate pins} $bank_gate_pins {
+  set clock_iterm [[$block findInst $gate] findITerm CLK]
+  set moves 0
+  set mean [mean_arrival $pins]
+  while {$mean - $target > $balance_step / 2} {
+    set driver [[$clock_iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || [string match clkbuf_tap_* [[$driver getInst] getName]]} break
+    set upper_net [[[$driver getInst] findITerm A] getNet]
+    $clock_iterm disconnect
+    $clock_iterm connect $upper_net
+    incr moves
+    estimate_parasitics -placement
+    set mean [mean_arrival $pins]
+  }
+  dict set branch_pins $gate $pins
+  puts [format "bank gate %s: moved up %d buffers, mean arrival %.1f ps against %.1f ps" $gate $moves $mean $target]
+}
 set delay_buffers {}
 dict for {branch pins} $branch_pins {
   set driver [expr {$branch eq "ungated" ? "clkbuf_ungated" : $branch}]
@@ -160,7 +272,11 @@ estimate_parasitics -placement
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $report_dir/setup_tree.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > $report_dir/hold_tree.rpt
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+# The setup repair changes the cells of failing paths alone. Sizing every
+# cell together removed about a thousand buffers, most of them the hold
+# buffers of the stage before, which the hold repair then put back twice
+# over.
+repair_timing -setup -setup_margin $setup_margin -few_cells
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -75,22 +75,38 @@ if {$taps_changed || $setup < $eco_setup_margin || $hold < $eco_hold_margin || [
 # WALLED PINS
 
 # A pin that the router cannot reach ends as a spacing violation beside the
-# cell that walls it in, and the report names that cell. The cells named get
-# two sites of room on each side, detailed placement moves them and their
-# neighbours, and the touched nets are routed again. Two tries at most.
-proc drc_cells {report} {
+# cell that walls it in. The report names that cell, or only the nets, and
+# then the cells under the marker are taken. They get two sites of room on
+# each side, detailed placement moves them and their neighbours, and the
+# touched nets are routed again. Two tries at most.
+proc drc_cells {block report} {
   set names {}
   if {![file exists $report]} { return $names }
   set handle [open $report]
-  foreach {match name} [regexp -all -inline {inst:(\S+)} [read $handle]] {
+  set text [read $handle]
+  close $handle
+  foreach {match name} [regexp -all -inline {inst:(\S+)} $text] {
     lappend names $name
   }
-  close $handle
+  set reach [ord::microns_to_dbu 0.3]
+  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+    set left [expr {[ord::microns_to_dbu $x0] - $reach}]
+    set bottom [expr {[ord::microns_to_dbu $y0] - $reach}]
+    set right [expr {[ord::microns_to_dbu $x1] + $reach}]
+    set top [expr {[ord::microns_to_dbu $y1] + $reach}]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} continue
+      set box [$inst getBBox]
+      if {[$box xMax] >= $left && [$box xMin] <= $right && [$box yMax] >= $bottom && [$box yMin] <= $top} {
+        lappend names [$inst getName]
+      }
+    }
+  }
   return [lsort -unique $names]
 }
 
-for {set try 1} {$try <= 2 && [llength [drc_cells $report_dir/drc.rpt]]} {incr try} {
-  set names [drc_cells $report_dir/drc.rpt]
+for {set try 1} {$try <= 2 && [llength [drc_cells $block $report_dir/drc.rpt]]} {incr try} {
+  set names [drc_cells $block $report_dir/drc.rpt]
   puts "walled pins, try $try: moving [join $names]"
   remove_fillers
   global_route -start_incremental

@@ -49,8 +49,20 @@ puts "scan flops: [scan_swap $block $scan_enable]"
 # PORT BUFFERS
 
 # Every port that switches gets a buffer. The scan and test enables are
-# held by case analysis, which the port buffering passes over.
+# held by case analysis, which the port buffering passes over. The sample
+# outputs get a delay cell, because their budget's minimum of 0 counts from
+# the mean arrival of the top's registers, which at FF lies about 45 ps after
+# the tile registers that launch them. A buffer there took three hold
+# buffers a bit, 1 mW in all, and the samples have over 400 ps of setup.
+# Timing repair would size the delay cell back to a buffer, so it is kept.
 buffer_ports -buffer_cell $port_buffer
+foreach bterm [$block getBTerms] {
+  if {[string match {sample\[*} [$bterm getName]]} {
+    set buffer [[[$bterm getNet] getFirstOutput] getInst]
+    $buffer swapMaster [[ord::get_db] findMaster $sample_port_buffer]
+    $buffer setDoNotTouch 1
+  }
+}
 foreach port {scan_en test_mode} {
   insert_buffer -buffer_cell $port_buffer -net [[$block findBTerm $port] getNet] \
     -buffer_name ${port}_buffer -net_name ${port}_buffered

@@ -101,19 +101,21 @@ for {set chain 0} {$chain < $core_scan_chains} {incr chain} {
 lappend chains 72 $register_flops
 
 # Within a chain the flops go branch by branch of the clock tree to come (a
-# tap's banks, each clock gate of the profile bank, the rest of the centre),
-# so that most shift paths join flops behind one leaf. A hop between branches
-# needs hold buffers for the skew and derate of the branches that it joins.
-proc clock_branch {name} {
+# tap's banks, each clock gate, the rest of the centre), so that most shift
+# paths join flops behind one leaf. A hop between branches needs hold buffers
+# for the skew and derate of the branches that it joins.
+proc clock_branch {inst} {
   global tiles_per_tap
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return "gate [[$driver getInst] getName]"
+  }
+  set name [$inst getName]
   if {[regexp {u_stage_b_(\d+)\.} $name -> tile]} {
     return "tap [expr {$tile / $tiles_per_tap}]"
   }
   if {[string match spare_* $name]} {
-    return "tap [spare_tap [[ord::get_db_block] findInst $name]]"
-  }
-  if {[regexp {g_entry\\?\[(\d+)\\?\]\.stored} $name -> entry]} {
-    return "gate $entry"
+    return "tap [spare_tap $inst]"
   }
   return centre
 }
@@ -122,7 +124,7 @@ set port_strip [$block findRegion port_strip]
 foreach {port members} $chains {
   set groups {}
   foreach inst $members {
-    dict lappend groups [clock_branch [$inst getName]] $inst
+    dict lappend groups [clock_branch $inst] $inst
   }
   set group_order [lsort -real -index 1 [lmap {branch insts} $groups {
     list $branch [expr {[tcl::mathop::+ {*}[lmap inst $insts { lindex [$inst getLocation] 0 }]] / [llength $insts]}]

@@ -34,7 +34,11 @@ report_corners $report_dir/slack_global_before.rpt
 clear_route_markers $block
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+# The setup repair changes the cells of failing paths alone. Sizing every
+# cell together removed about a thousand buffers, most of them the hold
+# buffers of the stage before, which the hold repair then put back twice
+# over.
+repair_timing -setup -setup_margin $setup_margin -few_cells
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt

@@ -103,6 +103,7 @@ set supply_pin_layer M9
 
 set slvt_share_limit 28.0
 set port_buffer BUFx2_ASAP7_75t_L
+set sample_port_buffer HB3xp67_ASAP7_75t_L
 set core_scan_chains 8
 set scan_band_height 2.7
 set place_density 0.35                  ;# the strip away from the centre is nearly empty
@@ -158,6 +159,13 @@ set tap_cells {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_A
 set tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set tree_max_slew 45
 set tree_max_skew 20
+# Leaf clusters as in the tile, up to 32 registers a buffer. Behind a gate
+# whose registers lie within 60 um along the strip, the leaves are built by
+# the flow.
+set tree_cluster_size 32
+set gate_leaf_cell BUFx12_ASAP7_75t_L
+set gate_leaf_span 60
+set gate_leaf_driver ICGx4_ASAP7_75t_L
 set balance_cell BUFx4_ASAP7_75t_L
 set balance_step 15                     ;# ps, one balance buffer at SS
 set setup_margin 15
