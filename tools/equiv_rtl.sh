@@ -1,12 +1,16 @@
 #!/usr/bin/env bash
 set -euo pipefail
-usage="usage: $0 [--clock NAME]... [--blackbox MODULE]... TOP FOLDER SIDE SIDE"
+usage="usage: $0 [--clock NAME]... [--blackbox MODULE]... [--constant NAME=0|1]... [--gates-as-enables] TOP FOLDER SIDE SIDE"
 clocks=()
 boxes=()
+constants=()
+gates_as_enables=0
 while [ $# -gt 0 ]; do
   case $1 in
     --clock) clocks+=("$2"); shift 2 ;;
     --blackbox) boxes+=("$2"); shift 2 ;;
+    --constant) constants+=("$2"); shift 2 ;;
+    --gates-as-enables) gates_as_enables=1; shift ;;
     --*) echo "$usage" >&2; exit 2 ;;
     *) break ;;
   esac
@@ -102,6 +106,11 @@ report_json: report.json
 log_file: eqcheck.log
 JOB
     [ ${#clocks[@]} -eq 1 ] || echo "control_rule: off" >> "$job/job.yaml"
+    [ $gates_as_enables -eq 0 ] || echo "clock_gates: as_enables" >> "$job/job.yaml"
+    if [ ${#constants[@]} -gt 0 ]; then
+      constant_map=$(printf "%s, " "${constants[@]}" | sed 's/=/: /g')
+      echo "constants: {${constant_map%, }}" >> "$job/job.yaml"
+    fi
 
     exit_code=0
     (cd "$job" && eqcheck --config job.yaml > eqcheck.out 2>&1) || exit_code=$?

@@ -37,9 +37,13 @@ SIMULATE_FILES = $(SIMULATE) -nospecify --timescale 1ns/1ps --threads 1 --build-
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 EQUIVALENCE = eqcheck --config
 
-# Two versions of the top's RTL: each one's netlist against both RTLs,
-# on both clocks, tiles compared at their pins.
-PROVE_RTL_EQUIVALENCE_TOP = THREADS=$(THREADS) tools/equiv_rtl.sh --clock clk --clock reg_clk --blackbox dds_tile
+# Two versions of a level's RTL: each one's netlist against both RTLs,
+# with every clock gate read as the enable of its registers. The top is
+# taken on both clocks with scan_en at 0 and the tiles compared at their
+# pins.
+PROVE_RTL_EQUIVALENCE_TILE = THREADS=$(THREADS) tools/equiv_rtl.sh --clock clk --gates-as-enables
+PROVE_RTL_EQUIVALENCE_TOP = THREADS=$(THREADS) tools/equiv_rtl.sh --clock clk --clock reg_clk --blackbox dds_tile \
+  --constant scan_en=0 --gates-as-enables
 
 TOOL_VERSIONS = $(SYNTH_VERSION) $(PNR_VERSION)
 
