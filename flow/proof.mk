@@ -1,70 +1,201 @@
-# RELEASE 1.3 AGAINST RELEASE 1.2.1
+# RELEASE 1.4 AGAINST RELEASE 1.3
 
-# The reference is release 1.2.1's top: release 1.2's RTL with ECO 1's patch,
-# both read from the history. Its REVISION is then set to release 1.3's value,
-# so that the two tops must be equal in every other bit. The ramp controller
-# differs between them, so the proof is made on the whole top, with the tiles
-# compared at their pins.
-PROOF13 := $(BUILD)/proof13
-PROOF13_BASE := cd0628f
-PROOF13_ECO := 022bd77
+# Each level's RTL is proved against release 1.3's, read from the history,
+# at the netlists of both grades. Every clock gate is read as the enable
+# of its registers. The one intended difference, BASE_REVISION, is written
+# into the top's reference.
+PROOF14_BASE := 656eb33
+PROOF14 := $(BUILD)/proof14$(SUFFIX)
+PROOF14_TILE := $(PROOF14)/tile
+PROOF14_TOP := $(PROOF14)/top
+PROOF14_BC_PIPE := $(BUILD)/proof14/bc_pipe
+PROOF14_CMD_IF := $(BUILD)/proof14/cmd_if
 
-.PHONY: equiv-rtl-base equiv-rtl-base-fault
+.PHONY: equiv-rtl-base equiv-rtl-base-fault equiv-rtl-grade equiv-rtl-tile equiv-rtl-top equiv-rtl-tile-fault \
+  equiv-rtl-bc-pipe equiv-rtl-bc-pipe-fault equiv-rtl-cmd-if equiv-rtl-cmd-if-fault
 
-# REFERENCE SOURCES
+# The proofs of the broadcast pipeline and the command interface hold for
+# both grades, because they are made on the RTL.
+equiv-rtl-base:
+	$(MAKE) --no-print-directory GRADE= equiv-rtl-grade
+	$(MAKE) --no-print-directory GRADE=1250 equiv-rtl-grade
+	$(MAKE) --no-print-directory equiv-rtl-bc-pipe equiv-rtl-cmd-if
 
-# The revision must change in exactly two lines of reg_if.sv, METAL from
-# 0x01 to 0x00 and BASE_REVISION from 0x01 to 0x02, or the target stops.
-$(PROOF13)/reference/files.f: FORCE
+equiv-rtl-grade: equiv-rtl-tile equiv-rtl-top
+
+equiv-rtl-base-fault:
+	$(MAKE) --no-print-directory GRADE= equiv-rtl-tile-fault
+	$(MAKE) --no-print-directory GRADE=1250 equiv-rtl-tile-fault
+	$(MAKE) --no-print-directory equiv-rtl-bc-pipe-fault equiv-rtl-cmd-if-fault
+
+# TILE SOURCES
+
+# Release 1.3's tile has no amplitude stage module.
+PROOF14_TILE_RTL := $(filter-out rtl/amplitude_stage.sv,$(TILE_RTL))
+
+$(PROOF14_TILE)/reference/files.f: FORCE
 	rm -rf $(@D) && mkdir -p $(@D)/rtl
-	for f in $(TOP_RTL); do git show $(PROOF13_BASE):$$f > $(@D)/$$f || exit 1; done
-	git show $(PROOF13_ECO):eco/eco1/rtl.patch > $(@D)/rtl.patch
-	patch -s -p1 -d $(@D) < $(@D)/rtl.patch
-	sed -e "s/^\(  parameter logic \[7:0\] METAL = \)8'h01 /\18'h00 /" \
-	  -e "s/^\(  localparam logic \[7:0\]  BASE_REVISION = \)8'h01;/\18'h02;/" \
+	for f in $(PROOF14_TILE_RTL); do git show $(PROOF14_BASE):$$f > $(@D)/$$f || exit 1; done
+	printf '%s\n' $(addprefix $(@D)/,$(PROOF14_TILE_RTL)) > $@
+
+$(PROOF14_TILE)/release/files.f: FORCE
+	rm -rf $(@D) && mkdir -p $(@D)
+	printf '%s\n' $(TILE_RTL) > $@
+
+$(PROOF14_TILE)/fault/files.f: tests/cases/equiv_tile_rate_bit_47.patch FORCE
+	rm -rf $(@D) && mkdir -p $(@D)/rtl
+	cp $(TILE_RTL) $(@D)/rtl/
+	patch -s -p1 -d $(@D) < $<
+	! cmp -s rtl/dds_tile.sv $(@D)/rtl/dds_tile.sv
+	printf '%s\n' $(addprefix $(@D)/,$(TILE_RTL)) > $@
+
+# TOP SOURCES
+
+# The reference is release 1.3's top with release 1.4's broadcast pipeline
+# and command interface, which are proved against release 1.3's on their
+# own below. The pipeline's bank registers follow a carried flag and pair
+# with 1.3's only under an invariant, which the equivalence tool cannot
+# take. The interface's FIFO entries are renamed, and the tool found no
+# partner for them in the release netlist.
+PROOF14_OWN_RTL := rtl/cmd_if.sv rtl/bc_stage.sv rtl/bc_pipe.sv
+
+# The interface's new scan_en input has no default, so the reference top
+# drives it from scan_en in exactly one added line. BASE_REVISION must
+# change from 0x02 to 0x03 in exactly one line of reg_if.sv. Any other
+# count stops the target.
+$(PROOF14_TOP)/reference/files.f: FORCE
+	rm -rf $(@D) && mkdir -p $(@D)/rtl
+	for f in $(filter-out $(PROOF14_OWN_RTL),$(TOP_RTL)); do \
+	  git show $(PROOF14_BASE):$$f > $(@D)/$$f || exit 1; \
+	done
+	cp $(PROOF14_OWN_RTL) $(@D)/rtl/
+	sed -e 's/^\(    \.cmd_valid         (cmd_valid),\)$$/    .scan_en           (scan_en),\n\1/' \
+	  $(@D)/rtl/dds_top.sv > $(@D)/dds_top.sv
+	diff $(@D)/rtl/dds_top.sv $(@D)/dds_top.sv > $(@D)/scan_en.diff; test $$? -eq 1
+	test $$(grep -c '^[<>]' $(@D)/scan_en.diff) -eq 1
+	grep -q '^>     \.scan_en           (scan_en),$$' $(@D)/scan_en.diff
+	mv $(@D)/dds_top.sv $(@D)/rtl/dds_top.sv
+	sed -e "s/^\(  localparam logic \[7:0\]  BASE_REVISION = \)8'h02;/\18'h03;/" \
 	  $(@D)/rtl/reg_if.sv > $(@D)/reg_if.sv
 	diff $(@D)/rtl/reg_if.sv $(@D)/reg_if.sv > $(@D)/revision.diff; test $$? -eq 1
-	test $$(grep -c '^<' $(@D)/revision.diff) -eq 2
-	test $$(grep -c '^>' $(@D)/revision.diff) -eq 2
-	grep -q "^>   parameter logic \[7:0\] METAL = 8'h00 " $(@D)/revision.diff
-	grep -q "^>   localparam logic \[7:0\]  BASE_REVISION = 8'h02;" $(@D)/revision.diff
+	test $$(grep -c '^<' $(@D)/revision.diff) -eq 1
+	test $$(grep -c '^>' $(@D)/revision.diff) -eq 1
+	grep -q "^>   localparam logic \[7:0\]  BASE_REVISION = 8'h03;" $(@D)/revision.diff
 	mv $(@D)/reg_if.sv $(@D)/rtl/reg_if.sv
 	printf '%s\n' $(addprefix $(@D)/,$(TOP_RTL)) > $@
 
-# RELEASE 1.3 SOURCES
-
-$(PROOF13)/release/files.f: FORCE
+$(PROOF14_TOP)/release/files.f: FORCE
 	rm -rf $(@D) && mkdir -p $(@D)
 	printf '%s\n' $(TOP_RTL) > $@
 
 # SYNTHESIS
 
-# Each side is synthesized as the top is, and its netlist is proved against
-# both sides' RTL.
-$(PROOF13)/%/dds_top.v: $(PROOF13)/%/files.f
+# Each side is synthesized as its level is, and its netlist is proved
+# against both sides' RTL.
+$(PROOF14_TILE)/%/dds_tile.v: $(PROOF14_TILE)/%/files.f
+	$(SYNTHESIZE) dds_tile $(@D) $(TILE_SDC) $< > $(@D)/synth.log 2>&1
+
+$(PROOF14_TOP)/%/dds_top.v: $(PROOF14_TOP)/%/files.f
 	$(SYNTHESIZE) dds_top $(@D) $(TOP_SDC) $< dds_tile > $(@D)/synth.log 2>&1
 
-# PROOF
+# LEVELS
 
-equiv-rtl-base: $(PROOF13)/reference/dds_top.v $(PROOF13)/release/dds_top.v
-	$(PROVE_RTL_EQUIVALENCE_TOP) dds_top $(PROOF13)/proof $(PROOF13)/reference $(PROOF13)/release
+equiv-rtl-tile: $(PROOF14_TILE)/reference/dds_tile.v $(PROOF14_TILE)/release/dds_tile.v
+	$(PROVE_RTL_EQUIVALENCE_TILE) dds_tile $(PROOF14_TILE)/proof $(PROOF14_TILE)/reference $(PROOF14_TILE)/release \
+	  | tee $(PROOF14_TILE)/proof.log
 
-# FAULT
+equiv-rtl-top: $(PROOF14_TOP)/reference/dds_top.v $(PROOF14_TOP)/release/dds_top.v
+	$(PROVE_RTL_EQUIVALENCE_TOP) dds_top $(PROOF14_TOP)/proof $(PROOF14_TOP)/reference $(PROOF14_TOP)/release \
+	  | tee $(PROOF14_TOP)/proof.log
 
-# A copy of release 1.3's RTL whose error mute takes BSN_ERROR alone. Both
-# netlists must still match their own RTL, and each must differ from the
-# other side's RTL at the mute of the tiles.
-$(PROOF13)/fault/files.f: tests/cases/equiv_rtl_base_fault.patch FORCE
-	rm -rf $(@D) && mkdir -p $(@D)/rtl
-	cp $(TOP_RTL) $(@D)/rtl/
-	patch -s -p1 -d $(@D) < $<
-	! cmp -s rtl/reg_if.sv $(@D)/rtl/reg_if.sv
-	printf '%s\n' $(addprefix $(@D)/,$(TOP_RTL)) > $@
+# A tile whose rate gate leaves bit 47 out of its compare. Both netlists
+# must still match their own RTL, and each must differ from the other
+# side's RTL at the samples.
+equiv-rtl-tile-fault: $(PROOF14_TILE)/reference/dds_tile.v $(PROOF14_TILE)/fault/dds_tile.v
+	! $(PROVE_RTL_EQUIVALENCE_TILE) dds_tile $(PROOF14_TILE)/fault/proof $(PROOF14_TILE)/reference \
+	  $(PROOF14_TILE)/fault | tee $(PROOF14_TILE)/fault/proof.log
+	grep -q '^reference netlist against reference RTL: equivalent$$' $(PROOF14_TILE)/fault/proof.log
+	grep -q '^fault netlist against fault RTL: equivalent$$' $(PROOF14_TILE)/fault/proof.log
+	grep '^reference netlist against fault RTL: not equivalent at sample\[[0-9]*\]$$' $(PROOF14_TILE)/fault/proof.log
+	grep '^fault netlist against reference RTL: not equivalent at sample\[[0-9]*\]$$' $(PROOF14_TILE)/fault/proof.log
 
-equiv-rtl-base-fault: $(PROOF13)/reference/dds_top.v $(PROOF13)/fault/dds_top.v
-	! $(PROVE_RTL_EQUIVALENCE_TOP) dds_top $(PROOF13)/fault/proof $(PROOF13)/reference $(PROOF13)/fault \
-	  | tee $(PROOF13)/fault/proof.log
-	grep -q '^reference netlist against reference RTL: equivalent$$' $(PROOF13)/fault/proof.log
-	grep -q '^fault netlist against fault RTL: equivalent$$' $(PROOF13)/fault/proof.log
-	grep '^reference netlist against fault RTL: not equivalent at u_tile_[0-9]*\.bc_mute$$' $(PROOF13)/fault/proof.log
-	grep '^fault netlist against reference RTL: not equivalent at u_tile_[0-9]*\.bc_mute$$' $(PROOF13)/fault/proof.log
+# UNITS
+
+# Sequential proofs of release 1.4's unit against release 1.3's, side by
+# side in one miter, with the clock gate cell modelled as its latch and AND
+# gate so that the gated registers see the real clock. Release 1.3's module
+# is renamed, with a count of every name changed. Only a proof by
+# induction passes, and a failed or undecided run fails the target.
+PROOF14_GATE_MODEL := tests/cases/icg_cell_model.sv rtl/clock_gate.sv
+
+define proof14_run
+	cd $(1) && sby -f -d run $(2) > sby.log 2>&1 || { tail -20 sby.log; exit 1; }
+	grep -m 1 'successful proof by k-induction' $(1)/sby.log
+	grep -m 1 'DONE (PASS, rc=0)' $(1)/sby.log
+endef
+
+# Release 1.4's pipeline, with test_enable at 0, must give release 1.3's
+# outputs from the second edge after a reset edge on, from any start state
+# of either, and every bank must hold the trunk's rate and amplitude
+# whenever the carried flag is 0, from the first reset edge on.
+define proof14_bc_pipe_sources
+	rm -rf $(1) && mkdir -p $(1)
+	cp tests/cases/bc_pipe_proof.sby tests/cases/bc_pipe_miter.sv $(PROOF14_GATE_MODEL) $(1)/
+	git show $(PROOF14_BASE):rtl/bc_stage.sv | sed -e 's/^module bc_stage (/module release13_bc_stage (/' \
+	  > $(1)/release13_bc_stage.sv
+	git show $(PROOF14_BASE):rtl/bc_pipe.sv | sed -e 's/^module bc_pipe (/module release13_bc_pipe (/' \
+	  -e 's/^  bc_stage u_stage_/  release13_bc_stage u_stage_/' > $(1)/release13_bc_pipe.sv
+	test $$(grep -c '^module release13_bc_stage (' $(1)/release13_bc_stage.sv) -eq 1
+	test $$(grep -c '^module release13_bc_pipe (' $(1)/release13_bc_pipe.sv) -eq 1
+	test $$(grep -c '^  release13_bc_stage u_stage_' $(1)/release13_bc_pipe.sv) -eq 17
+endef
+
+equiv-rtl-bc-pipe:
+	$(call proof14_bc_pipe_sources,$(PROOF14_BC_PIPE)/pass)
+	cp rtl/bc_stage.sv rtl/bc_pipe.sv $(PROOF14_BC_PIPE)/pass/
+	$(call proof14_run,$(PROOF14_BC_PIPE)/pass,bc_pipe_proof.sby)
+
+# Stage B bank 9 opens its gate on stage A's compare in place of the
+# carried flag. Both the invariant and the outputs must fail at that bank.
+equiv-rtl-bc-pipe-fault: tests/cases/equiv_bank_9_early_change.patch
+	$(call proof14_bc_pipe_sources,$(PROOF14_BC_PIPE)/fault)
+	mkdir -p $(PROOF14_BC_PIPE)/fault/rtl
+	cp rtl/bc_stage.sv rtl/bc_pipe.sv $(PROOF14_BC_PIPE)/fault/rtl/
+	patch -s -p1 -d $(PROOF14_BC_PIPE)/fault < $<
+	! cmp -s rtl/bc_pipe.sv $(PROOF14_BC_PIPE)/fault/rtl/bc_pipe.sv
+	mv $(PROOF14_BC_PIPE)/fault/rtl/bc_stage.sv $(PROOF14_BC_PIPE)/fault/rtl/bc_pipe.sv $(PROOF14_BC_PIPE)/fault/
+	! (cd $(PROOF14_BC_PIPE)/fault && sby -f -d run bc_pipe_proof.sby > sby.log 2>&1)
+	grep -m 1 'DONE (FAIL, rc=2)' $(PROOF14_BC_PIPE)/fault/sby.log
+	grep -m 1 'Assert failed in bc_pipe_miter: g_bank\[9\]\.holds_trunk$$' $(PROOF14_BC_PIPE)/fault/sby.log
+	grep -m 1 'Assert failed in bc_pipe_miter: g_bank\[9\]\.outputs_equal$$' $(PROOF14_BC_PIPE)/fault/sby.log
+
+# Each register of release 1.4's interface, with scan_en at 0, pairs with
+# its release 1.3 register. From any state in which the pairs are equal
+# they must stay equal, and so must the outputs. Both modules read one
+# profile package, which must be release 1.3's.
+define proof14_cmd_if_sources
+	rm -rf $(1) && mkdir -p $(1)
+	git diff --quiet $(PROOF14_BASE) -- rtl/profile_pkg.sv
+	cp tests/cases/cmd_if_proof.sby tests/cases/cmd_if_miter.sv $(PROOF14_GATE_MODEL) rtl/profile_pkg.sv $(1)/
+	git show $(PROOF14_BASE):rtl/cmd_if.sv | sed -e 's/^module cmd_if (/module release13_cmd_if (/' \
+	  > $(1)/release13_cmd_if.sv
+	test $$(grep -c '^module release13_cmd_if (' $(1)/release13_cmd_if.sv) -eq 1
+endef
+
+equiv-rtl-cmd-if:
+	$(call proof14_cmd_if_sources,$(PROOF14_CMD_IF)/pass)
+	cp rtl/cmd_if.sv $(PROOF14_CMD_IF)/pass/
+	$(call proof14_run,$(PROOF14_CMD_IF)/pass,cmd_if_proof.sby)
+
+# The staging words' gates take the core reset, as in the review's case
+# of a reset term on a load-only gate, so a reset edge loads them.
+equiv-rtl-cmd-if-fault: tests/cases/equiv_cmd_if_staging_reset.patch
+	$(call proof14_cmd_if_sources,$(PROOF14_CMD_IF)/fault)
+	mkdir -p $(PROOF14_CMD_IF)/fault/rtl
+	cp rtl/cmd_if.sv $(PROOF14_CMD_IF)/fault/rtl/
+	patch -s -p1 -d $(PROOF14_CMD_IF)/fault < $<
+	! cmp -s rtl/cmd_if.sv $(PROOF14_CMD_IF)/fault/rtl/cmd_if.sv
+	mv $(PROOF14_CMD_IF)/fault/rtl/cmd_if.sv $(PROOF14_CMD_IF)/fault/
+	! (cd $(PROOF14_CMD_IF)/fault && sby -f -d run cmd_if_proof.sby > sby.log 2>&1)
+	grep -m 1 'DONE (FAIL, rc=2)' $(PROOF14_CMD_IF)/fault/sby.log
+	grep -m 1 'Assert failed in cmd_if_miter: staging_pairs$$' $(PROOF14_CMD_IF)/fault/sby.log
