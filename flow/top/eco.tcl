@@ -19,10 +19,20 @@ time_scan_enable_as_shift
 
 # EXTRACTED TIMING
 
+# The port budgets count from the register nearest the mean clock arrival,
+# and the SDC picks it when it is read. Read again on the extracted wires,
+# it picks the register that sign-off picks: the one picked on placement
+# estimates arrived 22 ps earlier at SS at 1,250 MHz, and sync_in, which
+# read +18 ps here, missed by 2 ps at sign-off. The SDC's loads are timed
+# wrongly until the parasitics are read once more after it.
 proc extract_and_read {report_dir design} {
-  global platform
+  global platform sdc
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $report_dir/$design.spef
+  read_spef -corner slow $report_dir/$design.spef
+  read_spef -corner fast $report_dir/$design.spef
+  read_constraints $sdc
+  time_scan_enable_as_shift
   read_spef -corner slow $report_dir/$design.spef
   read_spef -corner fast $report_dir/$design.spef
 }
