@@ -443,8 +443,18 @@ Clocks
   top, where a changed size starts the ECO round. The mean is kept because
   the port budgets are timed from the port registers' mean arrival. The
   trace and its figures are in run 027's record.
-- Inside the tile one ICG clocks every register, so every register sits at
-  one depth behind it.
+- Inside the tile one ICG, enabled by ``bc_enable`` or the tile reset,
+  clocks every register. From release 1.4 the registers that hold for a
+  whole segment sit one gate deeper, behind gates of their own (see Clock
+  gating), and the tile's tree balances them against the rest. The spare
+  flops hang directly behind the tile's gate.
+- At the top, the registers behind each stage B bank's gate, stage A's gate
+  and each command FIFO entry's gate are cut into clusters of at most 32,
+  each with one leaf buffer, and the gate (ICGx4) hangs on its tap's or the
+  centre's tree like a register, so that the tree builder balances the
+  gated registers with their neighbours. The staging words and profile
+  entries spread over 300 um of the strip, so their gates keep trees of
+  their own and are padded at their clock pins, as in release 1.3.
 - Skew between registers of any two tiles is at most 100 ps at every
   corner, measured flat.
 - ``reg_clk`` has a small local tree at ``reg_if``.
@@ -452,6 +462,90 @@ Clocks
   again on the extracted wires of the routed layout, to 10 ps at both
   corners. The estimates of global routing read some hold paths up to 10 ps
   better than the extraction does.
+
+Clock gating
+------------
+
+Release 1.4 puts the registers that hold for a whole segment behind clock
+gates, to lower the block's dynamic power. No register changes its cycle
+behaviour. Every gate is the ``clock_gate`` wrapper with ``scan_en`` at its
+test pin, except the tile's ``bc_enable`` gate, which takes ``scan_en`` or
+``test_mode`` as before.
+
+Each gate's enable is one of three kinds:
+
+- A register that release 1.3 loads in every cycle takes its change with the
+  domain's reset ORed in. The change is the compare of the register's own
+  input with its output (D != Q), so the register's next state is D in
+  every state and it pairs one to one with its release 1.3 register.
+- A register that loads only on its load enable and has no reset takes
+  exactly that load, with no reset term, so that it holds through a reset
+  as before.
+- A register with a synchronous reset takes its load ORed with the reset.
+
+============================== ======= ===================================================
+group                          flops   enable
+============================== ======= ===================================================
+tile: ``rate_in``, ``index_in``  52    ``bc_rate != rate_in``, ``tile_index != index_in``, reset
+tile: ``amplitude_in``           16    ``bc_amp != amplitude_in``, reset
+tile: ``rate_2``, ``index_2``,   99    compare of ``rate``, index and t*R with the three
+``index_rate``                         registers, reset
+tile: ``rate_3``                 48    ``rate_2 != rate_3``, reset
+tile: amplitude stages 2 to 8   112    each stage's input against its output, reset (the
+                                       first stage's input is the muted amplitude)
+top: stage A rate and amplitude  64    ``change``: stage A's input against its output
+top: stage B banks, rate and  1,024    ``trunk_change``, the registered ``change``, or the
+amplitude                              core reset
+top: command FIFO entries       204    the entry's write
+top: command staging words      198    the word's write
+============================== ======= ===================================================
+
+The tile's 327 gated flops are 20% of its 1,611, all below the tile's
+``bc_enable`` gate. The tile keeps about 720 ps (1,000 MHz) and 520 ps
+(1,250 MHz) from its pins to its input registers, which holds the 64-bit
+compare and the gate's setup. The ramp controller's working copies stay
+ungated, because its ports are held by its unit bench and it has no test
+enable.
+
+The change flag of the broadcast
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``change`` is formed once, at stage A's input, and registered as
+``trunk_change``, which travels with the word to every bank, so no bank
+compares anything. ``trunk_change`` is set in reset and the banks' gates
+take the reset too, so the flag covers every change of its group's sources,
+reset included. A bank register then pairs with release 1.3's only under
+the invariant that it equals the trunk whenever ``trunk_change`` is 0. The
+invariant holds after the first reset edge from any state, and it is
+1-inductive: a cleared flag means that stage A held in the cycle before, and
+the bank either loaded then or already held the trunk's value.
+
+A stuck-at-1 fault on a D != Q enable changes no output, and the sign-off's
+mutant proof settles it. On a carried flag it holds only under the
+invariant, so no proof from a zero start settles it within the check's
+time, and it survives. We counted the sites of the one carried flag by the
+mutant kinds that the sign-off draws: the stuck-at-1 outputs of ``change``
+and its two compares (3), the flag register stuck at 1, its reset lost or
+its reset value inverted, and its reset condition stuck or inverted (5),
+and in ``bc_stage`` the enable ``change_in | ~rst_n`` stuck at 1, its
+``change_in`` stuck at 1, and its reset term and ``rst_n`` stuck or
+inverted (8): 16 sites in all. The top draws 30 mutants from every module
+of its RTL, tiles included, and 20 from its control logic. The bars allow 4
+and 6 misses, of which stage B bank 0's enable takes one of the first. The
+flag is therefore kept. The tile has no carried flag: each of its gates
+compares its own registers.
+
+Frequency
+~~~~~~~~~
+
+The broadcast frequency is not gated. On the sign-off's workload
+(``test=workload``, seed 1) it holds in 825 of 2,754 cycles (30%), against
+96% for the rate and over 99% for the amplitude. A third gate in stage A
+and each bank would save the clock pins of 48 flops in 30% of the cycles,
+about 12 uW a bank at 1,000 MHz, before its own clock pin and leaves. It
+would also need a second carried flag, formed from a compare on the
+accumulator's F register, which is the top's critical loop at 1,250 MHz,
+and add 16 more sites that no proof settles.
 
 Scan
 ----
@@ -473,6 +567,11 @@ run at 10.0 ns.
   tester reaches the reset nets through the chains, and the reset pins meet
   only their synchronizers in every mode. ``test_mode`` holds the tiles'
   clock gates open.
+- Every clock gate's test pin is driven from ``scan_en``, so every gate is
+  open in shift. The tile's ``bc_enable`` gate takes ``scan_en`` or
+  ``test_mode``. ``check-gate-test-pins`` traces each gate's test pin on
+  the synthesized and final netlists of both levels (12 gates in the tile,
+  36 at the top), and its fault run ties one gate's test pin low.
 
 Power
 -----
@@ -602,7 +701,10 @@ each part's centroid:
 - Port-buffer strip: twelve equal parts of its buffers, about 60 um apart.
 
 Seeds closer than half the cover are merged. More clusters then go where
-logic cells are left beyond the cover of every cluster, until none is. The
+logic cells are left beyond the cover of every cluster, until none is. In
+the tile, where the cover alone gave 1.5% of the logic cells, clusters are
+then added at the logic cell farthest from any cluster until the spare
+gates and flops reach 2% of the placed logic cells. The
 cover is 16 um in the tile and 28 um at the top, below the reach of 20 um
 and 40 um, because a cluster's cells lie up to 2 um from its centre and
 later stages move logic cells (up to 13 um at the strip's north edge).
@@ -623,12 +725,14 @@ later stages move logic cells (up to 13 um at the strip's north edge).
 Spare flops
 ~~~~~~~~~~~
 
-Spare flops are clocked by the ungated core clock, in the tile ahead of the
-clock gate and at the top on the trunk tap of the four tiles below. The
-register interface's cluster has its flops on ``reg_clk``. Each spare flop
-has its D tied and sits on a scan chain of its clock. Spare flops are not
-set dont_touch, because the clock tree builder stops on one. Note that a
-spare flop in the tile is clocked while the tile's clock gate is closed.
+Spare flops in the tile hang on the output of its ``bc_enable`` gate, with
+the registers that a patch would join, so they no longer lead the tile's
+clock spread by the gate's delay (until release 1.3 they sat on the core
+clock ahead of the gate). At the top they sit on the trunk tap of the four
+tiles below, and the register interface's cluster has its flops on
+``reg_clk``. Each spare flop has its D tied and sits on a scan chain of its
+clock. Spare flops are not set dont_touch, because the clock tree builder
+stops on one.
 
 A patch lifts dont_touch from a spare or tie cell, rewires it and sets it
 again, because the database refuses to connect a pin of a dont_touch cell.
@@ -1077,17 +1181,20 @@ runs ``gate_rate`` sent about 700 profiles in 5,700 cycles and
 to the runs at each grade, 8,400 of them with live samples.
 
 A mismatch in a case names it, for example ``rate bit 0 cleared: sample
-word matches no expected state``. ``function-stale-fault`` applies six
-patches from ``tests/cases`` to copies of the RTL. Each holds one bit or
-stage at its old value, as a gate that missed it would: bits 0, 17 and 47
-of the tile's rate input register, bit 0 of its amplitude input register,
-stage 5 of its amplitude delay line, and rate bit 3 of stage B bank 9
-alone. The test that covers each (``gate_rate`` or ``gate_amplitude``) runs
-alone with its seed and must fail, in the case of the patched bit where the
-patch holds one bit. The stale delay line stage fails at the first
-amplitude, before the cases. Release 1.3's twelve runs without the gating
-tests pass on the other five patches. CI and ``make signoff`` run it at
-both grades.
+word matches no expected state``. ``function-stale-fault`` applies seven
+patches from ``tests/cases`` to copies of the release 1.4 RTL. Each leaves
+one bit out of a gate's enable, so that a change of that bit alone leaves
+its registers stale: bits 0, 17 and 47 of the tile's rate compare, bit 0
+of its amplitude compare, bit 7 of the compare of amplitude stage 5, and
+rate bit 3 of stage A's change compare, which leaves every bank stale. The
+seventh gives stage B bank 9's gate ``change`` in place of
+``trunk_change``, one stage early. The test that covers each
+(``gate_rate`` or ``gate_amplitude``) runs alone with its seed and must
+fail, in the case of the bit that the patch leaves out. Bank 9's early
+flag fails at the first change after reset, before the cases. CI and
+``make signoff`` run it at both grades. Until release 1.3 the patches held
+a register's bit at its old value, and release 1.3's twelve runs without
+the gating tests passed on five of those six.
 
 ``gate_events`` places each mute and unmute by a CTRL write on a
 ``reg_clk`` edge clear of ``clk``, so that its first changed sample is
@@ -1100,27 +1207,48 @@ them has a zero sample. The ramp controller's working copies hold through
 a core reset in release 1.3, so ``gate_resets`` resets the core in
 mid-ramp and then writes and starts the ramp's NEXT entry.
 
-Release 1.3 against release 1.2.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.4 against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make equiv-rtl-base`` proves the top RTL of release 1.3 equal to the
-patched RTL of release 1.2.1: release 1.2's RTL from commit cd0628f with
-ECO 1's RTL patch from commit 022bd77. The reference then takes release
-1.3's REVISION by a substitution that must change exactly two lines of
-``reg_if.sv`` (METAL 0x01 to 0x00 and BASE 0x01 to 0x02), so that the two
-sides must agree in every other bit. Each side is synthesized as the top
-is, and each netlist is proved against both RTLs on ``clk`` and
-``reg_clk``, with the tiles as boxes compared at their pins. The ramp
-controller's ports differ between the sides, so the proof is made on the
-whole top. Its fault run (``equiv-rtl-base-fault``) gives the error mute
-BSN_ERROR alone (``tests/cases/equiv_rtl_base_fault.patch``). Each netlist
-must still match its own RTL and differ from the other side's at the mute
-of a tile (``u_tile_N.bc_mute``). The RTL is the same at both grades, so
-``make signoff`` runs the proof and its fault once, after both grades.
+``make equiv-rtl-base`` proves each level's RTL of release 1.4 equal to
+release 1.3's, read from commit 656eb33, with REVISION the one difference.
+The proof has three parts, which together cover the top:
 
-The tile takes no change after release 1.2, and make rebuilds it from the
-same files. ``check-tile-base`` holds each grade's final DEF to release
-1.2's hash in ``flow/tile_base.sha256``, so that the tile's layout and views
-are those of 1.2. The rebuild is repeatable only at a fixed thread count, so
-``make signoff`` keeps the default THREADS (8). The fault run changes one
-character of a copy of the DEF, and the check must fail.
+- Tile: each side is synthesized with the grade's constraints, and each
+  netlist is proved against both RTLs with every clock gate read as the
+  enable of its registers. Every tile gate is of the D != Q kind, so no
+  invariant is needed. The tool's register-by-register mode finds no
+  partner for a register behind a gate read as an enable, so the jobs
+  compare at the outputs in its one-way mode, as release 1.3's proof did.
+  This runs at both grades.
+- Top: the reference is release 1.3's top with release 1.4's ``bc_pipe``,
+  ``bc_stage`` and ``cmd_if`` in place of its own, BASE_REVISION changed
+  from 0x02 to 0x03 and ``cmd_if``'s new ``scan_en`` input driven, each
+  edit checked by an exact count of changed lines. It is proved as the
+  tile is, on ``clk`` and ``reg_clk`` with ``scan_en`` held at 0 and the
+  tiles as boxes compared at their pins, at both grades.
+- ``bc_pipe`` and ``cmd_if``: SymbiYosys proves each against release 1.3's
+  module by k-induction on z3 (``tests/cases/*_miter.sv``, ``*.sby``).
+  For ``bc_pipe``, from any start state and with the test enable at 0,
+  every output equals release 1.3's from the second edge after the first
+  reset edge, and every bank holds the trunk's rate and amplitude whenever
+  ``trunk_change`` is clear from the first reset edge on. This proves the
+  invariant from reset rather than assuming it. For ``cmd_if`` every
+  register pairs with release 1.3's. The equivalence tool can take neither
+  the invariant nor the renamed FIFO entries, which is why these two
+  modules are proved on their own. An undecided proof fails the target.
+
+The clock gate cell is modelled in the SymbiYosys proofs as a latch that
+is open while the clock is low, ANDed with the clock. The fault run
+(``equiv-rtl-base-fault``) must fail in each part. A tile whose rate
+compare misses bit 47 must be not equivalent at a sample, bank 9 with the
+flag one stage early must fail bank 9's invariant and output asserts, and
+staging gates with a reset term (the failing case of review finding P2)
+must fail the staging pairs. Bit 0 of the rate compare would be left
+undecided by the equivalence tool, because no output shows it on its own
+(finding P5). The proof takes about 17 minutes at 4 threads and its fault
+8.
+
+The tile changes in release 1.4, so ``check-tile-base``, which held each
+grade's rebuilt tile to release 1.2's hash, is retired, and this proof
+holds the tile's RTL instead.
