@@ -19,27 +19,21 @@ check-spares-tile: $(TILE)/$(SPARES_STAGE)/dds_tile.odb
 check-spares-top: $(TOP)/$(SPARES_STAGE)/dds_top.odb $(TILE)/views/dds_tile.lef
 	$(CHECK_SPARES_TOP) $(SPARES_TOP_DEF)
 
-# The check must fail on a top with one spare cluster taken out of COMPONENTS.
-# The cluster taken out holds the spare nearest the worst cell of the kind whose held distance is largest.
+# The check must fail on a top without the spare clusters that serve its
+# worst cell: every cluster with a spare of the worst kind within the reach
+# of the worst cell is taken out of COMPONENTS. Release 1.4's top still met
+# the reach with only the nearest cluster taken out.
 SPARES_FAULT := $(TOP)/spares_fault_$(SPARES_STAGE)
 
-check-spares-fault: $(TOP)/$(SPARES_STAGE)/dds_top.odb $(TILE)/views/dds_tile.lef
+check-spares-fault: $(TOP)/$(SPARES_STAGE)/dds_top.odb $(TILE)/views/dds_tile.lef scripts/spares_fault.py
 	mkdir -p $(SPARES_FAULT)
 	$(CHECK_SPARES_TOP) $(SPARES_TOP_DEF) > $(SPARES_FAULT)/layout.txt || true
-	awk '($$3 == "all" || $$3 == "off-strip") && $$4 + 0 > worst { worst = $$4 + 0; spare = $$5 } \
-	  END { if (spare == "") exit 1; split(spare, part, "_"); print part[2] }' \
-	  $(SPARES_FAULT)/layout.txt > $(SPARES_FAULT)/cluster.txt
-	awk -v cut="spare_$$(cat $(SPARES_FAULT)/cluster.txt)_" \
-	  '/^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
-	  NR == FNR { removed += inside && $$1 == "-" && index($$2, cut) == 1; next } \
-	  /^COMPONENTS / { $$2 -= removed } \
-	  !(inside && $$1 == "-" && index($$2, cut) == 1)' $(SPARES_TOP_DEF) $(SPARES_TOP_DEF) > $(SPARES_FAULT)/dds_top.def
+	python3 scripts/spares_fault.py --def $(SPARES_TOP_DEF) --layout $(SPARES_FAULT)/layout.txt --reach 40 \
+	  --out $(SPARES_FAULT)/dds_top.def
 	! cmp -s $(SPARES_TOP_DEF) $(SPARES_FAULT)/dds_top.def
 	! $(CHECK_SPARES_TOP) $(SPARES_FAULT)/dds_top.def > $(SPARES_FAULT)/fault.txt
-	echo "cluster $$(cat $(SPARES_FAULT)/cluster.txt) taken out"
 	grep ' over the [0-9.]* um limit$$' $(SPARES_FAULT)/fault.txt
 	tail -1 $(SPARES_FAULT)/fault.txt
-
 
 # CI has the placed tile and top, where the spares already stand.
 .PHONY: ci-spares
