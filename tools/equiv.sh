@@ -1,14 +1,20 @@
 #!/usr/bin/env bash
 set -euo pipefail
-usage="usage: $0 [--clock NAME]... [--blackbox MODULE]... [--expect-difference] TOP NETLIST FOLDER STAGES RTL..."
+usage="usage: $0 [--clock NAME]... [--blackbox MODULE]... [--expect-difference] [--gates-as-enables] [--reset NAME=0|1 --reset-cycles N] TOP NETLIST FOLDER STAGES RTL..."
 clocks=()
 boxes=()
 expect_difference=0
+gates_as_enables=0
+reset=""
+reset_cycles=""
 while [ $# -gt 0 ]; do
   case $1 in
     --clock) clocks+=("$2"); shift 2 ;;
     --blackbox) boxes+=("$2"); shift 2 ;;
     --expect-difference) expect_difference=1; shift ;;
+    --gates-as-enables) gates_as_enables=1; shift ;;
+    --reset) reset=$2; shift 2 ;;
+    --reset-cycles) reset_cycles=$2; shift 2 ;;
     --*) echo "$usage" >&2; exit 2 ;;
     *) break ;;
   esac
@@ -78,6 +84,16 @@ report_json: report.json
 log_file: eqcheck.log
 JOB
 [ ${#clocks[@]} -eq 1 ] || echo "control_rule: off" >> "$folder/job.yaml"
+
+# Against the RTL of a release with fewer clock gates, a gate of the netlist
+# stands for the enable of its registers, and both sides start from a reset
+# of the given length.
+[ "$gates_as_enables" -eq 0 ] || echo "clock_gates: as_enables" >> "$folder/job.yaml"
+if [ -n "$reset" ]; then
+  [ -n "$reset_cycles" ] || { echo "$usage" >&2; exit 2; }
+  echo "reset: {${reset/=/: }}" >> "$folder/job.yaml"
+  echo "reset_cycles: $reset_cycles" >> "$folder/job.yaml"
+fi
 
 cd "$folder"
 if [ $expect_difference -eq 0 ]; then

@@ -49,6 +49,9 @@ TOOL_VERSIONS = $(SYNTH_VERSION) $(PNR_VERSION)
 
 # The equivalence job: reference, scan-free netlist copy and job file.
 PROVE_EQUIVALENCE = THREADS=$(THREADS) tools/equiv.sh
+# Against the tile RTL of a release with fewer clock gates, from the
+# tile's minimum reset of 12 cycles.
+PROVE_EQUIVALENCE_RELEASE = THREADS=$(THREADS) tools/equiv.sh --gates-as-enables --reset rst_n=0 --reset-cycles 12
 
 # The top's job, on both clocks, with the tiles compared at their pins.
 PROVE_EQUIVALENCE_TOP = $(PROVE_EQUIVALENCE) --clock clk --clock reg_clk --blackbox dds_tile
