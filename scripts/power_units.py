@@ -17,6 +17,7 @@ import sys
 TILE_REGISTERS = [
     (r'^(index|phase|freq|rate|amplitude|phase_reset|mute)_in\b', 1, 'broadcast registers'),
     (r'^amplitude_(?P<stage>[2-8])\[', None, 'amplitude'),
+    (r'^u_amplitude_(?P<stage>[2-8])\.delayed\[', None, 'amplitude'),
     (r'^u_base\.(partial|index_rate|index_2)\[', 2, 'base offset'),
     (r'^u_base\.(freq_2|rate_2)\[', 2, 'lane offsets'),
     (r'^u_base\.base_3\[', 3, 'base offset'),
