@@ -344,15 +344,15 @@ The last column names the checks of release 1.3 first, then those of 1.2.1.
        ``eco-reach``; in 1.2 and 1.2.1 the trial of run 022 and the ECO
        routes, which ended with no violation, runs 023 and 025
 
-Power recovery (release 1.4 plan)
----------------------------------
+Power recovery (release 1.4)
+----------------------------
 
 One review of the plan's section on power recovery worked it against the
 RTL, benches, power breakdown and traces of release 1.3, and against the
 sign-off's rules for function, mutants and layout. It found these five
-cases. The benches of the top are made ready against release 1.3 before
-any design change, so P2 and P5 name the bench tests that run now. The
-other rows name the checks that the release will run as planned.
+cases. The benches of the top were made ready against release 1.3 before
+any design change (run 029), and release 1.4 is judged by them unchanged.
+Each row names the checks of release 1.4 that cover it, run in run 030.
 
 .. list-table::
    :header-rows: 1
@@ -374,8 +374,10 @@ other rows name the checks that the release will run as planned.
        with a default of 0 and driven from ``scan_en`` in ``dds_top``, so
        the locked ``bc_pipe_tb`` compiles unchanged. The ramp
        controller's working copies stay ungated (about 0.14 mW).
-     - planned: ``scan-shift-top`` through every chain at both grades and
-       the locked ``bc_pipe_tb`` on the new RTL (``function-bc-pipe``)
+     - ``scan-shift-top`` through every chain at both grades,
+       ``check-gate-test-pins`` (every gate's test pin on ``scan_en``) and
+       the locked ``bc_pipe_tb`` on the new RTL (``function-bc-pipe``),
+       run 030
    * - P2
      - The ramp controller's working copies and the command interface's
        staging and FIFO words have no reset and load only on their own
@@ -389,8 +391,11 @@ other rows name the checks that the release will run as planned.
        takes its load ORed with the reset.
      - top bench ``test=gate_resets`` (a core reset in mid-profile, then a
        commit to the next profile's entry and a switch to it, and the
-       first profile after each reset) on release 1.3 at both grades,
-       run 029; planned: the proof of each level's RTL against 1.3
+       first profile after each reset) on release 1.3 (run 029) and on
+       release 1.4 at both grades; ``equiv-rtl-base``, whose command
+       interface proof pairs every staging and FIFO register with 1.3's,
+       and whose fault with a reset term on the staging gates fails, run
+       030
    * - P3
      - A tile runs unmuted with amplitude A and its reset is low for one
        edge. Release 1.3 sets ``mute_in`` at that edge and clears the
@@ -402,8 +407,10 @@ other rows name the checks that the release will run as planned.
      - minor
      - A carried flag covers the next state of every source of its group,
        the reset included.
-     - planned: the proof of the tile's RTL against 1.3 with no
-       assumption on the reset's length
+     - the proof of the tile's RTL against 1.3 with no assumption on the
+       reset's length (the tile has no carried flag: every gate compares
+       its own registers), and of ``bc_pipe``, whose flag is set in reset,
+       by k-induction from any state, run 030
    * - P4
      - The sign-off replaces a mutant only when a proof from a zero start
        shows no output change. A carried flag stuck at 1 holds only under
@@ -417,7 +424,10 @@ other rows name the checks that the release will run as planned.
        The unprovable sites of any carried flag are counted against both
        mutant bars before the RTL is written, with a local compare where
        the count would go over.
-     - planned: the sign-off's mutant check at both levels and grades
+     - the specification, section Clock gating, counts 16 such sites,
+       all on the broadcast's one carried flag; the tile has none. The
+       sign-off's mutant check at both levels and grades, run 030 (each
+       survivor listed in the README)
    * - P5
      - A tile's rate reaches a lane's phase only as T(n-1) times the rate,
        at most 2,016 times, and the fold reads phase bits 47 to 28, so a
@@ -432,5 +442,6 @@ other rows name the checks that the release will run as planned.
        few cycles, in every tile, and the bench's model confirms it before
        the case counts.
      - top bench ``test=gate_rate`` and ``test=gate_amplitude`` on release
-       1.3 at both grades and ``function-stale-fault`` (the six stale
-       patches), run 029; planned: the mutant check on the new RTL
+       1.3 (run 029) and 1.4, and ``function-stale-fault``, whose seven
+       patches each leave one bit out of a gate's enable on the 1.4 RTL,
+       at both grades, run 030

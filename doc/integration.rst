@@ -309,22 +309,25 @@ drops add: 0.5% in the tile and 2.5% at the top.
 ====================================== ============== ============== =====
 figure                                 1,000 MHz      1,250 MHz      run
 ====================================== ============== ============== =====
-power at the workload, TT              125.6 mW       164.2 mW       027
-of it in the 16 tiles                  115.2 mW       150.6 mW       027
-one tile at the workload, TT           7.20 mW        9.41 mW        027
-energy a cycle, whole macro            125.6 pJ       131.4 pJ       027
-static drop in the tile, VDD and VSS   0.29%, 0.37%   0.43%, 0.41%   027
-static drop at the top, VDD and VSS    1.40%, 1.33%   1.84%, 1.74%   027
-static drop of both levels, the same   1.69%, 1.70%   2.27%, 2.15%   027
+power at the workload, TT              117.3 mW       154.26 mW      030
+of it in the 16 tiles                  108.8 mW       143.4 mW       030
+one tile at the workload, TT           6.80 mW        8.96 mW        030
+energy a cycle, whole macro            117.3 pJ       123.4 pJ       030
+static drop in the tile, VDD and VSS   0.22%, 0.23%   0.33%, 0.39%   030
+static drop at the top, VDD and VSS    1.32%, 1.26%   1.74%, 1.64%   030
+static drop of both levels, the same   1.54%, 1.48%   2.07%, 2.03%   030
 ====================================== ============== ============== =====
 
-The figures are those of release 1.3, whose tops draw within 0.3 mW of
-those of release 1.2.1 (125.7 and 164.5 mW, run 025). In release 1.1 the
-macro drew 125.1 and 162.8 mW (run 019).
+The figures are those of release 1.4, which gates the clocks of the
+registers that hold for a whole segment (release 1.3: 125.6 and
+164.2 mW, run 027). The power goals of release 1.4 are 118.0 and
+154.3 mW, 6% below release 1.3. The tile's own drop fell with its gated
+registers and with its clock leaf buffers kept apart, one to a rail span
+between M5 straps.
 
-Power at 1,250 MHz is 1.31 times that at 1,000 MHz in a tile: 1.25 from
+Power at 1,250 MHz is 1.32 times that at 1,000 MHz in a tile: 1.25 from
 the clock, the rest from the wider carry networks and repair buffers of
-the grade's own synthesis and layout (6.6% more cells in a tile).
+the grade's own synthesis and layout.
 
 The workload is the top testbench's sustained chirp, which also measures the
 throughput of 64 samples a cycle.
@@ -334,39 +337,43 @@ Power by group and unit
 
 ``make power-units`` splits each level's sign-off power run by the
 report's groups and by units of the design, and gives each flop's
-clock-pin power. The reports of run 027 are in ``runs/027-power-*.txt``.
-Figures in mW at the TT workload:
+clock-pin power. The reports of run 030 are in ``runs/030-power-*.txt``,
+and release 1.3's of run 027 beside them. Figures in mW at the TT
+workload, release 1.4 (release 1.3 in brackets):
 
-======================================== ============== ==============
-figure                                   1,000 MHz      1,250 MHz
-======================================== ============== ==============
-tile, internal, switching, leakage       4.26, 2.94,    5.62, 3.79,
-                                         0.007          0.009
-tile, clock, sequential, combinational   0.78, 2.97,    1.01, 3.77,
-                                         3.45           4.63
-tile, clock tree buffers                 0.78 (10.9%)   1.01 (10.7%)
-tile, flop clock pins                    1.87 (26.0%)   2.36 (25.0%)
-tile, coarse table                       1.21           1.49
-tile, amplitude                          0.99           1.44
-tile, correction                         0.42           0.58
-top's own cells                          10.36          13.67
-top, clock tree buffers                  3.11 (30.0%)   3.91 (28.6%)
-top, flop clock pins                     4.80           6.02
-top, broadcast trunk and stage B banks   4.58           5.79
-top, command interface                   0.95           1.18
-top, port-buffer strip                   0.67           1.47
-top, spares                              0.04           0.05
-======================================== ============== ==============
+======================================== ================ ================
+figure                                   1,000 MHz        1,250 MHz
+======================================== ================ ================
+tile, internal, switching, leakage       3.95, 2.85,      5.24, 3.72,
+                                         0.008            0.010
+tile, clock, sequential, combinational   0.68, 2.67,      0.88, 3.37,
+                                         3.45             4.71
+tile, clock tree buffers                 0.67 (0.78)      0.87 (1.01)
+tile, flop clock pins                    1.54 (1.87)      1.94 (2.36)
+tile, coarse table                       1.18 (1.21)      1.48 (1.49)
+tile, amplitude                          0.97 (0.99)      1.42 (1.44)
+top's own cells                          8.50 (10.36)     10.85 (13.67)
+top, clock tree buffers                  2.55 (3.11)      3.53 (3.91)
+top, flop clock pins                     3.10 (4.80)      3.87 (6.02)
+top, broadcast trunk and stage B banks   3.46 (4.58)      4.30 (5.79)
+top, command interface                   0.50 (0.95)      0.62 (1.18)
+top, port-buffer strip                   0.90 (0.67)      1.05 (1.47)
+top, spares                              0.04 (0.04)      0.05 (0.05)
+======================================== ================ ================
 
-The clock takes most of the top's own power. Its tree and the flops' clock
-pins draw 7.9 of 10.4 mW at 1,000 MHz, and the profile bank, whose clocks
-are gated, draws 0.07 mW. In the tile the tree and the clock pins draw
-2.65 of 7.20 mW, and the coarse table and the amplitude multipliers are the
-largest blocks of logic. A flop's clock-pin power is the internal power
-that the timer gives it on the sign-off's netlist, parasitics and activity
-once its other pins stop toggling. Synthesized logic has no hierarchy in
-its names, so each logic cell is counted with the unit whose registers it
-feeds most.
+The gated registers draw on their clock pins only when their value
+changes: the tile's 327 and the top's 1,490 gated flops saved 0.33 mW of
+clock-pin power a tile and 1.7 mW at the top at 1,000 MHz. The top's
+clock tree has more buffers than in release 1.3 (604 against 512) but
+draws less, because the leaves behind the gates stand still with them.
+Each sample port's delay cell takes the place of its buffer and of the
+three hold buffers a bit that the samples' minimum budget otherwise took
+in release 1.4. The clock and the flops' clock
+pins still take most of the top's own power, 5.7 of 8.5 mW at 1,000 MHz. A
+flop's clock-pin power is the internal power that the timer gives it on
+the sign-off's netlist, parasitics and activity once its other pins stop
+toggling. Synthesized logic has no hierarchy in its names, so each logic
+cell is counted with the unit whose registers it feeds most.
 
 Clocks and timing
 -----------------
@@ -405,12 +412,15 @@ for hold; ``reg_clk`` and the shift mode are as above. The sign-off's
 clock arrival figures at SS are 395 ps for ``clk`` and 118 ps for
 ``reg_clk`` at 1,000 MHz, and 390 and 134 ps at 1,250 MHz (run 019).
 
-Clock skew between the registers of any two tiles is 11.0, 9.0 and 8.1 ps
-at SS, TT and FF at 1,000 MHz, and 22.5, 17.7 and 14.7 ps at 1,250 MHz,
-against 100 ps (run 027, flat). At 1,250 MHz about 10 ps of it is the
-tile's own spread, from its spare flops ahead of the clock gate, and the
-rest lies between the trunk's taps (run 027's trace). The port registers
-sat within 16 ps of their mean clock arrival (run 010).
+Clock skew between the registers of any two tiles is 25.6, 21.0 and
+19.6 ps at SS, TT and FF at 1,000 MHz, and 27.8, 20.3 and 16.7 ps at
+1,250 MHz, against 100 ps (run 030, flat). Release 1.3 had 11.0 and
+22.5 ps at SS. In release 1.4 the tile's clock reaches its registers
+behind two gates or one, and the tile's own spread is 11 ps; the rest lies
+between the trunk's taps. Behind each stage B bank's gate the registers
+hang on leaves that the tap's tree balances with the bank's other
+registers. The port registers sat within 16 ps of their mean clock arrival
+(run 010).
 
 Port budgets
 ~~~~~~~~~~~~

@@ -745,27 +745,26 @@ Counts and reach
 Spares take sites, so they count in utilization, but not in the function's
 cell count (they are named ``spare_<cluster>_<kind>_<n>``). With n clusters
 in the tile, and c in the control strip and p in the port-buffer strip, the
-layouts of release 1.3 hold (run 027):
+layouts of release 1.4 hold (run 030):
 
 =========================== =============== =============== ===============
                             formula         1,000 MHz       1,250 MHz
 =========================== =============== =============== ===============
-tile clusters               n               18              16
-tile gates and flops        12n             216             192
-tile cells with ties        16n             288             256
-tile utilization (spares)                   63.45% (0.97%)  66.87% (0.87%)
-tile worst reach                            16.3 um         17.3 um
-top clusters                c + p           32 + 20         32 + 20
-top gates and flops         12c + 3 + 6p    507             507
-top cells with ties         16c + 3 + 8p    675             675
-top worst reach                             30.8 um         36.5 um
+tile clusters               n               23              25
+tile gates and flops        12n             276             300
+tile cells with ties        16n             368             400
+tile utilization (spares)                   66.41% (1.24%)  70.97% (1.35%)
+tile worst reach                            14.3 um         14.2 um
+top clusters                c + p           31 + 20         31 + 20
+top gates and flops         12c + 3 + 6p    495             495
+top worst reach                             31.8 um         32.1 um
 =========================== =============== =============== ===============
 
 Each cluster row has two taps, which the utilization counts with the
-spares. The tile is that of release 1.2, and its spares are 1.5% of its
-14,504 logic cells at 1,000 MHz. The tops of release 1.2 held 31 + 20 and
-30 + 20 clusters, 1.8% of their logic cells (run 022). The seeds and the
-cover set these counts.
+spares. The tile's spares are 2.0% of its synthesized logic cells at both
+grades (13,498 and 14,881); release 1.3's tile, that of release 1.2, had
+18 and 16 clusters, 1.5% and 1.2%. The top's seeds and cover set its
+counts.
 
 The reach check measures, for each kind, the Manhattan distance between the
 centres of every logic cell and of the nearest spare of that kind in the
@@ -890,10 +889,10 @@ both corners.
    * - ``check-eco-base``
      - the rebuilt DEFs against the release's hashes
 
-Reach on release 1.3
+Reach on release 1.4
 ~~~~~~~~~~~~~~~~~~~~
 
-The spares of release 1.3 must take a change of ECO 1's size. At each grade
+The spares of each release must take a change of ECO 1's size. At each grade
 ``make signoff`` runs the stage up to step 4 on the routed top
 (``eco-reach``), with ECO 1's gates as the stage mapped them in run 025 for
 its plan (``tests/cases/eco1_reach_plan.tcl``): 4 INVx2, 5 NAND2x1,
@@ -908,14 +907,15 @@ the top's database and DEF unchanged and no ECO layout written.
 kind     1,000 MHz           1,250 MHz
          (needed, free)      (needed, free)
 ======== =================== ===================
-INVx2    4, 6                4, 9
-NAND2x1  5, 6                5, 8
-OAI21x1  3, 3                3, 4
-SDFHx1   1, 2                1, 3
+INVx2    4, 6                4, 6
+NAND2x1  5, 6                5, 6
+OAI21x1  3, 3                3, 3
+SDFHx1   1, 2                1, 2
 ======== =================== ===================
 
-The table counts free spares within 40 um of the cone's centre (run 027).
-At 1,000 MHz every free OAI21x1 within reach is needed.
+The table counts free spares within 40 um of the cone's centre on the tops
+of release 1.4 (run 030). At both grades every free OAI21x1 within reach is
+needed.
 
 ECO 1 (release 1.2.1)
 ~~~~~~~~~~~~~~~~~~~~~

@@ -354,3 +354,14 @@ failing test.
      - not run
      - as run 027
      - as run 027
+   * - 030
+     - 3780527, reruns on 281f571
+     - both, both grades
+     - release 1.4 (clock gating): make signoff from a clean checkout, SIGNOFF PASS on all four configurations, 106 passed and 6 failed (two stale own checks at both grades, fixed and rerun on the same layouts); power 117.3 and 154.26 mW against 118.0 and 154.3; RTL proved equal to 1.3's; the layout's path from 1.3's flow (030-make-signoff.rst)
+     - 1,000 MHz tile +44.6, top +99.8; 1,250 MHz tile +34.6, top +2.3
+     - 0
+     - 1,000 MHz tile +13.8, top +8.9; 1,250 MHz tile +12.9, top +8.0
+     - the tops 3 and 18 gcell edges over, routability checks passed, detailed routing clean
+     - 0
+     - die 3,211 and 79,379 at both grades
+     - tile 15,531 and 17,031, top 29,567 and 29,268 placed
