@@ -73,6 +73,8 @@ release   BASE   METAL  REVISION reads     change
 1.2.1     0x01   0x01   0x00000101         ECO 1 in metal only
 1.3       0x02   0x00   0x00000200         ECO 1 in the base layers, top
                                            laid out again
+1.4       0x03   0x00   0x00000300         clock gating, both levels laid
+                                           out again
 ========= ====== ====== ================== ==============================
 
 Releases before 1.2 read 0 at 0x18. BASE changes only with new base layers.
@@ -83,13 +85,15 @@ Spare cells stand in clusters at both levels of both grades, FIRM and with a
 well tap at each row end. Their kinds are INVx2, BUFx2, NAND2x1, NOR2x1,
 AOI21x1, OAI21x1, XOR2x1 and the scan flop SDFHx1 without reset, all LVT,
 with TIELO cells on their inputs and a TIEHI for a patch. Spare flops sit on
-the ungated core clock and on the scan chains (the register interface's
-cluster on ``reg_clk``), so a patch that uses one changes neither a clock
-tree nor a chain. Every logic cell of the tile has each kind within 20 um,
+the scan chains and on the core clock, in the tile behind its clock gate
+and at the top on the trunk's taps (the register interface's cluster on
+``reg_clk``), so a patch that uses one changes neither a clock tree nor a
+chain. Every logic cell of the tile has each kind within 20 um,
 and every logic cell of the top within 40 um (the port-buffer strip under
-the tiles holds inverters, buffers, NAND2 and NOR2 only). In release 1.3 the
-worst reach is 16.3 and 17.3 um in the tile and 30.8 and 36.5 um at the top,
-at 1,000 and 1,250 MHz (run 027). The counts are in the specification,
+the tiles holds inverters, buffers, NAND2 and NOR2 only). In release 1.4 the
+worst reach is 14.3 and 14.2 um in the tile and 31.8 and 32.1 um at the top,
+at 1,000 and 1,250 MHz (run 030), with the tile's spares at 2% of its logic
+cells. The counts are in the specification,
 section Metal revision and spare cells. Spares count in utilization and in
 the views' area, not in the function's cell count.
 
