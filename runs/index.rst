@@ -365,3 +365,14 @@ failing test.
      - 0
      - die 3,211 and 79,379 at both grades
      - tile 15,531 and 17,031, top 29,567 and 29,268 placed
+   * - 031
+     - b863f4f (checkout at 281f571)
+     - both, both grades
+     - signoff run --release on the layouts of run 030: SIGNOFF PASS on all four configurations (28, 30, 28, 30 passed, record checks passed), so release 1.4 is b863f4f; CI 36 passed (031-release.rst)
+     - as run 030
+     - 0
+     - as run 030
+     - as run 030
+     - 0
+     - as run 030
+     - as run 030
