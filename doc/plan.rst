@@ -483,29 +483,26 @@ Each gate's enable is one of three kinds:
   as before.
 - A register with a synchronous reset takes its load ORed with the reset.
 
-============================== ======= ===================================================
-group                          flops   enable
-============================== ======= ===================================================
-tile: ``rate_in``, ``index_in``  52    ``bc_rate != rate_in``, ``tile_index != index_in``, reset
-tile: ``amplitude_in``           16    ``bc_amp != amplitude_in``, reset
-tile: ``rate_2``, ``index_2``,   99    compare of ``rate``, index and t*R with the three
-``index_rate``                         registers, reset
-tile: ``rate_3``                 48    ``rate_2 != rate_3``, reset
-tile: amplitude stages 2 to 8   112    each stage's input against its output, reset (the
-                                       first stage's input is the muted amplitude)
-top: stage A rate and amplitude  64    ``change``: stage A's input against its output
-top: stage B banks, rate and  1,024    ``trunk_change``, the registered ``change``, or the
-amplitude                              core reset
-top: command FIFO entries       204    the entry's write
-top: command staging words      198    the word's write
-============================== ======= ===================================================
+================================== ======= =========================================================
+group                              flops   enable
+================================== ======= =========================================================
+tile: ``rate_in``, ``index_in``       52   ``bc_rate != rate_in``, ``tile_index != index_in``, reset
+tile: ``amplitude_in``                16   ``bc_amp != amplitude_in``, reset
+tile: ``rate_2``, ``index_2``, t*R    99   rate, index and t*R against the three registers, reset
+tile: ``rate_3``                      48   ``rate_2 != rate_3``, reset
+tile: amplitude stages 2 to 8        112   each stage's input against its output, reset
+top: stage A rate and amplitude       64   ``change``: stage A's input against its output
+top: stage B banks                 1,024   ``trunk_change``, the registered ``change``, or reset
+top: command FIFO entries            204   the entry's write
+top: command staging words           198   the word's write
+================================== ======= =========================================================
 
-The tile's 327 gated flops are 20% of its 1,611, all below the tile's
-``bc_enable`` gate. The tile keeps about 720 ps (1,000 MHz) and 520 ps
-(1,250 MHz) from its pins to its input registers, which holds the 64-bit
-compare and the gate's setup. The ramp controller's working copies stay
-ungated, because its ports are held by its unit bench and it has no test
-enable.
+The stage B rows hold rate and amplitude of all 16 banks. The tile's 327
+gated flops are 20% of its 1,611, all below the tile's ``bc_enable`` gate.
+The tile keeps about 720 ps (1,000 MHz) and 520 ps (1,250 MHz) from its
+pins to its input registers, which holds the 64-bit compare and the gate's
+setup. The ramp controller's working copies stay ungated, because its ports
+are held by its unit bench and it has no test enable.
 
 The change flag of the broadcast
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
