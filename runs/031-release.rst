@@ -30,7 +30,9 @@ CI
 --
 
 ``.ci/run`` with an empty HOME and THREADS=4 in a fresh clone of b863f4f
-ran beside the release bars and ended ``36 passed, 0 failed``. An earlier
+ran beside the release bars and ended ``36 passed, 0 failed``. So did
+its run on 24af026, the last commit with more than documents, in 16
+minutes. An earlier
 CI run on 3780527 had failed ``ci-spares`` on the placed top, which led to
 commit 85deba5 (run 030's record).
 
