@@ -578,6 +578,7 @@ CI_STEPS := model-test function-tile function-top function-bc-pipe function-bc-p
   check-floorplan-tile@1250 check-floorplan-top@1250 check-bump-sources@1250 ci-spares function-revision \
   function-revision-fault function-revision-plusarg-fault function-error-mute-fault function-error-mute-fault@1250 \
   function-stale-fault function-stale-fault@1250
+CI_STEPS += function-tile-bits function-tile-bits-fault function-tile-bits@1250
 
 ci:
 	scripts/run_steps.sh $(CI_STEPS)

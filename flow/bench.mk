@@ -120,3 +120,49 @@ function-error-mute-fault: model/sine_table.hex
 	  grep -q "BENCH FAIL $$test" $$log || exit 1; \
 	  grep -m 1 "mute[a-z_]*: 64 lanes do not change on the model's sample" $$log || exit 1; \
 	done < $(ERROR_MUTE_FAULT)/runs.txt
+
+# TILE INPUT BITS
+
+# The extra bench of both tile configurations, with the runs that the grade's
+# configuration gives it. Each bit of rate, amplitude and tile index changes
+# alone, and every word is one whose samples the stale value would change.
+TILE_BITS := $(VERIF)/tile_bits
+TILE_BITS_BENCH := tb/dds_tile_bits_tb.sv
+TILE_BITS_RUNS = python3 -c 'import sys, tomllib; \
+  print("\n".join(run for bench in tomllib.load(sys.stdin.buffer).get("extra_bench", []) \
+  if bench["top"] == "dds_tile_bits_tb" for run in bench["plusargs"]))' < $(TILE_CONFIG)
+
+.PHONY: function-tile-bits function-tile-bits-fault
+
+# The loop reads the runs on standard input, so the simulator gets none.
+function-tile-bits: model/sine_table.hex
+	mkdir -p $(TILE_BITS)
+	$(TILE_BITS_RUNS) > $(TILE_BITS)/runs.txt
+	test -s $(TILE_BITS)/runs.txt
+	printf '%s\n' $(KIT_RTL_MODELS) $(TILE_RTL) $(TILE_BITS_BENCH) > $(TILE_BITS)/files.f
+	while read -r args; do \
+	  log=$(TILE_BITS)/$$(echo "$$args" | tr -d '+' | tr ' ' '_').log; \
+	  $(call SIMULATE_FILES,$(TILE_BITS)/files.f,dds_tile_bits_tb) $$args +period_ns=$(CLK_PERIOD_NS) \
+	    < /dev/null > $$log 2>&1 || exit 1; \
+	  grep -m 1 '^checked [0-9]* of' $$log || exit 1; \
+	  ! grep -q 'BENCH FAIL' $$log || exit 1; \
+	  grep -q '^BENCH PASS' $$log || exit 1; \
+	done < $(TILE_BITS)/runs.txt
+
+# The first run must fail on a tile whose rate gate compares bit 1 inverted,
+# which leaves the rate register stale when that bit alone changes.
+TILE_BITS_FAULT := $(TILE_BITS)/fault
+
+function-tile-bits-fault: model/sine_table.hex
+	rm -rf $(TILE_BITS_FAULT)
+	mkdir -p $(TILE_BITS_FAULT)
+	cp -r rtl $(TILE_BITS_FAULT)/rtl
+	patch -s -p1 -d $(TILE_BITS_FAULT) < tests/cases/tile_rate_compare_bit_1.patch
+	! diff -rq rtl $(TILE_BITS_FAULT)/rtl > /dev/null
+	printf '%s\n' $(KIT_RTL_MODELS) $(addprefix $(TILE_BITS_FAULT)/,$(TILE_RTL)) $(TILE_BITS_BENCH) \
+	  > $(TILE_BITS_FAULT)/files.f
+	$(TILE_BITS_RUNS) | head -1 > $(TILE_BITS_FAULT)/run.txt
+	test -s $(TILE_BITS_FAULT)/run.txt
+	! $(call SIMULATE_FILES,$(TILE_BITS_FAULT)/files.f,dds_tile_bits_tb) $$(cat $(TILE_BITS_FAULT)/run.txt) \
+	  +period_ns=$(CLK_PERIOD_NS) > $(TILE_BITS_FAULT)/sim.log 2>&1
+	grep -m 1 'BENCH FAIL [0-9]* errors, first at rate bit 1 \(set\|cleared\)$$' $(TILE_BITS_FAULT)/sim.log

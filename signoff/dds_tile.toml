@@ -14,6 +14,16 @@ sdc = ["constraints/dds_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/dds_tile.shift.sdc"]
 
+# EXTRA BENCH
+
+# Each bit of rate, amplitude and tile index changed alone, set and cleared,
+# in words whose samples a stale register would change.
+[[extra_bench]]
+top = "dds_tile_bits_tb"
+files = ["tb/dds_tile_bits_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=bits +seed=1", "+test=bits +seed=2"]
+
 # PORT BUDGETS
 
 # Shares of the broadcast and sample paths of the top, derived in the
