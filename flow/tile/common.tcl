@@ -207,3 +207,16 @@ proc spread_leaf_buffers {block} {
   foreach inst [leaf_buffers $block] { $inst setPlacementStatus FIRM }
   return [llength $movers]
 }
+
+# HOLD MARGINS BY PATH CLASS
+
+# Repair takes every path to the margin given. The sample outputs and the
+# scan ports keep port_hold_margin: the difference comes off their minimum
+# budgets in the flow's session alone.
+proc port_hold_margins {margin} {
+  global port_hold_margin
+  set extra [expr {$margin - $port_hold_margin}]
+  set reference [at_mean_arrival clk]
+  set_output_delay {*}$reference -min $extra [all_outputs]
+  set_input_delay {*}$reference -min $extra [get_ports {scan_in[*]}]
+}

@@ -118,14 +118,13 @@ read_constraints $sdc
 
 # REPAIR
 
-# Hold is repaired at FF with a margin for the flat timing of the top. Most
-# hold buffers go between one flop's QN and the next one's SI, since the
-# chains run between neighbours. scan_en keeps its buffer tree although it
-# is held by case analysis.
+# Hold is repaired at FF with the margins of each path class. scan_en keeps
+# its buffer tree although it is held by case analysis.
+port_hold_margins $hold_margin
 estimate_parasitics -placement
 repair_design -case_ports
-repair_timing -setup -setup_margin 15
-repair_timing -hold -hold_margin 15
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 check_leaf_spans $block

@@ -9,6 +9,7 @@ read_corners
 kit_dont_use $slvt_allowed
 set ::clock_tree_built 1
 read_constraints $sdc
+port_hold_margins $eco_hold_margin
 kit_wires $signal_layers $clock_layers
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_layers
 set block [ord::get_db_block]
@@ -23,8 +24,6 @@ write_spef $report_dir/$design.spef
 read_spef $report_dir/$design.spef
 report_corners $report_dir/slack_before.rpt
 
-set setup_margin 10
-set hold_margin 10
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
@@ -34,14 +33,16 @@ puts [format "routed tile: setup %.1f ps, hold %.1f ps, limits %s" $setup $hold 
 # ECO ROUND
 
 # A round runs only where the routed tile misses a margin, so that a clean
-# layout reaches the final stage unchanged. On this tile the extraction here
-# read setup about 5 ps worse than the sign-off timer, and hold within 1 ps.
-if {$setup < $setup_margin || $hold < $hold_margin || [string trim $limits] ne ""} {
+# layout reaches the final stage unchanged. On extracted wires the estimate's
+# gap is gone, so the register, shift and bc_ paths are held to 1 ps, the
+# most by which this extraction and the sign-off timer parted on hold, and
+# the ports keep their 15 ps.
+if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || [string trim $limits] ne ""} {
   remove_fillers
   global_route -start_incremental
   repair_design -case_ports
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement
   global_route -end_incremental
   place_fill

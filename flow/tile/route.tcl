@@ -10,6 +10,7 @@ read_corners
 kit_dont_use $slvt_allowed
 set ::clock_tree_built 1
 read_constraints $sdc
+port_hold_margins $hold_margin
 kit_wires $signal_layers $clock_layers
 set block [ord::get_db_block]
 set report_dir $build_dir/route
@@ -28,8 +29,8 @@ estimate_parasitics -global_routing
 clear_route_markers $block
 global_route -start_incremental
 repair_design -case_ports
-repair_timing -setup -setup_margin 15
-repair_timing -hold -hold_margin 15
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 check_route_overflow $block $report_dir/routability.rpt

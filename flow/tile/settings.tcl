@@ -89,6 +89,23 @@ set spare_seed_groups {
   {u_lane_3.*} y 3
 }
 
+# REPAIR MARGINS
+
+# Hold on the register, shift and bc_ paths covers the worst gap between the
+# route stage's estimate and the extracted wires, over endpoints within 30 ps
+# of hold, measured on release 1.4's routed tile (run 030): 5.0 ps at
+# 1,000 MHz (bc_ inputs) and 6.3 ps at 1,250 MHz (shift paths). These paths
+# read the same in the top's flat timing as in the tile alone, and the bc_
+# inputs 39 ps better. The sample outputs, timed against the top's reference
+# register, and the scan ports keep 15 ps. The ECO stage's extraction read
+# setup 5.5 to 8.1 ps worse than the sign-off timer, so its setup margin of
+# 10 ps sends any tile short of 15 ps at sign-off to a round.
+set setup_margin 15
+set hold_margin [dict get {{} 6 _1250 7} $grade]
+set port_hold_margin 15
+set eco_setup_margin 10
+set eco_hold_margin 1
+
 # GLOBAL ROUTE
 
 set signal_layers M1-M6
