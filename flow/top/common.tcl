@@ -191,3 +191,4 @@ proc balance_taps {parasitics} {
   set after [lmap tap [lsearch -all [lrepeat $tap_count tap] tap] { get_property [get_cells clkbuf_tap_$tap] ref_name }]
   return [expr {$after ne $before}]
 }
+

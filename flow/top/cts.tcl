@@ -112,10 +112,9 @@ puts "gate leaves: $gate_leaves leaf buffers behind $leaf_gates clock gates"
 
 # CLOCK TREES
 
-# Below each tap the tree balances the bank registers against the tile
-# registers, which arrive later than the tile's clock pin by the insertion
-# that the tile's view gives. The centre's gated clocks and reg_clk get
-# trees of their own. The trees are estimated on M5 (19 ohm/um), where
+# Each tap's banks get a tree on the last net of the tap's chain, which is
+# set against the tile registers below. The centre's gated clocks and
+# reg_clk get trees of their own. The trees are estimated on M5 (19 ohm/um), where
 # their trunks are routed, and not with the platform's 51 ohm/um for clock
 # wires. Only their roots get double spacing: the nine trees of the centre
 # overlap, and with spacing on half their levels they overflowed its
@@ -164,10 +163,10 @@ proc branch_of {inst} {
   return ""
 }
 
-proc mean_arrival {pins} {
+proc mean_arrival {pins {scene slow}} {
   set values {}
   foreach pin $pins {
-    set arrival [clock_arrival $pin slow]
+    set arrival [clock_arrival $pin $scene]
     if {$arrival ne ""} { lappend values $arrival }
   }
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
@@ -205,29 +204,229 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A bank's gated registers should land with the bank's others. Where they
-# come late by more than half a balance step, the gate's clock pin moves up
-# the tap's tree one buffer at a time. Where they come early, the gate is
-# padded below like the centre's gates.
+# TAP CHAINS
+
+# A tile's registers arrive later than its clock pin by the clock tree path
+# of the tile's view, at the pin's slew.
+proc view_insertion {library} {
+  set handle [open $library]
+  set text [read $handle]
+  close $handle
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} \
+      $text -> template values]} {
+    error "$library: no clock tree path"
+  }
+  set at [string first "lu_table_template($template)" $text]
+  if {$at < 0 || ![regexp {index_1\("([^"]+)"\)} [string range $text $at end] -> slews]} {
+    error "$library: no template $template"
+  }
+  return [list [split $slews ,] [split $values ,]]
+}
+
+proc interpolate {table x} {
+  lassign $table xs ys
+  set last [expr {[llength $xs] - 1}]
+  for {set i 0} {$i < $last - 1 && $x > [lindex $xs [expr {$i + 1}]]} {incr i} {}
+  set x0 [lindex $xs $i]
+  set x1 [lindex $xs [expr {$i + 1}]]
+  set y0 [lindex $ys $i]
+  set y1 [lindex $ys [expr {$i + 1}]]
+  return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+}
+
+set insertion [dict create slow [view_insertion $tile_lib] fast [view_insertion $tile_lib_fast]]
+
+proc tile_registers_arrival {group scene} {
+  global insertion tiles_per_tap
+  set values {}
+  for {set tile [expr {$group * $tiles_per_tap}]} {$tile < ($group + 1) * $tiles_per_tap} {incr tile} {
+    set pin [get_pins u_tile_$tile/clk]
+    set slew [get_property $pin slew_max_rise]
+    lappend values [expr {[clock_arrival $pin $scene] + [interpolate [dict get $insertion $scene] $slew]}]
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc chain_add {block group} {
+  global tap_chains chain_cell
+  set stages [dict get $tap_chains $group]
+  set head [$block findInst [lindex $stages 0]]
+  lassign [$head getLocation] x y
+  set name chain_${group}_head_[incr ::chain_serial]
+  set net [trunk_buffer $block $name $chain_cell [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+    [[$head findITerm A] getNet]]
+  [$head findITerm A] disconnect
+  [$head findITerm A] connect $net
+  dict set tap_chains $group [linsert $stages 0 clkbuf_$name]
+}
+
+proc chain_remove {block group} {
+  global tap_chains
+  set stages [dict get $tap_chains $group]
+  if {[llength $stages] < 2} {
+    return 0
+  }
+  set head [$block findInst [lindex $stages 0]]
+  set input [[$head findITerm A] getNet]
+  set output [[$head findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $head
+  odb::dbNet_destroy $output
+  dict set tap_chains $group [lrange $stages 1 end]
+  return 1
+}
+
+# The nets along a tap's chain, from the tap to the banks' tree.
+proc chain_nets {block group} {
+  global tap_chains
+  set stages [dict get $tap_chains $group]
+  set nets [list [[[$block findInst [lindex $stages 0]] findITerm A] getNet]]
+  foreach stage $stages {
+    lappend nets [[[$block findInst $stage] findITerm Y] getNet]
+  }
+  return $nets
+}
+
+# The chain is lengthened or shortened at its head until the banks' ungated
+# registers land within half a step of the tile registers at SS.
+proc balance_chain {block group pins} {
+  global balance_step
+  for {set round 0} {$round < 16} {incr round} {
+    estimate_parasitics -placement
+    set target [tile_registers_arrival $group slow]
+    set mean [mean_arrival $pins]
+    if {$target - $mean > $balance_step / 2} {
+      chain_add $block $group
+    } elseif {$mean - $target <= $balance_step / 2 || ![chain_remove $block $group]} {
+      break
+    }
+  }
+  return [list $mean $target]
+}
+
+# A bank gate's branch buffer takes the net along the chain at which the
+# gate's registers land nearest the banks' ungated ones. Past the chain's
+# last net an early gate is padded below its branch buffer. The branch
+# buffer's size, which drives the wire to the gate, then trims the rest.
+proc balance_gate {block group gate gate_pins bank_pins} {
+  global balance_step balance_cell branch_cells
+  set buffer [[[[[$block findInst $gate] findITerm CLK] getNet] getFirstOutput] getInst]
+  while {![string match clkbuf_branch_* [$buffer getName]]} {
+    set buffer [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+  }
+  set input [$buffer findITerm A]
+  set best_net ""
+  foreach net [chain_nets $block $group] {
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set gap [expr {[mean_arrival $gate_pins] - [mean_arrival $bank_pins]}]
+    if {$best_net eq "" || abs($gap) < abs($best_gap)} {
+      set best_net $net
+      set best_gap $gap
+    }
+  }
+  $input disconnect
+  $input connect $best_net
+  set padding 0
+  while {-$best_gap > $balance_step / 2 && $best_net eq [lindex [chain_nets $block $group] end]} {
+    lassign [$buffer getLocation] x y
+    set_dont_touch [insert_buffer -buffer_cell $balance_cell -load_pins [get_pins $gate/CLK] \
+      -buffer_name clkbuf_balance -net_name clknet_balance \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+    incr padding
+    estimate_parasitics -placement
+    set best_gap [expr {[mean_arrival $gate_pins] - [mean_arrival $bank_pins]}]
+  }
+  set best_cell ""
+  foreach cell $branch_cells {
+    replace_cell [get_cells [$buffer getName]] $cell
+    estimate_parasitics -placement
+    set gap [expr {[mean_arrival $gate_pins] - [mean_arrival $bank_pins]}]
+    if {$best_cell eq "" || abs($gap) < abs($best_gap)} {
+      set best_cell $cell
+      set best_gap $gap
+    }
+  }
+  replace_cell [get_cells [$buffer getName]] $best_cell
+  puts [format "bank gate %s: net %d of the chain, %d padding buffers, %s, %+.1f ps from the banks" $gate \
+    [lsearch -exact [chain_nets $block $group] $best_net] $padding $best_cell $best_gap]
+}
+
+set tap_bank_pins {}
+set tap_gates {}
+dict for {gate pins} $bank_gate_pins {
+  regexp {u_stage_b_(\d+)\.} $gate -> bank
+  dict lappend tap_gates [expr {$bank / $tiles_per_tap}] $gate
+}
+foreach pin $bank_pins {
+  regexp {u_stage_b_(\d+)\.} [get_full_name $pin] -> bank
+  dict lappend tap_bank_pins [expr {$bank / $tiles_per_tap}] $pin
+}
+
+# The chain's last stage is sized once the gates hang on it, and the gates
+# are balanced again against the banks' new arrival.
+dict for {group pins} $tap_bank_pins {
+  balance_chain $block $group $pins
+  foreach gate [dict get $tap_gates $group] {
+    balance_gate $block $group $gate [dict get $bank_gate_pins $gate] $pins
+  }
+  set last [get_cells [lindex [dict get $tap_chains $group] end]]
+  set best_cell ""
+  foreach cell $chain_last_cells {
+    replace_cell $last $cell
+    estimate_parasitics -placement
+    set gap [expr {abs([tile_registers_arrival $group slow] - [mean_arrival $pins])}]
+    if {$best_cell eq "" || $gap < $best_gap} {
+      set best_cell $cell
+      set best_gap $gap
+    }
+  }
+  replace_cell $last $best_cell
+  foreach gate [dict get $tap_gates $group] {
+    balance_gate $block $group $gate [dict get $bank_gate_pins $gate] $pins
+  }
+  estimate_parasitics -placement
+  puts [format "tap %d: chain of %d stages, last %s, banks at %.1f ps against the tile registers at %.1f ps" \
+    $group [llength [dict get $tap_chains $group]] $best_cell [mean_arrival $pins] \
+    [tile_registers_arrival $group slow]]
+}
+global_connect
+
+# Each tap's banks and gated registers against its tile registers, at both
+# corners.
+set handle [open $report_dir/arrival_taps.rpt w]
+foreach scene {slow fast} {
+  puts $handle "corner $scene"
+  dict for {group pins} $tap_bank_pins {
+    set gated {}
+    foreach gate [dict get $tap_gates $group] {
+      lappend gated {*}[dict get $bank_gate_pins $gate]
+    }
+    set tiles [tile_registers_arrival $group $scene]
+    set banks [mean_arrival $pins $scene]
+    set gates [mean_arrival $gated $scene]
+    puts $handle [format "  tap %d: tile registers %7.1f  banks %7.1f (%+5.1f)  gated %7.1f (%+5.1f) ps" \
+      $group $tiles $banks [expr {$banks - $tiles}] $gates [expr {$gates - $tiles}]]
+  }
+}
+close $handle
+puts [read [open $report_dir/arrival_taps.rpt]]
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_(chain|tiles|branch)_} [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
+# CENTRE
+
 estimate_parasitics -placement
 set target [mean_arrival $bank_pins]
-dict for {gate pins} $bank_gate_pins {
-  set clock_iterm [[$block findInst $gate] findITerm CLK]
-  set moves 0
-  set mean [mean_arrival $pins]
-  while {$mean - $target > $balance_step / 2} {
-    set driver [[$clock_iterm getNet] getFirstOutput]
-    if {$driver eq "NULL" || [string match clkbuf_tap_* [[$driver getInst] getName]]} break
-    set upper_net [[[$driver getInst] findITerm A] getNet]
-    $clock_iterm disconnect
-    $clock_iterm connect $upper_net
-    incr moves
-    estimate_parasitics -placement
-    set mean [mean_arrival $pins]
-  }
-  dict set branch_pins $gate $pins
-  puts [format "bank gate %s: moved up %d buffers, mean arrival %.1f ps against %.1f ps" $gate $moves $mean $target]
-}
 set delay_buffers {}
 dict for {branch pins} $branch_pins {
   set driver [expr {$branch eq "ungated" ? "clkbuf_ungated" : $branch}]

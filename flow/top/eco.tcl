@@ -56,15 +56,60 @@ lassign [worst_slacks] setup_slow hold_slow setup_fast hold_fast
 set setup [expr {min($setup_slow, $setup_fast)}]
 set hold [expr {min($hold_slow, $hold_fast)}]
 
+# PORT HOLD BUFFERS
+
+# The tree stage pads trig_in and sync_in for hold on placement estimates,
+# which read these paths worse at FF than the extraction does. Each hold
+# buffer next to the port whose delay the path can spare at FF, keeping the
+# ECO margin, goes in the round below. A buffer there costs the path about
+# twice its FF delay of setup at SS.
+proc buffer_min_delay {inst} {
+  set delays {}
+  foreach edge {rise fall} {
+    lappend delays [expr {[get_property [get_pins $inst/Y] arrival_min_$edge] - \
+      [get_property [get_pins $inst/A] arrival_min_$edge]}]
+  }
+  return [tcl::mathfunc::max {*}$delays]
+}
+
+proc spare_port_hold_buffers {block ports margin} {
+  set spare {}
+  foreach port $ports {
+    set slack [get_property [get_ports $port] slack_min]
+    set net [[$block findBTerm $port] getNet]
+    set count 0
+    while 1 {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+      }
+      if {[llength $loads] != 1} break
+      set inst [[lindex $loads 0] getInst]
+      if {![string match hold* [$inst getName]]} break
+      set delay [buffer_min_delay [$inst getName]]
+      if {$slack - $delay < $margin} break
+      set slack [expr {$slack - $delay}]
+      lappend spare [$inst getName]
+      incr count
+      set net [[$inst findITerm Y] getNet]
+    }
+    puts [format "port %s: %d hold buffers to go, hold %.1f ps at FF without them" $port $count $slack]
+  }
+  return $spare
+}
+set port_spares [spare_port_hold_buffers $block $port_hold_ports $eco_hold_margin]
+
 # ECO ROUND
 
 # A round runs only where the routed top misses a margin, so that a clean
-# layout reaches the final stage unchanged. The repairs on global routes stop
-# at 5 ps of hold on estimates that read some paths up to 10 ps better than
-# the extraction does, so the round holds hold to 10 ps on extracted wires.
-if {$taps_changed || $setup < $eco_setup_margin || $hold < $eco_hold_margin || [string trim $limits] ne ""} {
+# layout reaches the final stage unchanged.
+if {$taps_changed || $setup < $eco_setup_margin || $hold < $eco_hold_margin || [string trim $limits] ne "" || \
+    [llength $port_spares]} {
   remove_fillers
   global_route -start_incremental
+  if {[llength $port_spares]} {
+    remove_buffers {*}[get_cells $port_spares]
+  }
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin

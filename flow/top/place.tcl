@@ -149,6 +149,40 @@ foreach {port members} $chains {
 
 global_placement -timing_driven -routability_driven -incremental -density $place_density -random_seed $place_seed
 
+# PORT FLOPS
+
+# At 1,250 MHz trig_in and sync_in leave 226 ps from the pin to their first
+# flop, and hold at FF against the reference register needs about 45 ps of
+# it. Placed by timing, the flops sat up to 40 um from their pins behind a
+# wire that the repairs read differently at every stage, and they ended with
+# four hold buffers and 2 ps of setup. Each flop, its port buffer and the
+# gate between go in the top row under their pin, and stay there.
+foreach {port pattern} $port_flops {
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set y [expr {$core_bottom + $core_height - 0.27}]
+  set flop [sta::sta_to_db_inst [lindex [get_cells $pattern] 0]]
+  set gate [[[$flop findITerm D] getNet] getFirstOutput]
+  set buffer ""
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set buffer [$iterm getInst]
+  }
+  if {$gate eq "NULL" || $buffer eq ""} {
+    error "port flops: no path from $port to [$flop getName]"
+  }
+  set cells [lsort -unique [list $flop [$gate getInst] $buffer]]
+  foreach inst [list $buffer [$gate getInst] $flop] {
+    if {[$inst getPlacementStatus] eq "FIRM"} continue
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    set x [expr {$x + [ord::dbu_to_microns [[$inst getMaster] getWidth]] + 0.054}]
+  }
+  detailed_placement
+  foreach inst $cells {
+    $inst setPlacementStatus FIRM
+  }
+  puts "port $port: [lmap inst $cells {$inst getName}] at the pin"
+}
+
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement

@@ -108,6 +108,7 @@ set core_scan_chains 8
 set scan_band_height 2.7
 set place_density 0.35                  ;# the strip away from the centre is nearly empty
 set place_seed 1
+set port_flops {trig_in u_ramp_ctrl.trig_sample* sync_in u_ramp_ctrl.sync_sample*}
 
 # SPARE CELLS
 
@@ -168,10 +169,20 @@ set gate_leaf_span 60
 set gate_leaf_driver ICGx4_ASAP7_75t_L
 set balance_cell BUFx4_ASAP7_75t_L
 set balance_step 15                     ;# ps, one balance buffer at SS
+set tap_tile_cell BUFx12_ASAP7_75t_L
+set chain_cell BUFx4_ASAP7_75t_L
+set chain_stages 3                      ;# at first, set by the balance after the tree
+set chain_last_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set branch_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set setup_margin 15
 set hold_margin 5
-set eco_setup_margin 10
-set eco_hold_margin 10
+# The ECO stage works on extracted wires, where the estimates' gap is gone.
+# Its extraction read setup 6.9 ps better than the sign-off timer at
+# 1,250 MHz in run 030, so a top short of 15 ps at sign-off takes a round
+# below 22 ps here, and hold 2.1 ps better, so hold is held to 3 ps.
+set eco_setup_margin 22
+set eco_hold_margin 3
+set port_hold_ports {trig_in sync_in}
 
 # GLOBAL ROUTE
 

@@ -36,6 +36,62 @@ if {[dict size $group_loads] != $group_count} {
   error "clock trunk: loads found for [dict size $group_loads] of $group_count groups"
 }
 
+# TAP BRANCHES
+
+# Below each tap the tiles take two buffers, each midway between two tile
+# clock pins in the tap's row. The banks' registers and the spare flops hang on a delay chain
+# at the tap, which brings them to the tile registers' arrival once a tap in
+# place of a chain per leaf. The tree builder then balances the chain's last
+# net alone. Each bank gate takes its clock from the chain one stage ahead,
+# since the gate adds about one stage, through a branch buffer of its own at
+# the chain, so that no gate pin or its wire loads a net that the chain
+# shares. The chain's length and the gates' taps are set once the trees are
+# built. Returns the chain's last net.
+proc tap_branches {block group tap_net x y loads} {
+  global tap_tile_cell chain_cell chain_stages tap_chains
+  set tiles {}
+  set gates {}
+  set registers {}
+  foreach iterm $loads {
+    $iterm disconnect
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+      lassign [$iterm getAvgXY] found pin_x
+      lappend tiles [list [ord::dbu_to_microns $pin_x] $iterm]
+    } elseif {[string match ICG* [$master getName]]} {
+      lappend gates $iterm
+    } else {
+      lappend registers $iterm
+    }
+  }
+  set index 0
+  foreach {first second} [lsort -real -index 0 $tiles] {
+    set tile_net [trunk_buffer $block tiles_${group}_$index $tap_tile_cell \
+      [expr {([lindex $first 0] + [lindex $second 0]) / 2}] $y $tap_net]
+    [lindex $first 1] connect $tile_net
+    [lindex $second 1] connect $tile_net
+    incr index
+  }
+  set net $tap_net
+  set stages {}
+  for {set stage 0} {$stage < $chain_stages} {incr stage} {
+    set net [trunk_buffer $block chain_${group}_$stage $chain_cell $x $y $net]
+    lappend stages clkbuf_chain_${group}_$stage
+  }
+  dict set tap_chains $group $stages
+  foreach iterm $registers {
+    $iterm connect $net
+  }
+  set ahead [[[$block findInst [lindex $stages end]] findITerm A] getNet]
+  foreach iterm $gates {
+    if {![regexp {u_stage_b_(\d+)\.} [[$iterm getInst] getName] -> bank]} {
+      error "clock trunk: [[$iterm getInst] getName] is no bank gate"
+    }
+    $iterm connect [trunk_buffer $block branch_$bank $chain_cell $x $y $ahead]
+  }
+  return [$net getName]
+}
+
 # TRUNK
 
 # The root sits at the strip's centre above stage A. Each half of the trunk
@@ -61,11 +117,8 @@ for {set half 0} {$half < 2} {incr half} {
   set middle_net [trunk_buffer $block trunk_$half $trunk_cell [expr {($first + $second) / 2}] $trunk_y $root_net]
   foreach group [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
     set tap_net [trunk_buffer $block tap_$group $trunk_cell [lindex $tap_x $group] $tap_y $middle_net]
-    foreach iterm [dict get $group_loads $group] {
-      $iterm disconnect
-      $iterm connect $tap_net
-    }
-    lappend tree_nets [$tap_net getName]
+    lappend tree_nets [tap_branches $block $group $tap_net [lindex $tap_x $group] $tap_y \
+      [dict get $group_loads $group]]
   }
 }
 
