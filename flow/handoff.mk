@@ -177,6 +177,8 @@ handoff-grade: gds-tile views-tile gds-top views-top check-views lane-alignment
 	for corner in SS FF; do \
 	  grep -q "^flat timing $$corner: 0 failures" $(FLAT)/timing_$$corner.rpt || \
 	    { echo "FAIL $(FLAT)/timing_$$corner.rpt is missing or not clean: make flat-timing"; exit 1; }; \
+	  grep -q "^flat timing $$corner shift: 0 failures" $(FLAT)/timing_shift_$$corner.rpt || \
+	    { echo "FAIL $(FLAT)/timing_shift_$$corner.rpt is missing or not clean: make flat-timing"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)

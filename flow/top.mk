@@ -67,23 +67,85 @@ FLAT_TIMER ?= $(STA)
 FLAT_RUNS := FLAT_TOP_RUN=$(TOP)/signoff FLAT_TILE_RUN=$(TILE)/signoff FLAT_SDC=$(TOP_SDC)
 FLAT_INPUTS := scripts/flat_design.tcl $(TOP_SDC)
 
-# Broadcast, mute and phase-reset paths into every tile, flat, at both corners.
-flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl
+# Every setup and hold path of the top with its 16 tiles, flat, at both
+# corners and in both modes, with the broadcast, mute and phase-reset paths
+# into every tile listed apart in the functional report.
+flat-timing: $(FLAT_INPUTS) $(call mode_sdc,dds_top,shift) scripts/flat_timing.tcl
 	mkdir -p $(FLAT)
 	status=0; for corner in SS FF; do \
 	  $(FLAT_RUNS) FLAT_CORNER=$$corner FLAT_REPORT=$(FLAT)/timing_$$corner.rpt $(FLAT_TIMER) scripts/flat_timing.tcl \
 	    > $(FLAT)/timing_$$corner.log 2>&1 || status=1; \
 	  tail -1 $(FLAT)/timing_$$corner.rpt; \
+	  $(FLAT_RUNS) FLAT_SDC=$(call mode_sdc,dds_top,shift) FLAT_MODE=shift FLAT_CORNER=$$corner \
+	    FLAT_REPORT=$(FLAT)/timing_shift_$$corner.rpt $(FLAT_TIMER) scripts/flat_timing.tcl \
+	    > $(FLAT)/timing_shift_$$corner.log 2>&1 || status=1; \
+	  tail -1 $(FLAT)/timing_shift_$$corner.rpt; \
 	done; exit $$status
 
-# The check must fail on a tile whose bus has no timed path and on a mute
-# path that misses its bound.
+# The check must fail on a tile whose bus has no timed path, on a mute
+# path that misses its bound, and on a setup and a hold path inside a tile
+# that miss theirs.
 flat-timing-fault: $(FLAT_INPUTS) scripts/flat_timing.tcl
 	mkdir -p $(FLAT)/fault
 	! $(FLAT_RUNS) FLAT_CORNER=SS FLAT_REPORT=$(FLAT)/fault/timing_SS.rpt FLAT_EXTRA_SDC=tests/cases/flat_timing_fault.sdc \
 	  $(FLAT_TIMER) scripts/flat_timing.tcl > $(FLAT)/fault/timing_SS.log 2>&1
 	grep -q 'FAIL u_tile_5 bc_freq: no setup path' $(FLAT)/fault/timing_SS.rpt
 	grep -q 'FAIL u_tile_9 bc_mute: setup slack -' $(FLAT)/fault/timing_SS.rpt
+	grep -q 'FAIL u_tile_12/u_lane_2.sample\[0\]$$_DFF_P_/D setup slack -.* (tile)$$' $(FLAT)/fault/timing_SS.rpt
+	grep -q 'FAIL u_tile_7/u_base.base\[27\]$$_DFF_P_/SI hold slack -.* (tile)$$' $(FLAT)/fault/timing_SS.rpt
+	tail -1 $(FLAT)/fault/timing_SS.rpt
+
+# TILE HOLD MARGINS BY PATH CLASS
+
+# Two measurements on a routed and signed-off tile set its hold margins:
+# the layout's estimate against the extracted wires, and each path's hold
+# in the flat design against the tile alone. Both read the timer with the
+# flat timing's settings. HOLD names the output folder, so that a build in
+# BUILD can be measured from elsewhere.
+HOLD := $(BUILD)/hold$(SUFFIX)
+HOLD_CORNERS := FF SS
+HOLD_SCRIPTS := scripts/hold_classes.tcl scripts/hold_margins.py
+HOLD_CASES := $(foreach corner,$(HOLD_CORNERS),$(foreach mode,func shift,$(mode)_$(corner)))
+
+.PHONY: hold-gap hold-flat-alone hold-margins
+
+# The ECO stage's database holds the netlist that the sign-off extracted,
+# with or without a round.
+hold-gap: scripts/hold_gap.tcl $(HOLD_SCRIPTS)
+	mkdir -p $(HOLD)/gap
+	THREADS=$(THREADS) HOLD_DB=$(TILE)/eco/dds_tile.odb HOLD_SPEF=$(TILE)/signoff/parasitics/FF.spef \
+	  HOLD_DIR=$(HOLD)/gap $(FLAT_TIMER) scripts/hold_gap.tcl > $(HOLD)/gap/hold_gap.log 2>&1
+	for estimate in global placement; do \
+	  python3 scripts/hold_margins.py --reference $(HOLD)/gap/estimate_$$estimate.tsv \
+	    --compared $(HOLD)/gap/extracted.tsv \
+	    --label "$(TILE) at FF: $$estimate estimate minus extracted hold slack (ps)" || exit 1; \
+	done > $(HOLD)/gap.rpt
+	cat $(HOLD)/gap.rpt
+
+hold_mode = $(word 1,$(subst _, ,$(1)))
+hold_corner = $(word 2,$(subst _, ,$(1)))
+
+$(HOLD)/alone_%.tsv: scripts/hold_flat_alone.tcl $(HOLD_SCRIPTS) FORCE
+	mkdir -p $(@D)
+	HOLD_LEVEL=tile HOLD_CLASSES="reg shift bc" HOLD_REPORT=$@ FLAT_CORNER=$(call hold_corner,$*) \
+	  FLAT_TILE_RUN=$(TILE)/signoff FLAT_SDC=$(call mode_sdc,dds_tile,$(call hold_mode,$*)) \
+	  $(FLAT_TIMER) scripts/hold_flat_alone.tcl > $(@:.tsv=.log) 2>&1
+
+$(HOLD)/flat_%.tsv: scripts/hold_flat_alone.tcl $(HOLD_SCRIPTS) $(FLAT_INPUTS) FORCE
+	mkdir -p $(@D)
+	HOLD_LEVEL=flat HOLD_CLASSES="reg shift bc" HOLD_REPORT=$@ FLAT_CORNER=$(call hold_corner,$*) \
+	  FLAT_TOP_RUN=$(TOP)/signoff FLAT_TILE_RUN=$(TILE)/signoff FLAT_SDC=$(call mode_sdc,dds_top,$(call hold_mode,$*)) \
+	  $(FLAT_TIMER) scripts/hold_flat_alone.tcl > $(@:.tsv=.log) 2>&1
+
+hold-flat-alone: $(foreach case,$(HOLD_CASES),$(HOLD)/alone_$(case).tsv $(HOLD)/flat_$(case).tsv)
+	for case in $(HOLD_CASES); do \
+	  python3 scripts/hold_margins.py --flat --classes "reg shift bc" --reference $(HOLD)/alone_$$case.tsv \
+	    --compared $(HOLD)/flat_$$case.tsv \
+	    --label "$(TOP) with $(TILE), $$case: tile alone minus flat hold slack (ps)" || exit 1; \
+	done > $(HOLD)/flat_alone.rpt
+	cat $(HOLD)/flat_alone.rpt
+
+hold-margins: hold-gap hold-flat-alone
 
 # Clock skew between the registers of any two tiles, flat, at every corner.
 SKEW_LIMIT_PS := 100
