@@ -183,33 +183,29 @@ equiv-place-tile: $(TILE)/place/dds_tile.odb
 equiv-tile: $(TILE)/final/dds_tile.v
 	$(PROVE_EQUIVALENCE) dds_tile $< $(TILE)/equiv/final $(TILE)/synth/stages $(TILE_RTL)
 
-# The final netlist of this grade against the tile's RTL of an earlier
-# release (RELEASE_REF, release 1.3 by default), read from the history, with
-# the clock gates that release 1.4 added read as enables and both sides
-# started by the tile's minimum reset. The proof shows that the grade's
-# synthesis and layout kept the release's logic; without the reset it was
-# left undecided. Release 1.3's tile has no amplitude stage module. The
-# fault run swaps the data and scan inputs of the mute flop and must find a
-# difference.
-RELEASE_REF ?= 656eb33
+# The final netlist of this grade against the tile's RTL of the previous
+# release (RELEASE_REF, release 1.4), read from the history. Both releases
+# have the same clock gates, so the job is the one of equiv-tile, with the
+# gates as cells and no reset. The fault run swaps the data and scan inputs
+# of the mute flop and must find a difference.
+RELEASE_REF ?= b863f4f
 RELEASE_RTL := $(TILE)/equiv/release_rtl
-RELEASE_TILE_RTL := $(filter-out rtl/amplitude_stage.sv,$(TILE_RTL))
 
 .PHONY: equiv-release-tile equiv-release-tile-fault
 $(RELEASE_RTL)/files.f: FORCE
 	rm -rf $(@D) && mkdir -p $(@D)
-	for f in $(RELEASE_TILE_RTL); do git show $(RELEASE_REF):$$f > $(@D)/$$(basename $$f) || exit 1; done
-	printf '%s\n' $(addprefix $(@D)/,$(notdir $(RELEASE_TILE_RTL))) > $@
+	for f in $(TILE_RTL); do git show $(RELEASE_REF):$$f > $(@D)/$$(basename $$f) || exit 1; done
+	printf '%s\n' $(addprefix $(@D)/,$(notdir $(TILE_RTL))) > $@
 
 equiv-release-tile: $(TILE)/final/dds_tile.v $(RELEASE_RTL)/files.f
-	$(PROVE_EQUIVALENCE_RELEASE) dds_tile $< $(TILE)/equiv/release $(TILE)/synth/stages $$(cat $(RELEASE_RTL)/files.f)
+	$(PROVE_EQUIVALENCE) dds_tile $< $(TILE)/equiv/release $(TILE)/synth/stages $$(cat $(RELEASE_RTL)/files.f)
 
 equiv-release-tile-fault: $(TILE)/final/dds_tile.v $(RELEASE_RTL)/files.f
 	mkdir -p $(TILE)/equiv/release_fault
 	sed -e '/ \\mute_in\$$_SDFF_PP1_ /,/;/{s/\.D(/.SWAP(/;s/\.SI(/.D(/;s/\.SWAP(/.SI(/}' \
 	  $< > $(TILE)/equiv/release_fault/swapped.v
 	! cmp -s $< $(TILE)/equiv/release_fault/swapped.v
-	$(PROVE_EQUIVALENCE_RELEASE) --expect-difference dds_tile $(TILE)/equiv/release_fault/swapped.v \
+	$(PROVE_EQUIVALENCE) --expect-difference dds_tile $(TILE)/equiv/release_fault/swapped.v \
 	  $(TILE)/equiv/release_fault/job $(TILE)/synth/stages $$(cat $(RELEASE_RTL)/files.f)
 
 # Targets that sign-off does not measure.

@@ -1,31 +1,142 @@
+# RELEASE 1.5 AGAINST RELEASE 1.4
+
+# Each level's RTL is proved against release 1.4's, read from the history,
+# at the netlists of both grades. BASE_REVISION, the one intended
+# difference, is written into the top's reference. Both releases have the
+# same clock gates, so no unit needs a proof of its own.
+PROOF15_BASE := b863f4f
+PROOF15 := $(BUILD)/proof15$(SUFFIX)
+PROOF15_TILE := $(PROOF15)/tile
+PROOF15_TOP := $(PROOF15)/top
+
+.PHONY: equiv-rtl-base equiv-rtl-base-fault equiv-rtl-grade equiv-rtl-grade-fault equiv-rtl-tile equiv-rtl-top \
+  equiv-rtl-tile-fault equiv-rtl-top-fault
+
+equiv-rtl-base:
+	$(MAKE) --no-print-directory GRADE= equiv-rtl-grade
+	$(MAKE) --no-print-directory GRADE=1250 equiv-rtl-grade
+
+equiv-rtl-grade: equiv-rtl-tile equiv-rtl-top
+
+equiv-rtl-base-fault:
+	$(MAKE) --no-print-directory GRADE= equiv-rtl-grade-fault
+	$(MAKE) --no-print-directory GRADE=1250 equiv-rtl-grade-fault
+
+equiv-rtl-grade-fault: equiv-rtl-tile-fault equiv-rtl-top-fault
+
+# SOURCES
+
+$(PROOF15_TILE)/reference/files.f: FORCE
+	rm -rf $(@D) && mkdir -p $(@D)/rtl
+	for f in $(TILE_RTL); do git show $(PROOF15_BASE):$$f > $(@D)/$$f || exit 1; done
+	printf '%s\n' $(addprefix $(@D)/,$(TILE_RTL)) > $@
+
+$(PROOF15_TILE)/release/files.f: FORCE
+	rm -rf $(@D) && mkdir -p $(@D)
+	printf '%s\n' $(TILE_RTL) > $@
+
+$(PROOF15_TILE)/fault/files.f: tests/cases/equiv_tile_rate_bit_47.patch FORCE
+	rm -rf $(@D) && mkdir -p $(@D)/rtl
+	cp $(TILE_RTL) $(@D)/rtl/
+	patch -s -p1 -d $(@D) < $<
+	! cmp -s rtl/dds_tile.sv $(@D)/rtl/dds_tile.sv
+	printf '%s\n' $(addprefix $(@D)/,$(TILE_RTL)) > $@
+
+# BASE_REVISION must change from 0x03 to 0x04 in exactly one line of
+# reg_if.sv. Any other count stops the target.
+$(PROOF15_TOP)/reference/files.f: FORCE
+	rm -rf $(@D) && mkdir -p $(@D)/rtl
+	for f in $(TOP_RTL); do git show $(PROOF15_BASE):$$f > $(@D)/$$f || exit 1; done
+	sed -e "s/^\(  localparam logic \[7:0\]  BASE_REVISION = \)8'h03;/\18'h04;/" \
+	  $(@D)/rtl/reg_if.sv > $(@D)/reg_if.sv
+	diff $(@D)/rtl/reg_if.sv $(@D)/reg_if.sv > $(@D)/revision.diff; test $$? -eq 1
+	test $$(grep -c '^<' $(@D)/revision.diff) -eq 1
+	test $$(grep -c '^>' $(@D)/revision.diff) -eq 1
+	grep -q "^>   localparam logic \[7:0\]  BASE_REVISION = 8'h04;" $(@D)/revision.diff
+	mv $(@D)/reg_if.sv $(@D)/rtl/reg_if.sv
+	printf '%s\n' $(addprefix $(@D)/,$(TOP_RTL)) > $@
+
+$(PROOF15_TOP)/release/files.f: FORCE
+	rm -rf $(@D) && mkdir -p $(@D)
+	printf '%s\n' $(TOP_RTL) > $@
+
+# Release 1.4's top as it stands, with REVISION left at 0x00000300.
+$(PROOF15_TOP)/revision_03/files.f: FORCE
+	rm -rf $(@D) && mkdir -p $(@D)/rtl
+	for f in $(TOP_RTL); do git show $(PROOF15_BASE):$$f > $(@D)/$$f || exit 1; done
+	printf '%s\n' $(addprefix $(@D)/,$(TOP_RTL)) > $@
+
+# SYNTHESIS
+
+$(PROOF15_TILE)/%/dds_tile.v: $(PROOF15_TILE)/%/files.f
+	$(SYNTHESIZE) dds_tile $(@D) $(TILE_SDC) $< > $(@D)/synth.log 2>&1
+
+$(PROOF15_TOP)/%/dds_top.v: $(PROOF15_TOP)/%/files.f
+	$(SYNTHESIZE) dds_top $(@D) $(TOP_SDC) $< dds_tile > $(@D)/synth.log 2>&1
+
+# LEVELS
+
+equiv-rtl-tile: $(PROOF15_TILE)/reference/dds_tile.v $(PROOF15_TILE)/release/dds_tile.v
+	$(PROVE_RTL_EQUIVALENCE_TILE) dds_tile $(PROOF15_TILE)/proof $(PROOF15_TILE)/reference $(PROOF15_TILE)/release \
+	  | tee $(PROOF15_TILE)/proof.log
+
+equiv-rtl-top: $(PROOF15_TOP)/reference/dds_top.v $(PROOF15_TOP)/release/dds_top.v
+	$(PROVE_RTL_EQUIVALENCE_TOP) dds_top $(PROOF15_TOP)/proof $(PROOF15_TOP)/reference $(PROOF15_TOP)/release \
+	  | tee $(PROOF15_TOP)/proof.log
+
+# FAULTS
+
+# A tile whose rate gate leaves bit 47 out of its compare, against release
+# 1.4's tile. Both netlists must still match their own RTL, and each must
+# differ from the other side's RTL at the samples.
+equiv-rtl-tile-fault: $(PROOF15_TILE)/reference/dds_tile.v $(PROOF15_TILE)/fault/dds_tile.v
+	! $(PROVE_RTL_EQUIVALENCE_TILE) dds_tile $(PROOF15_TILE)/fault/proof $(PROOF15_TILE)/reference \
+	  $(PROOF15_TILE)/fault | tee $(PROOF15_TILE)/fault/proof.log
+	grep -q '^reference netlist against reference RTL: equivalent$$' $(PROOF15_TILE)/fault/proof.log
+	grep -q '^fault netlist against fault RTL: equivalent$$' $(PROOF15_TILE)/fault/proof.log
+	grep '^reference netlist against fault RTL: not equivalent at sample\[[0-9]*\]$$' $(PROOF15_TILE)/fault/proof.log
+	grep '^fault netlist against reference RTL: not equivalent at sample\[[0-9]*\]$$' $(PROOF15_TILE)/fault/proof.log
+
+# Release 1.4's top without the REVISION edit must differ from release 1.5's
+# at the register port's read data.
+equiv-rtl-top-fault: $(PROOF15_TOP)/revision_03/dds_top.v $(PROOF15_TOP)/release/dds_top.v
+	! $(PROVE_RTL_EQUIVALENCE_TOP) dds_top $(PROOF15_TOP)/fault $(PROOF15_TOP)/revision_03 $(PROOF15_TOP)/release \
+	  | tee $(PROOF15_TOP)/fault.log
+	grep -q '^revision_03 netlist against revision_03 RTL: equivalent$$' $(PROOF15_TOP)/fault.log
+	grep -q '^release netlist against release RTL: equivalent$$' $(PROOF15_TOP)/fault.log
+	grep '^revision_03 netlist against release RTL: not equivalent at reg_rdata\[[0-9]*\]$$' $(PROOF15_TOP)/fault.log
+	grep '^release netlist against revision_03 RTL: not equivalent at reg_rdata\[[0-9]*\]$$' $(PROOF15_TOP)/fault.log
+
 # RELEASE 1.4 AGAINST RELEASE 1.3
 
-# Each level's RTL is proved against release 1.3's, read from the history,
-# at the netlists of both grades. Every clock gate is read as the enable
-# of its registers. The one intended difference, BASE_REVISION, is written
-# into the top's reference.
+# Each level's RTL of release 1.4, read from the history, is proved against
+# release 1.3's at the netlists of both grades, with every clock gate read
+# as the enable of its registers. The one intended difference,
+# BASE_REVISION, is written into the top's reference. These proofs held at
+# release 1.4 and are kept buildable, but sign-off runs the proofs above.
 PROOF14_BASE := 656eb33
+PROOF14_RELEASE := b863f4f
 PROOF14 := $(BUILD)/proof14$(SUFFIX)
 PROOF14_TILE := $(PROOF14)/tile
 PROOF14_TOP := $(PROOF14)/top
 PROOF14_BC_PIPE := $(BUILD)/proof14/bc_pipe
 PROOF14_CMD_IF := $(BUILD)/proof14/cmd_if
 
-.PHONY: equiv-rtl-base equiv-rtl-base-fault equiv-rtl-grade equiv-rtl-tile equiv-rtl-top equiv-rtl-tile-fault \
-  equiv-rtl-bc-pipe equiv-rtl-bc-pipe-fault equiv-rtl-cmd-if equiv-rtl-cmd-if-fault
+.PHONY: equiv-rtl14-base equiv-rtl14-base-fault equiv-rtl14-grade equiv-rtl14-tile equiv-rtl14-top \
+  equiv-rtl14-tile-fault equiv-rtl-bc-pipe equiv-rtl-bc-pipe-fault equiv-rtl-cmd-if equiv-rtl-cmd-if-fault
 
 # The proofs of the broadcast pipeline and the command interface hold for
 # both grades, because they are made on the RTL.
-equiv-rtl-base:
-	$(MAKE) --no-print-directory GRADE= equiv-rtl-grade
-	$(MAKE) --no-print-directory GRADE=1250 equiv-rtl-grade
+equiv-rtl14-base:
+	$(MAKE) --no-print-directory GRADE= equiv-rtl14-grade
+	$(MAKE) --no-print-directory GRADE=1250 equiv-rtl14-grade
 	$(MAKE) --no-print-directory equiv-rtl-bc-pipe equiv-rtl-cmd-if
 
-equiv-rtl-grade: equiv-rtl-tile equiv-rtl-top
+equiv-rtl14-grade: equiv-rtl14-tile equiv-rtl14-top
 
-equiv-rtl-base-fault:
-	$(MAKE) --no-print-directory GRADE= equiv-rtl-tile-fault
-	$(MAKE) --no-print-directory GRADE=1250 equiv-rtl-tile-fault
+equiv-rtl14-base-fault:
+	$(MAKE) --no-print-directory GRADE= equiv-rtl14-tile-fault
+	$(MAKE) --no-print-directory GRADE=1250 equiv-rtl14-tile-fault
 	$(MAKE) --no-print-directory equiv-rtl-bc-pipe-fault equiv-rtl-cmd-if-fault
 
 # TILE SOURCES
@@ -39,8 +150,9 @@ $(PROOF14_TILE)/reference/files.f: FORCE
 	printf '%s\n' $(addprefix $(@D)/,$(PROOF14_TILE_RTL)) > $@
 
 $(PROOF14_TILE)/release/files.f: FORCE
-	rm -rf $(@D) && mkdir -p $(@D)
-	printf '%s\n' $(TILE_RTL) > $@
+	rm -rf $(@D) && mkdir -p $(@D)/rtl
+	for f in $(TILE_RTL); do git show $(PROOF14_RELEASE):$$f > $(@D)/$$f || exit 1; done
+	printf '%s\n' $(addprefix $(@D)/,$(TILE_RTL)) > $@
 
 $(PROOF14_TILE)/fault/files.f: tests/cases/equiv_tile_rate_bit_47.patch FORCE
 	rm -rf $(@D) && mkdir -p $(@D)/rtl
@@ -68,7 +180,7 @@ $(PROOF14_TOP)/reference/files.f: FORCE
 	for f in $(filter-out $(PROOF14_OWN_RTL),$(TOP_RTL)); do \
 	  git show $(PROOF14_BASE):$$f > $(@D)/$$f || exit 1; \
 	done
-	cp $(PROOF14_OWN_RTL) $(@D)/rtl/
+	for f in $(PROOF14_OWN_RTL); do git show $(PROOF14_RELEASE):$$f > $(@D)/$$f || exit 1; done
 	sed -e 's/^\(    \.cmd_valid         (cmd_valid),\)$$/    .scan_en           (scan_en),\n\1/' \
 	  $(@D)/rtl/dds_top.sv > $(@D)/dds_top.sv
 	diff $(@D)/rtl/dds_top.sv $(@D)/dds_top.sv > $(@D)/scan_en.diff; test $$? -eq 1
@@ -85,8 +197,9 @@ $(PROOF14_TOP)/reference/files.f: FORCE
 	printf '%s\n' $(addprefix $(@D)/,$(TOP_RTL)) > $@
 
 $(PROOF14_TOP)/release/files.f: FORCE
-	rm -rf $(@D) && mkdir -p $(@D)
-	printf '%s\n' $(TOP_RTL) > $@
+	rm -rf $(@D) && mkdir -p $(@D)/rtl
+	for f in $(TOP_RTL); do git show $(PROOF14_RELEASE):$$f > $(@D)/$$f || exit 1; done
+	printf '%s\n' $(addprefix $(@D)/,$(TOP_RTL)) > $@
 
 # SYNTHESIS
 
@@ -100,18 +213,18 @@ $(PROOF14_TOP)/%/dds_top.v: $(PROOF14_TOP)/%/files.f
 
 # LEVELS
 
-equiv-rtl-tile: $(PROOF14_TILE)/reference/dds_tile.v $(PROOF14_TILE)/release/dds_tile.v
+equiv-rtl14-tile: $(PROOF14_TILE)/reference/dds_tile.v $(PROOF14_TILE)/release/dds_tile.v
 	$(PROVE_RTL_EQUIVALENCE_TILE) dds_tile $(PROOF14_TILE)/proof $(PROOF14_TILE)/reference $(PROOF14_TILE)/release \
 	  | tee $(PROOF14_TILE)/proof.log
 
-equiv-rtl-top: $(PROOF14_TOP)/reference/dds_top.v $(PROOF14_TOP)/release/dds_top.v
+equiv-rtl14-top: $(PROOF14_TOP)/reference/dds_top.v $(PROOF14_TOP)/release/dds_top.v
 	$(PROVE_RTL_EQUIVALENCE_TOP) dds_top $(PROOF14_TOP)/proof $(PROOF14_TOP)/reference $(PROOF14_TOP)/release \
 	  | tee $(PROOF14_TOP)/proof.log
 
 # A tile whose rate gate leaves bit 47 out of its compare. Both netlists
 # must still match their own RTL, and each must differ from the other
 # side's RTL at the samples.
-equiv-rtl-tile-fault: $(PROOF14_TILE)/reference/dds_tile.v $(PROOF14_TILE)/fault/dds_tile.v
+equiv-rtl14-tile-fault: $(PROOF14_TILE)/reference/dds_tile.v $(PROOF14_TILE)/fault/dds_tile.v
 	! $(PROVE_RTL_EQUIVALENCE_TILE) dds_tile $(PROOF14_TILE)/fault/proof $(PROOF14_TILE)/reference \
 	  $(PROOF14_TILE)/fault | tee $(PROOF14_TILE)/fault/proof.log
 	grep -q '^reference netlist against reference RTL: equivalent$$' $(PROOF14_TILE)/fault/proof.log
@@ -199,3 +312,56 @@ equiv-rtl-cmd-if-fault: tests/cases/equiv_cmd_if_staging_reset.patch
 	! (cd $(PROOF14_CMD_IF)/fault && sby -f -d run cmd_if_proof.sby > sby.log 2>&1)
 	grep -m 1 'DONE (FAIL, rc=2)' $(PROOF14_CMD_IF)/fault/sby.log
 	grep -m 1 'Assert failed in cmd_if_miter: staging_pairs$$' $(PROOF14_CMD_IF)/fault/sby.log
+
+# STAGE 2 COMPARE MUTANTS
+
+# The mutant check leaves two survivors in the enable of the tile's stage 2
+# rate gate: the compares of t*R and of the index, each stuck at 0. Each
+# mutant's tile is compared with the tile from reset under any inputs, by
+# k-induction. The mutant is a copy of tile_base.sv, changed by sed in
+# exactly line 44, inside a renamed copy of the tile. A run is cut after 10
+# minutes, and anything but a proof fails the target. In release 1.5 both
+# proofs and the fault end undecided at the time limit, so the targets fail,
+# stay out of the sign-off's own checks, and the two survivors stay listed.
+STAGE2_COMPARES := $(BUILD)/stage2_compares
+
+.PHONY: proof-tile-stage2-compares proof-tile-stage2-compares-fault
+
+# $(1) is the folder and $(2) the compare that is stuck at 0.
+define stage2_mutant
+	rm -rf $(1) && mkdir -p $(1)
+	cp tests/cases/tile_mutant_miter.sv tests/cases/tile_mutant_proof.sby tests/cases/icg_cell_model.sv $(TILE_RTL) $(1)/
+	sed -e 's/^module tile_base (/module mutant_tile_base (/' rtl/tile_base.sv > $(1)/renamed_tile_base.sv
+	test $$(grep -c '^module mutant_tile_base (' $(1)/renamed_tile_base.sv) -eq 1
+	sed -e "s/($(2))/1'b0/" $(1)/renamed_tile_base.sv > $(1)/mutant_tile_base.sv
+	diff $(1)/renamed_tile_base.sv $(1)/mutant_tile_base.sv > $(1)/mutant.diff; test $$? -eq 1
+	test "$$(head -1 $(1)/mutant.diff)" = 44c44
+	test $$(grep -c '^[<>]' $(1)/mutant.diff) -eq 2
+	sed -e 's/^module dds_tile (/module mutant_dds_tile (/' -e 's/^  tile_base u_base (/  mutant_tile_base u_base (/' \
+	  rtl/dds_tile.sv > $(1)/mutant_dds_tile.sv
+	diff rtl/dds_tile.sv $(1)/mutant_dds_tile.sv > $(1)/rename.diff; test $$? -eq 1
+	test $$(grep -c '^>' $(1)/rename.diff) -eq 2
+endef
+
+define stage2_proof
+	$(call stage2_mutant,$(1),$(2))
+	cd $(1) && sby -f -d run tile_mutant_proof.sby prove > sby.log 2>&1 || { tail -20 sby.log; exit 1; }
+	grep -m 1 'successful proof by k-induction' $(1)/sby.log
+	grep -m 1 'DONE (PASS, rc=0)' $(1)/sby.log
+endef
+
+proof-tile-stage2-compares:
+	$(call stage2_proof,$(STAGE2_COMPARES)/index_rate,index_rate_next != index_rate)
+	$(call stage2_proof,$(STAGE2_COMPARES)/index,index != index_2)
+
+# The rate compare stuck at 0 is caught by the benches. The proof must fail,
+# and without the register claims the solver must reach a sample that
+# differs.
+proof-tile-stage2-compares-fault:
+	$(call stage2_mutant,$(STAGE2_COMPARES)/rate,rate != rate_2)
+	! (cd $(STAGE2_COMPARES)/rate && sby -f -d run tile_mutant_proof.sby prove > sby.log 2>&1)
+	grep -m 1 'DONE (FAIL, rc=2)' $(STAGE2_COMPARES)/rate/sby.log
+	grep -m 1 'Assert failed in tile_mutant_miter: registers_equal$$' $(STAGE2_COMPARES)/rate/sby.log
+	! (cd $(STAGE2_COMPARES)/rate && sby -f -d observe tile_mutant_proof.sby observe > observe.log 2>&1)
+	grep -m 1 'DONE (FAIL, rc=2)' $(STAGE2_COMPARES)/rate/observe.log
+	grep -m 1 'Assert failed in tile_mutant_miter: outputs_equal$$' $(STAGE2_COMPARES)/rate/observe.log
