@@ -216,13 +216,13 @@ handoff:
 OWN_CHECKS := utilization-tile vt-share-tile check-leaf-spans-tile equiv-tile equiv-release-tile equiv-top scan-shift-tile \
   scan-shift-top reset-x-tile reset-x-top reset-order flat-timing skew-tiles ir-levels check-channels-top \
   function-bc-pipe ramp-counters check-spares-tile check-spares-top spare-trial eco-reach function-revision \
-  reset-sweep-late power-units check-gate-test-pins check-gate-test-pins-final
+  reset-sweep-late power-units check-gate-test-pins check-gate-test-pins-final function-tile-bits
 
 FAULT_CHECKS := check-leaf-spans-fault equiv-top-fault equiv-release-tile-fault scan-shift-tile-fault reset-x-tile-fault \
   reset-x-top-fault flat-timing-fault skew-tiles-fault ir-levels-fault check-channels-top-fault check-views-fault \
   lane-alignment-fault bump-sources-fault function-bc-pipe-fault ramp-counters-fault reset-order-fault \
   check-spares-fault eco-reach-fault function-revision-fault function-revision-plusarg-fault function-error-mute-fault \
-  reset-sweep-late-fault power-units-fault function-stale-fault check-gate-test-pins-fault
+  reset-sweep-late-fault power-units-fault function-stale-fault check-gate-test-pins-fault function-tile-bits-fault
 
 # Both speed grades, one after the other, then the checks between them and
 # the proof of the top's RTL against release 1.2.1's, which holds for both.
