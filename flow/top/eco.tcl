@@ -116,6 +116,17 @@ if {$taps_changed || $setup < $eco_setup_margin || $hold < $eco_hold_margin || [
   detailed_placement
   global_route -end_incremental
   place_fill
+
+  # Every net is routed again on its global route. On the round's changes
+  # the detailed route of the touched nets alone left about a thousand
+  # violations in the crowded centre, where the first route from the guides
+  # had closed, and the whole route takes about a minute.
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
   detailed_route \
     -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer [lindex [split $signal_layers -] 1] \
@@ -133,7 +144,9 @@ if {$taps_changed || $setup < $eco_setup_margin || $hold < $eco_hold_margin || [
 # cell that walls it in. The report names that cell, or only the nets, and
 # then the cells under the marker are taken. They get two sites of room on
 # each side, detailed placement moves them and their neighbours, and the
-# touched nets are routed again. Two tries at most.
+# touched nets are routed again. Two tries at most. The room is taken back
+# after the move, since a cell beside a fixed tap cannot keep it and the
+# final placement check would fail on that.
 proc drc_cells {block report} {
   set names {}
   if {![file exists $report]} { return $names }
@@ -167,12 +180,14 @@ for {set try 1} {$try <= 2 && [llength [drc_cells $block $report_dir/drc.rpt]]} 
   global_route -start_incremental
   set_placement_padding -instances [get_cells $names] -left 2 -right 2
   detailed_placement
+  set_placement_padding -instances [get_cells $names] -left 0 -right 0
   global_route -end_incremental
   place_fill
   detailed_route \
     -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer [lindex [split $signal_layers -] 1] \
     -output_drc $report_dir/drc.rpt \
+    -or_seed $try \
     -verbose 1
   extract_and_read $report_dir $design
   puts "after try $try, worst slack, setup and hold at slow, then at fast: [worst_slacks]"

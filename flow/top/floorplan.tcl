@@ -34,11 +34,18 @@ for {set tile 0} {$tile < $tile_count} {incr tile} {
 }
 check_macros $block R0
 
-# The channels between tiles take no cells.
+# The channels between tiles take no cells, and nor do the row ends beside
+# the outer tiles, where repair once strung a scan chain's buffers down the
+# east edge, 60 um from any spare.
 for {set channel 0} {$channel < $tile_count - 1} {incr channel} {
   set x0 [expr {$tile_x0 + $channel * $tile_pitch + $tile_width}]
   create_blockage -region [list $x0 $tile_y [expr {$x0 + $channel_width}] $strip_bottom]
 }
+set endcap_width [ord::dbu_to_microns [[[ord::get_db] findMaster $tap_master] getWidth]]
+set west_x1 [expr {$tile_x0 - $macro_halo_x - $endcap_width}]
+set east_x0 [expr {$tile_x0 + ($tile_count - 1) * $tile_pitch + $tile_width + $macro_halo_x + $endcap_width}]
+create_blockage -region [list [expr {$core_left + $endcap_width}] $tile_y $west_x1 $strip_bottom]
+create_blockage -region [list $east_x0 $tile_y [expr {$core_left + $core_width - $endcap_width}] $strip_bottom]
 
 # FLOPS, CLOCK GATES AND SCAN
 

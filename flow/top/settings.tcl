@@ -174,7 +174,7 @@ set chain_cell BUFx4_ASAP7_75t_L
 set chain_stages 3                      ;# at first, set by the balance after the tree
 set chain_last_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set branch_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set setup_margin 15
+set setup_margin 25                      ;# the extraction read setup up to 10 ps worse than global routes
 set hold_margin 5
 # The ECO stage works on extracted wires, where the estimates' gap is gone.
 # Its extraction read setup 6.9 ps better than the sign-off timer at
