@@ -445,3 +445,75 @@ Each row names the checks of release 1.4 that cover it, run in run 030.
        1.3 (run 029) and 1.4, and ``function-stale-fault``, whose seven
        patches each leave one bit out of a gate's enable on the 1.4 RTL,
        at both grades, run 030
+
+Port margin, clock tree and hold recovery (release 1.5)
+-------------------------------------------------------
+
+One review of the plan's section on release 1.5 worked it against release
+1.4's flow scripts, RTL, bench, power reports and run 030, and against the
+sign-off's notes on benches, mutants and timing. It found these four
+cases. Each row names the checks of release 1.5 that cover it, run in run
+032 unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A bank gate arrives about one chain stage after an ungated leaf on
+       the same net, so release 1.4's balance moved its clock pin one
+       buffer up. With one chain a tap that buffer's net is shared: four
+       gates would add 32 to 39 fF to a stage that carried about 3 fF,
+       its delay would go from 30.6 to about 74 ps, and every ungated
+       register of the four banks would arrive up to 43 ps late, against a
+       target computed once before the moves.
+     - serious
+     - Each bank gate takes its clock through a branch buffer of its own
+       at the chain, so no gate pin or its wire loads a shared net. The
+       chain's last stage is sized after the gates hang, and every move
+       reads the arrivals again. Each tap's stage B mean is reported
+       against its tile registers at SS and FF.
+     - the tree stage's ``arrival_taps.rpt`` at both grades, skew across
+       the tiles (``skew-tiles``) and the port budgets at sign-off
+   * - M2
+     - The tile's ECO stage ran a round whenever hold was below 10 ps and
+       repaired every endpoint to 10 ps, undoing the split margins of the
+       earlier stages. Both ECO stages repaired setup only below 10 ps, so
+       a routed top at +12 ps would pass untouched and miss +15 ps.
+     - serious
+     - Both ECO stages judge, trigger and repair on extracted wires with
+       the margins of their path classes, and their setup margins are
+       15 ps plus each level's measured offset between the flow's
+       extraction and the sign-off timer (10 ps tile, 22 ps top).
+     - the release's setup target at sign-off; the tile's hold buffers and
+       the power of its scan chains and enables beside release 1.4's
+       (``power-units``)
+   * - M3
+     - After the split a tile path could end at about +1 ps in the tile's
+       own sign-off and read negative in flat timing, which judged only the
+       broadcast groups, so the miss would first show in the chip.
+     - risk
+     - The internal margin adds the flat-against-alone difference measured
+       per path, and the flat timing fails on any negative setup or hold of
+       the whole flat design at SS and FF. Measured on run 030's layouts
+       (``hold-margins``), tile-internal paths read the same flat as alone
+       (0.00 ps) and the ``bc_`` inputs 39 to 42 ps better, so the
+       difference adds nothing; the 2.4 / 3.3 ps of the review were not
+       reproduced.
+     - ``flat-timing`` at both corners, modes and grades, and
+       ``flat-timing-fault``, which must fail on bounds inside two tiles
+   * - M4
+     - The plan kept 15 ps on the tile's input pins, where the flat hold
+       into every tile is +55.7 / +57.9 ps at FF, and gave 0.26 mW a tile
+       for the shift paths' hold buffers, which is the figure for all of
+       them.
+     - minor
+     - 15 ps stays on the sample outputs and the scan ports only, and the
+       saving is stated from the unit report.
+     - the tile's hold at sign-off, the flat timing, and ``power-units``
+       beside run 030

@@ -75,6 +75,9 @@ release   BASE   METAL  REVISION reads     change
                                            laid out again
 1.4       0x03   0x00   0x00000300         clock gating, both levels laid
                                            out again
+1.5       0x04   0x00   0x00000400         port margin, tap chains and
+                                           tile hold margins, both levels
+                                           laid out again
 ========= ====== ====== ================== ==============================
 
 Releases before 1.2 read 0 at 0x18. BASE changes only with new base layers.

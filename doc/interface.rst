@@ -122,7 +122,7 @@ addr   name     access reset      fields
 0x0C   ARM      RW     0          bits 2:0 PROFILE, bit 8 ARMED
 0x10   COMMIT   WO     0          bits 2:0 PROFILE, bit 8 ARM
 0x14   BSN      RO     0          bits 15:0 the next expected ``cmd_bsn``
-0x18   REVISION RO     0x00000300 bits 7:0 METAL, bits 15:8 BASE
+0x18   REVISION RO     0x00000400 bits 7:0 METAL, bits 15:8 BASE
 0x20   STAGE0   RW     0          start_freq[31:0]
 0x24   STAGE1   RW     0          rate[15:0], start_freq[47:32]
 0x28   STAGE2   RW     0          rate[47:16]
@@ -183,6 +183,7 @@ release   BASE   METAL  REVISION reads
 1.2.1     0x01   0x01   0x00000101
 1.3       0x02   0x00   0x00000200
 1.4       0x03   0x00   0x00000300
+1.5       0x04   0x00   0x00000400
 ========= ====== ====== ==================
 
 Releases before 1.2 read 0 at 0x18.

@@ -435,7 +435,25 @@ Clocks
   trunk along the strip to four group taps, each feeding four tile clock
   pins and the four stage B banks above them. Stage B's arrival is matched
   to the tile registers' arrival, the tile pin's latency plus the tile's own
-  insertion from its Liberty view.
+  insertion from its Liberty view (its clock tree path at the pin's slew).
+- From release 1.5 the match is made once a tap. The tap drives its tiles
+  through two buffers, each midway between two tile pins, and its banks and
+  spare flops through one delay chain of BUFx4 at the tap. The tree
+  builder balances the banks alone on the chain's last net. After the tree
+  the chain is lengthened or shortened at its head until the banks'
+  ungated registers land within half a step (7.5 ps) of the tile registers
+  at SS, and its last stage is sized (BUFx4 to BUFx12) once the gates hang
+  on it.
+- Each stage B gate hangs on a branch buffer of its own at the chain, so
+  that no gate pin or its wire loads a net that the chain shares (review
+  finding M1). The branch buffer takes the net along the chain at which the
+  gate's registers land nearest the bank's ungated ones, then padding and
+  its own size (BUFx2 to BUFx12) trim the rest. Every move reads the
+  arrivals again. In run 032 every gate ended on the chain's last net,
+  since the banks' tree below it is deeper than a gate and its leaf, and
+  no gate needed padding at 1,000 MHz. The tree stage writes each tap's
+  banks and gated registers against its tile registers at SS and FF
+  (``cts/arrival_taps.rpt``).
 - Each tap's tree is built on its own, so the four trees differ. From
   release 1.3 each tap buffer takes the size (BUFx4f to BUFx24) that brings
   its four tile pins nearest the mean of the four taps, first on placement
@@ -459,9 +477,79 @@ Clocks
   corner, measured flat.
 - ``reg_clk`` has a small local tree at ``reg_if``.
 - Hold is repaired after the tree and on global routes, and at both levels
-  again on the extracted wires of the routed layout, to 10 ps at both
-  corners. The estimates of global routing read some hold paths up to 10 ps
-  better than the extraction does.
+  again on the extracted wires of the routed layout. The margins differ by
+  path class and stage (see Hold and ECO margins).
+
+Hold and ECO margins
+--------------------
+
+Release 1.5 sets each repair margin from a measured gap, on release 1.4's
+layouts of run 030 (``make hold-margins``, ``scripts/hold_*.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - tile paths, hold at FF
+     - 1,000 MHz
+     - 1,250 MHz
+     - measured
+   * - register to register, shift (SI) and ``bc_`` inputs
+     - 6 ps
+     - 7 ps
+     - worst gap from the route stage's estimate to the extracted wires over endpoints within 30 ps: 5.0 ps (``bc_``) and 6.3 ps (shift)
+   * - flat against tile alone, same paths
+     - 0 ps added
+     - 0 ps added
+     - tile-internal paths read the same flat as alone, ``bc_`` inputs 39 to 42 ps better
+   * - sample outputs and scan ports
+     - 15 ps
+     - 15 ps
+     - kept for the top's reference register and the chip's flat timing
+   * - ECO stage, extracted wires
+     - 1 ps, ports 15 ps
+     - 1 ps, ports 15 ps
+     - the extraction and sign-off part by 1 ps or less on hold
+
+The tile's flow repairs every path to the class margin and takes the
+difference for the ports off their minimum budgets in its own session. The
+15 ps of release 1.4 on every path had put most hold buffers between one
+flop's QN and the next one's SI: the tile went from 1,127 to 410 hold
+buffers at 1,000 MHz and from 1,151 to 533 at 1,250 MHz. Two chain orders
+were tried at 1,000 MHz and left out: gate by gate at placement gave 476
+hold buffers, and leaf by leaf after the tree (hops between leaves 199 to
+29) gave 452, both more than the serpentine's 410.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - stage
+     - margin
+     - reason
+   * - top, setup after the tree and on global routes
+     - 25 ps
+     - the extraction read setup up to 10 ps worse than global routes
+   * - top, hold after the tree and on global routes
+     - 5 ps
+     - as in release 1.4
+   * - top ECO, setup
+     - 22 ps
+     - 15 ps plus the 6.9 ps by which the flow's extraction read better than sign-off at 1,250 MHz (run 030)
+   * - top ECO, hold
+     - 3 ps
+     - the flow's extraction read hold 2.1 ps better than sign-off
+   * - tile, setup after the tree and on global routes
+     - 15 ps
+     - as in release 1.4
+   * - tile ECO, setup
+     - 10 ps
+     - 15 ps less the 5.5 to 8.1 ps by which the flow's extraction read worse than sign-off
+
+An ECO stage runs a round only where the routed layout misses its margin
+(review finding M2). The top's round routes every net again from its
+global route, since on the round's changes the route of the touched nets
+alone left 1,000 to 1,800 violations in the crowded centre at 1,250 MHz.
 
 Clock gating
 ------------
@@ -613,6 +701,15 @@ it in folders of its own.
   neighbouring blocks. Inside the top they leave 426 ps for the sample path,
   376 ps for the command stream and 226 ps from ``trig_in`` and ``sync_in``
   to their flops.
+- OCV on the unshared clock latency and the flop's setup take about 60 ps
+  of those 226 ps, and hold at FF against the reference register needs
+  about 45 ps of minimum path delay, so a later capture clock would move
+  both limits together. From release 1.5 the first flops of ``trig_in`` and
+  ``sync_in``, their port buffers and the reset gates between sit in the
+  top row under their pins, and the ECO stage removes the hold buffers next
+  to these ports that the extracted paths can spare at FF. In release 1.4
+  the paths held four hold buffers (95 ps at SS) placed on estimates, and
+  read +2.3 ps of setup at sign-off.
 - Each level is synthesized against its grade's constraints, and synthesis
   builds the carry networks of the sums and products for that clock. The
   layout runs the same scripts and settings at both grades.
@@ -1249,3 +1346,53 @@ undecided by the equivalence tool, because no output shows it on its own
 The tile changes in release 1.4, so ``check-tile-base``, which held each
 grade's rebuilt tile to release 1.2's hash, is retired, and this proof
 holds the tile's RTL instead.
+
+Release 1.5 against release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 changes the base layers and REVISION alone. ``make
+equiv-rtl-base`` proves each level's RTL equal to release 1.4's, read from
+commit b863f4f, at both grades' netlists: each side is synthesized with the
+grade's constraints and each netlist is proved against both RTLs, the top
+on ``clk`` and ``reg_clk`` with ``scan_en`` at 0 and the tiles compared at
+their pins. The top's reference has BASE_REVISION changed from 0x03 to
+0x04 in exactly one checked line. Its fault must fail twice: the tile with
+the rate compare's bit 47 left out must differ at a sample, and release
+1.4's top left at 0x03 must differ at ``reg_rdata``. Both releases have the
+same clock gates, so ``equiv-release-tile`` proves each grade's final tile
+against release 1.4's tile RTL with the gates as cells and no reset, the
+job of ``equiv-tile``. Release 1.4's own proofs against release 1.3 remain
+as ``equiv-rtl14-*``, outside the sign-off.
+
+Tile input bits
+~~~~~~~~~~~~~~~
+
+``tb/dds_tile_bits_tb.sv`` is an extra bench of both tile configurations,
+run in ``make ci`` and ``make signoff`` (``function-tile-bits``). It drives
+the tile through its ports and checks every sample against its own model.
+For each of four tile indices (0, 15 and two drawn ones) it changes
+``tile_index`` in mid-run, then each of its bits alone, then each bit of
+``bc_rate`` and ``bc_amp`` alone, set and cleared. Every word is drawn so
+that the model gives another sample with the stale value, which for a low
+rate bit needs a lane's phase just past a table step (review finding P5).
+The bench is seen to fail on a tile whose rate compare inverts bit 1
+(``function-tile-bits-fault``).
+
+With it the mutant check catches release 1.4's four reachable tile
+survivors at both grades: the amplitude stage 7 compare bit, the inverted
+rate compare bit 1, and both inverted index compares. The two compares of
+stage 2, of t*R and of the index, each stuck at 0, still survive. They
+change no output only under the invariant that t*R equals the stage 2 rate
+times the stage 2 index, which k-induction on the tile did not decide in
+10 minutes (``proof-tile-stage2-compares``, outside the sign-off), so they
+stay listed with that cause.
+
+Flat timing
+~~~~~~~~~~~
+
+From release 1.5 ``make flat-timing`` times the top with its 16 tiles flat,
+at SS and FF in the functional and the shift mode, and fails on any
+negative setup or hold anywhere in the flat design (review finding M3). It
+still reports the broadcast, mute and phase-reset groups into every tile
+as before. Its fault adds a setup bound inside tile 12 and a hold bound
+inside tile 7 that no path meets.
