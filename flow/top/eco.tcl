@@ -128,7 +128,7 @@ if {$taps_changed || $setup < $eco_setup_margin || $hold < $eco_hold_margin || [
     }
   }
   detailed_route \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -bottom_routing_layer $route_bottom_layer \
     -top_routing_layer [lindex [split $signal_layers -] 1] \
     -output_drc $report_dir/drc.rpt \
     -verbose 1
@@ -184,7 +184,7 @@ for {set try 1} {$try <= 2 && [llength [drc_cells $block $report_dir/drc.rpt]]} 
   global_route -end_incremental
   place_fill
   detailed_route \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -bottom_routing_layer $route_bottom_layer \
     -top_routing_layer [lindex [split $signal_layers -] 1] \
     -output_drc $report_dir/drc.rpt \
     -or_seed $try \

@@ -55,7 +55,7 @@ check_placement -verbose
 # DETAILED ROUTE
 
 detailed_route \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -bottom_routing_layer $route_bottom_layer \
   -top_routing_layer [lindex [split $signal_layers -] 1] \
   -output_drc $report_dir/drc.rpt \
   -verbose 1

@@ -191,6 +191,10 @@ set port_hold_ports {trig_in sync_in}
 # tracks out of the capacity, and the overflow of the centre lay in the
 # columns of those stacks.
 set signal_layers M1-M7
+# The detailed route starts on M2, as in the tile: router wires on M1 widen
+# the cells' M1 beside their V0 cuts, which the deck flags (V0.M1.AUX.3, two
+# markers at 1,250 MHz in run 032). Pins on M1 are still reached from M2.
+set route_bottom_layer M2
 set clock_layers M4-M7
 set layer_adjustments {M2 0.25 M3-M7 0.15}
 
