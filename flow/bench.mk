@@ -161,7 +161,8 @@ function-tile-bits-fault: model/sine_table.hex
 	! diff -rq rtl $(TILE_BITS_FAULT)/rtl > /dev/null
 	printf '%s\n' $(KIT_RTL_MODELS) $(addprefix $(TILE_BITS_FAULT)/,$(TILE_RTL)) $(TILE_BITS_BENCH) \
 	  > $(TILE_BITS_FAULT)/files.f
-	$(TILE_BITS_RUNS) | head -1 > $(TILE_BITS_FAULT)/run.txt
+	$(TILE_BITS_RUNS) > $(TILE_BITS_FAULT)/runs.txt
+	head -1 $(TILE_BITS_FAULT)/runs.txt > $(TILE_BITS_FAULT)/run.txt
 	test -s $(TILE_BITS_FAULT)/run.txt
 	! $(call SIMULATE_FILES,$(TILE_BITS_FAULT)/files.f,dds_tile_bits_tb) $$(cat $(TILE_BITS_FAULT)/run.txt) \
 	  +period_ns=$(CLK_PERIOD_NS) > $(TILE_BITS_FAULT)/sim.log 2>&1
