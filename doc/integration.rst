@@ -316,21 +316,22 @@ drops add: 0.5% in the tile and 2.5% at the top.
 ====================================== ============== ============== =====
 figure                                 1,000 MHz      1,250 MHz      run
 ====================================== ============== ============== =====
-power at the workload, TT              117.3 mW       154.26 mW      030
-of it in the 16 tiles                  108.8 mW       143.4 mW       030
-one tile at the workload, TT           6.80 mW        8.96 mW        030
-energy a cycle, whole macro            117.3 pJ       123.4 pJ       030
-static drop in the tile, VDD and VSS   0.22%, 0.23%   0.33%, 0.39%   030
-static drop at the top, VDD and VSS    1.32%, 1.26%   1.74%, 1.64%   030
-static drop of both levels, the same   1.54%, 1.48%   2.07%, 2.03%   030
+power at the workload, TT              114.58 mW      151.97 mW      033
+of it in the 16 tiles                  106.66 mW      141.47 mW      033
+one tile at the workload, TT           6.666 mW       8.842 mW       033
+energy a cycle, whole macro            114.6 pJ       121.6 pJ       033
+static drop in the tile, VDD and VSS   0.22%, 0.23%   0.31%, 0.34%   033
+static drop at the top, VDD and VSS    1.29%, 1.30%   1.71%, 1.63%   033
+static drop of both levels, the same   1.51%, 1.52%   2.03%, 1.97%   033
 ====================================== ============== ============== =====
 
-The figures are those of release 1.4, which gates the clocks of the
-registers that hold for a whole segment (release 1.3: 125.6 and
-164.2 mW, run 027). The power goals of release 1.4 are 118.0 and
-154.3 mW, 6% below release 1.3. The tile's own drop fell with its gated
-registers and with its clock leaf buffers kept apart, one to a rail span
-between M5 straps.
+The figures are those of release 1.5, which keeps release 1.4's clock
+gating and recovers power from the top's clock tree (one delay chain a
+tap) and from the tile's hold buffers (hold margins by path class).
+Release 1.4 drew 117.3 and 154.26 mW (run 030), and release 1.3 125.6 and
+164.2 mW (run 027). The tile's own drop fell with its gated registers and
+with its clock leaf buffers kept apart, one to a rail span between M5
+straps.
 
 Power at 1,250 MHz is 1.32 times that at 1,000 MHz in a tile: 1.25 from
 the clock, the rest from the wider carry networks and repair buffers of
@@ -344,29 +345,35 @@ Power by group and unit
 
 ``make power-units`` splits each level's sign-off power run by the
 report's groups and by units of the design, and gives each flop's
-clock-pin power. The reports of run 030 are in ``runs/030-power-*.txt``,
-and release 1.3's of run 027 beside them. Figures in mW at the TT
-workload, release 1.4 (release 1.3 in brackets):
+clock-pin power. The reports of run 033 are in ``runs/033-power-*.txt``,
+and release 1.4's of run 030 beside them. Figures in mW at the TT
+workload, release 1.5 (release 1.4 in brackets):
 
 ======================================== ================ ================
 figure                                   1,000 MHz        1,250 MHz
 ======================================== ================ ================
-tile, internal, switching, leakage       3.95, 2.85,      5.24, 3.72,
+tile, internal, switching, leakage       3.85, 2.81,      5.15, 3.68,
                                          0.008            0.010
-tile, clock, sequential, combinational   0.68, 2.67,      0.88, 3.37,
-                                         3.45             4.71
-tile, clock tree buffers                 0.67 (0.78)      0.87 (1.01)
-tile, flop clock pins                    1.54 (1.87)      1.94 (2.36)
-tile, coarse table                       1.18 (1.21)      1.48 (1.49)
-tile, amplitude                          0.97 (0.99)      1.42 (1.44)
-top's own cells                          8.50 (10.36)     10.85 (13.67)
-top, clock tree buffers                  2.55 (3.11)      3.53 (3.91)
-top, flop clock pins                     3.10 (4.80)      3.87 (6.02)
-top, broadcast trunk and stage B banks   3.46 (4.58)      4.30 (5.79)
-top, command interface                   0.50 (0.95)      0.62 (1.18)
-top, port-buffer strip                   0.90 (0.67)      1.05 (1.47)
+tile, clock, sequential, combinational   0.68, 2.68,      0.88, 3.37,
+                                         3.31             4.59
+tile, clock tree buffers                 0.67 (0.67)      0.87 (0.87)
+tile, flop clock pins                    1.54 (1.54)      1.94 (1.94)
+tile, coarse table                       1.18 (1.18)      1.47 (1.48)
+tile, amplitude                          0.96 (0.97)      1.44 (1.42)
+tile, scan chains and enables            0.006 (0.128)    0.033 (0.155)
+top's own cells                          7.92 (8.50)      10.50 (10.85)
+top, clock tree buffers                  2.39 (2.55)      2.98 (3.53)
+top, flop clock pins                     3.10 (3.10)      3.88 (3.87)
+top, broadcast trunk and stage B banks   3.40 (3.46)      4.42 (4.30)
+top, command interface                   0.50 (0.50)      0.59 (0.62)
+top, port-buffer strip                   0.56 (0.90)      1.18 (1.05)
 top, spares                              0.04 (0.04)      0.05 (0.05)
 ======================================== ================ ================
+
+The tile's scan chains and enables fell with its hold buffers (1,127 to
+410 and 1,151 to 533), most of which had sat between one flop's QN and the
+next one's SI. The top's clock tree has 512 and 513 buffers (release 1.4:
+604 and 729).
 
 The gated registers draw on their clock pins only when their value
 changes: the tile's 327 and the top's 1,490 gated flops saved 0.33 mW of
@@ -419,10 +426,11 @@ for hold; ``reg_clk`` and the shift mode are as above. The sign-off's
 clock arrival figures at SS are 395 ps for ``clk`` and 118 ps for
 ``reg_clk`` at 1,000 MHz, and 390 and 134 ps at 1,250 MHz (run 019).
 
-Clock skew between the registers of any two tiles is 25.6, 21.0 and
-19.6 ps at SS, TT and FF at 1,000 MHz, and 27.8, 20.3 and 16.7 ps at
-1,250 MHz, against 100 ps (run 030, flat). Release 1.3 had 11.0 and
-22.5 ps at SS. In release 1.4 the tile's clock reaches its registers
+Clock skew between the registers of any two tiles is 16.0, 11.7 and
+10.6 ps at SS, TT and FF at 1,000 MHz, and 17.6, 13.9 and 11.9 ps at
+1,250 MHz, against 100 ps (run 033, flat). Release 1.4 had 25.6 and
+27.8 ps at SS, release 1.3 11.0 and 22.5 ps. From release 1.5 each tap's
+banks hang on one delay chain, set against the tile registers' arrival. In release 1.4 the tile's clock reaches its registers
 behind two gates or one, and the tile's own spread is 11 ps; the rest lies
 between the trunk's taps. Behind each stage B bank's gate the registers
 hang on leaves that the tap's tree balances with the bank's other
@@ -534,6 +542,20 @@ the sign-off command's SDC library, which a chip flow does not need.
      - +13.6 ps
      - +12.4 ps
      - 019
+
+From release 1.5 the top keeps at least 15 ps of setup at SS at both
+grades (run 033: +113.8 and +23.0 ps). At 1,250 MHz ``trig_in`` and
+``sync_in`` read +36.3 ps: their first flops sit under their pins, and
+hold at FF against the reference register, which needs about 45 ps of
+minimum path delay, is met with +21 to +25 ps. The table above is run
+019's; run 033's port and tile figures are in the README.
+
+The flat timing of the top with its 16 tiles (``make flat-timing``,
+reports in the hand-off folder) now judges every path of the flat design
+at SS and FF in both modes. In run 033 its worst setup at SS is +40.4 ps
+(inside a tile) and +32.7 ps (top) at 1,000 and 1,250 MHz, and its worst
+hold +6.6 and +7.4 ps at FF, inside a tile. A chip flow that times the
+block flat should find the same.
 
 Resets
 ------

@@ -449,9 +449,11 @@ Clocks
   finding M1). The branch buffer takes the net along the chain at which the
   gate's registers land nearest the bank's ungated ones, then padding and
   its own size (BUFx2 to BUFx12) trim the rest. Every move reads the
-  arrivals again. In run 032 every gate ended on the chain's last net,
-  since the banks' tree below it is deeper than a gate and its leaf, and
-  no gate needed padding at 1,000 MHz. The tree stage writes each tap's
+  arrivals again. In run 033 every gate ended on the chain's last net at
+  both grades, since the banks' tree below it is deeper than a gate and
+  its leaf, and about half of them took one or two padding buffers below
+  the branch buffer. The chains have three to five stages. The tree stage
+  writes each tap's
   banks and gated registers against its tile registers at SS and FF
   (``cts/arrival_taps.rpt``).
 - Each tap's tree is built on its own, so the four trees differ. From

@@ -376,3 +376,25 @@ failing test.
      - 0
      - as run 030
      - as run 030
+   * - 032
+     - 158b17a
+     - both, both grades
+     - first make signoff of release 1.5 from a clean checkout: 1,000 MHz SIGNOFF PASS; at 1,250 MHz two V0.M1.AUX.3 markers on the top (router wires on M1, the top now routes from M2), a start-up race of the sign-off's mutant run on the tile, and a broken pipe in the tile bit bench's fault target; 112 passed, 3 failed, last step stopped (032-make-signoff.rst)
+     - 1,000 MHz tile +40.5, top +101.8
+     - 0
+     - 1,000 MHz tile +6.6, top +7.0
+     - not recorded
+     - 2 at the 1,250 MHz top
+     - die 3,211 and 79,379
+     - not recorded
+   * - 033
+     - 997ae37
+     - both, both grades
+     - release 1.5 (port margin, tap chains, hold margins by class): make signoff from a clean checkout, SIGNOFF PASS on all four configurations, 116 passed, 0 failed; power 114.58 and 151.97 mW against 117.3 and 154.26; RTL proved equal to 1.4's (033-make-signoff.rst)
+     - 1,000 MHz tile +40.5, top +113.8; 1,250 MHz tile +33.7, top +23.0
+     - 0
+     - 1,000 MHz tile +6.6, top +7.9; 1,250 MHz tile +7.4, top +7.7
+     - the 1,250 MHz top 3 gcell edges over, routability check passed, detailed routing clean
+     - 0
+     - die 3,211 and 79,379 at both grades
+     - tile 14,814 and 16,405, top 27,729 and 28,589 placed
