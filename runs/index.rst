@@ -398,3 +398,14 @@ failing test.
      - 0
      - die 3,211 and 79,379 at both grades
      - tile 14,814 and 16,405, top 27,729 and 28,589 placed
+   * - 034
+     - 6fb6b18 (layouts of run 033)
+     - both, both grades
+     - signoff run --release on the layouts of run 033: SIGNOFF PASS on all four configurations (28, 30, 28, 30 passed, record checks passed), so release 1.5 is 6fb6b18; CI 39 passed (034-release.rst)
+     - as run 033
+     - 0
+     - as run 033
+     - as run 033
+     - 0
+     - as run 033
+     - as run 033
