@@ -224,11 +224,12 @@ FAULT_CHECKS := check-leaf-spans-fault equiv-top-fault equiv-release-tile-fault 
   check-spares-fault eco-reach-fault function-revision-fault function-revision-plusarg-fault function-error-mute-fault \
   reset-sweep-late-fault power-units-fault function-stale-fault check-gate-test-pins-fault function-tile-bits-fault
 
-# Both speed grades, one after the other, then the checks between them and
-# the proofs of each level's RTL against release 1.4's.
+# Both speed grades, one after the other, then the checks between them, the
+# proofs of each level's RTL against release 1.4's and the proofs of the
+# tile's two stage 2 compare mutants.
 GRADE_STEPS := signoff-tile signoff-top $(OWN_CHECKS) $(FAULT_CHECKS) handoff-grade
 
 .PHONY: signoff
 signoff:
 	scripts/run_steps.sh $(GRADE_STEPS) $(addsuffix @1250,$(GRADE_STEPS)) check-grade-outline check-grade-outline-fault \
-	  equiv-rtl-base equiv-rtl-base-fault
+	  equiv-rtl-base equiv-rtl-base-fault proof-tile-stage2-compares proof-tile-stage2-compares-fault

@@ -316,52 +316,82 @@ equiv-rtl-cmd-if-fault: tests/cases/equiv_cmd_if_staging_reset.patch
 # STAGE 2 COMPARE MUTANTS
 
 # The mutant check leaves two survivors in the enable of the tile's stage 2
-# rate gate: the compares of t*R and of the index, each stuck at 0. Each
-# mutant's tile is compared with the tile from reset under any inputs, by
-# k-induction. The mutant is a copy of tile_base.sv, changed by sed in
-# exactly line 44, inside a renamed copy of the tile. A run is cut after 10
-# minutes, and anything but a proof fails the target. In release 1.5 both
-# proofs and the fault end undecided at the time limit, so the targets fail,
-# stay out of the sign-off's own checks, and the two survivors stay listed.
+# rate gate: the compares of t*R and of the index, each stuck at 0. They
+# change no output because t*R, the held rate and the held index load
+# together, so t*R always equals the held rate times the held index. That
+# invariant is proved first, on the tile base alone, for the design and for
+# each mutant. Three facts about the stage 3 term hold for all values and are
+# proved apart. Each mutant's tile base is then proved to give the design's
+# base and lane offsets from a reset edge on, under any inputs, with the
+# invariant and the facts taken as given. The rest of the tile reads the
+# tile base only at those outputs, so the mutant tile's samples are the
+# design's. Each clock gate of the tile base is read as the enable of its
+# registers, as in the equivalence proofs, and the products are 48 bits
+# wide, so every run takes z3. A run is cut after 10 minutes, and anything
+# but a proof fails the target.
 STAGE2_COMPARES := $(BUILD)/stage2_compares
+STAGE2_FILES := tests/cases/stage2_compares.sby tests/cases/tile_base_product.sv tests/cases/tile_base_miter.sv \
+  tests/cases/index_term_facts.sv tests/cases/index_term_facts_proof.sv
+STAGE2_PROOFS := product_design product_index product_index_rate facts_congruent facts_stale_index facts_compare \
+  index index_rate
 
-.PHONY: proof-tile-stage2-compares proof-tile-stage2-compares-fault
+.PHONY: stage2-sources proof-tile-stage2-compares proof-tile-stage2-compares-fault
 
-# $(1) is the folder and $(2) the compare that is stuck at 0.
+# $(1) is the compare that is stuck at 0, in exactly line 44, and $(2) the
+# name of the mutant.
 define stage2_mutant
-	rm -rf $(1) && mkdir -p $(1)
-	cp tests/cases/tile_mutant_miter.sv tests/cases/tile_mutant_proof.sby tests/cases/icg_cell_model.sv $(TILE_RTL) $(1)/
-	sed -e 's/^module tile_base (/module mutant_tile_base (/' rtl/tile_base.sv > $(1)/renamed_tile_base.sv
-	test $$(grep -c '^module mutant_tile_base (' $(1)/renamed_tile_base.sv) -eq 1
-	sed -e "s/($(2))/1'b0/" $(1)/renamed_tile_base.sv > $(1)/mutant_tile_base.sv
-	diff $(1)/renamed_tile_base.sv $(1)/mutant_tile_base.sv > $(1)/mutant.diff; test $$? -eq 1
-	test "$$(head -1 $(1)/mutant.diff)" = 44c44
-	test $$(grep -c '^[<>]' $(1)/mutant.diff) -eq 2
-	sed -e 's/^module dds_tile (/module mutant_dds_tile (/' -e 's/^  tile_base u_base (/  mutant_tile_base u_base (/' \
-	  rtl/dds_tile.sv > $(1)/mutant_dds_tile.sv
-	diff rtl/dds_tile.sv $(1)/mutant_dds_tile.sv > $(1)/rename.diff; test $$? -eq 1
-	test $$(grep -c '^>' $(1)/rename.diff) -eq 2
+	sed -e "s/($(1))/1'b0/" rtl/tile_base.sv > $(STAGE2_COMPARES)/$(2).sv
+	diff rtl/tile_base.sv $(STAGE2_COMPARES)/$(2).sv > $(STAGE2_COMPARES)/$(2).diff; test $$? -eq 1
+	test "$$(head -1 $(STAGE2_COMPARES)/$(2).diff)" = 44c44
+	test $$(grep -c '^[<>]' $(STAGE2_COMPARES)/$(2).diff) -eq 2
+	sed -e 's/^module tile_base (/module mutant_tile_base (/' $(STAGE2_COMPARES)/$(2).sv > $(STAGE2_COMPARES)/$(2)_renamed.sv
+	test $$(grep -c '^module mutant_tile_base (' $(STAGE2_COMPARES)/$(2)_renamed.sv) -eq 1
+	$(PYTHON_EXE) scripts/gates_as_enables.py --gates 2 $(STAGE2_COMPARES)/$(2)_renamed.sv > $(STAGE2_COMPARES)/$(2)_tile_base.sv
 endef
 
-define stage2_proof
-	$(call stage2_mutant,$(1),$(2))
-	cd $(1) && sby -f -d run tile_mutant_proof.sby prove > sby.log 2>&1 || { tail -20 sby.log; exit 1; }
-	grep -m 1 'successful proof by k-induction' $(1)/sby.log
-	grep -m 1 'DONE (PASS, rc=0)' $(1)/sby.log
+# The faults: t*R loaded from the held rate, the stale index fact without
+# its equal rates, and the rate compare stuck at 0, which the benches catch,
+# in both of the miter's settings.
+stage2-sources:
+	rm -rf $(STAGE2_COMPARES) && mkdir -p $(STAGE2_COMPARES)
+	cp $(STAGE2_FILES) $(STAGE2_COMPARES)/
+	$(PYTHON_EXE) scripts/gates_as_enables.py --gates 2 rtl/tile_base.sv > $(STAGE2_COMPARES)/tile_base.sv
+	$(call stage2_mutant,index != index_2,mutant_index)
+	$(call stage2_mutant,index_rate_next != index_rate,mutant_index_rate)
+	$(call stage2_mutant,rate != rate_2,mutant_rate)
+	sed -e "s/^    index_rate <= index_rate_next;$$/    index_rate <= 47'(rate_2 * index_wide);/" rtl/tile_base.sv \
+	  > $(STAGE2_COMPARES)/product_fault.sv
+	diff rtl/tile_base.sv $(STAGE2_COMPARES)/product_fault.sv > $(STAGE2_COMPARES)/product_fault.diff; test $$? -eq 1
+	test $$(grep -c '^[<>]' $(STAGE2_COMPARES)/product_fault.diff) -eq 2
+	$(PYTHON_EXE) scripts/gates_as_enables.py --gates 2 $(STAGE2_COMPARES)/product_fault.sv \
+	  > $(STAGE2_COMPARES)/product_fault_tile_base.sv
+	sed -e 's/ && index_rate_a == index_rate_b && rate_a == rate_b) ||$$/ \&\& index_rate_a == index_rate_b) ||/' \
+	  tests/cases/index_term_facts.sv > $(STAGE2_COMPARES)/facts_fault_index_term_facts.sv
+	diff tests/cases/index_term_facts.sv $(STAGE2_COMPARES)/facts_fault_index_term_facts.sv \
+	  > $(STAGE2_COMPARES)/facts_fault.diff; test $$? -eq 1
+	test $$(grep -c '^[<>]' $(STAGE2_COMPARES)/facts_fault.diff) -eq 2
+
+# Each proof's engine and time go to results.txt.
+proof-tile-stage2-compares: stage2-sources
+	cd $(STAGE2_COMPARES) && for task in $(STAGE2_PROOFS); do \
+	  sby -f stage2_compares.sby $$task > $$task.log 2>&1 || { tail -20 $$task.log; exit 1; }; \
+	  grep -q 'successful proof by k-induction' $$task.log || exit 1; \
+	  grep -q 'DONE (PASS, rc=0)' $$task.log || exit 1; \
+	  engine=$$(sed -n 's/.*summary: engine_0 (\(.*\)) returned pass for induction$$/\1/p' $$task.log); \
+	  seconds=$$(sed -n 's/.*summary: Elapsed clock time \[H:MM:SS (secs)\]: .* (\([0-9]*\))$$/\1/p' $$task.log); \
+	  [ -n "$$engine" ] && [ -n "$$seconds" ] || exit 1; \
+	  printf '%-20s proved, %s, %s s\n' $$task "$$engine" $$seconds | tee -a results.txt; \
+	done
+
+# $(1) is the task and $(2) the claim that must fail.
+define stage2_fault
+	! (cd $(STAGE2_COMPARES) && sby -f stage2_compares.sby $(1) > $(1).log 2>&1)
+	grep -m 1 'DONE (FAIL, rc=2)' $(STAGE2_COMPARES)/$(1).log
+	grep -m 1 'Assert failed in $(2)$$' $(STAGE2_COMPARES)/$(1).log
 endef
 
-proof-tile-stage2-compares:
-	$(call stage2_proof,$(STAGE2_COMPARES)/index_rate,index_rate_next != index_rate)
-	$(call stage2_proof,$(STAGE2_COMPARES)/index,index != index_2)
-
-# The rate compare stuck at 0 is caught by the benches. The proof must fail,
-# and without the register claims the solver must reach a sample that
-# differs.
-proof-tile-stage2-compares-fault:
-	$(call stage2_mutant,$(STAGE2_COMPARES)/rate,rate != rate_2)
-	! (cd $(STAGE2_COMPARES)/rate && sby -f -d run tile_mutant_proof.sby prove > sby.log 2>&1)
-	grep -m 1 'DONE (FAIL, rc=2)' $(STAGE2_COMPARES)/rate/sby.log
-	grep -m 1 'Assert failed in tile_mutant_miter: registers_equal$$' $(STAGE2_COMPARES)/rate/sby.log
-	! (cd $(STAGE2_COMPARES)/rate && sby -f -d observe tile_mutant_proof.sby observe > observe.log 2>&1)
-	grep -m 1 'DONE (FAIL, rc=2)' $(STAGE2_COMPARES)/rate/observe.log
-	grep -m 1 'Assert failed in tile_mutant_miter: outputs_equal$$' $(STAGE2_COMPARES)/rate/observe.log
+proof-tile-stage2-compares-fault: stage2-sources
+	$(call stage2_fault,product_fault,tile_base_product: product)
+	$(call stage2_fault,facts_fault,index_term_facts_proof: stale_index_holds)
+	$(call stage2_fault,mutant_fault,tile_base_miter: outputs_equal)
+	$(call stage2_fault,stale_fault,tile_base_miter: outputs_equal)
