@@ -427,7 +427,11 @@ Each row names the checks of release 1.4 that cover it, run in run 030.
      - the specification, section Clock gating, counts 16 such sites,
        all on the broadcast's one carried flag; the tile has none. The
        sign-off's mutant check at both levels and grades, run 030 (each
-       survivor listed in the README)
+       survivor listed in the release history, section Release 1.4). The
+       tile's two stage 2 compare survivors, which hold under the
+       invariant that t*R is the held rate times the held index, are
+       proved to change no output on the tile base's RTL, the invariant
+       included (``proof-tile-stage2-compares`` and its fault, run 035)
    * - P5
      - A tile's rate reaches a lane's phase only as T(n-1) times the rate,
        at most 2,016 times, and the fold reads phase bits 47 to 28, so a

@@ -548,7 +548,8 @@ grades (run 033: +113.8 and +23.0 ps). At 1,250 MHz ``trig_in`` and
 ``sync_in`` read +36.3 ps: their first flops sit under their pins, and
 hold at FF against the reference register, which needs about 45 ps of
 minimum path delay, is met with +21 to +25 ps. The table above is run
-019's; run 033's port and tile figures are in the README.
+019's; run 033's port and tile figures are in the release history,
+section Release 1.5.
 
 The flat timing of the top with its 16 tiles (``make flat-timing``,
 reports in the hand-off folder) now judges every path of the flat design

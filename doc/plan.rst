@@ -1383,11 +1383,66 @@ The bench is seen to fail on a tile whose rate compare inverts bit 1
 With it the mutant check catches release 1.4's four reachable tile
 survivors at both grades: the amplitude stage 7 compare bit, the inverted
 rate compare bit 1, and both inverted index compares. The two compares of
-stage 2, of t*R and of the index, each stuck at 0, still survive. They
-change no output only under the invariant that t*R equals the stage 2 rate
-times the stage 2 index, which k-induction on the tile did not decide in
-10 minutes (``proof-tile-stage2-compares``, outside the sign-off), so they
-stay listed with that cause.
+stage 2, of t*R and of the index, each stuck at 0, still survive the draw,
+and the proofs below show that neither changes an output.
+
+Stage 2 compare mutants
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage 2 gate of ``tile_base`` loads t*R, the held rate ``rate_2`` and
+the held index ``index_2`` together, so t*R always equals ``rate_2`` times
+``index_2`` (47 bits). Under that invariant the compare of t*R is
+redundant, because t*R can change only when the rate or the index does. The
+compare of the index can leave ``index_2`` stale only when the new index
+gives the same product with the held rate, which needs a rate that is a
+multiple of 2^44. The stale index has one reader, the stage 3 term (8t
+times t*R), and that term then keeps its value.
+
+``make proof-tile-stage2-compares`` proves this with SymbiYosys on the RTL
+of ``tile_base``, in three steps:
+
+- The invariant, by k-induction on the tile base alone, from any start
+  state with a reset on the first edge. It is proved for the design and
+  for each of the two mutants, whose gates also load the three registers
+  together.
+- Three facts of the stage 3 term, for all values: equal factors give
+  equal terms, two indices with one product give one term, and inputs
+  equal to the held pair give the held product.
+- Each mutant's tile base beside the design's, from one start state with a
+  reset on the first edge, under any inputs, with the invariant and the
+  facts taken as given. Every output (``base``, ``offset_1`` to
+  ``offset_3``) and every register but the stale ``index_2`` must be equal.
+
+The rest of the tile reads the tile base only at those outputs, and its
+inputs come from the tile's input registers, so the mutant tile's samples
+equal the design's. The proofs read each clock gate of the tile base as
+the enable of its registers (``scripts/gates_as_enables.py``), as the
+equivalence proofs do; the gate cell's latch is not modelled. With the
+latch model, k-induction did not end within 10 minutes, neither on the
+whole tile in release 1.5 nor on the tile base's miter. Every run takes smtbmc with z3, since the products are 48
+bits wide, and the facts run with ``--noincr`` so that z3 can substitute
+the equal values. Each run is cut at 10 minutes, and a run that does not
+end in a proof fails the target. The times of run 035 were:
+
+============================ ==================== ========
+proof                        engine               time (s)
+============================ ==================== ========
+invariant, design            smtbmc z3            10
+invariant, index mutant      smtbmc z3            17
+invariant, t*R mutant        smtbmc z3            50
+fact, equal factors          smtbmc z3 --noincr   under 1
+fact, stale index            smtbmc z3 --noincr   17
+fact, held product           smtbmc z3 --noincr   under 1
+index mutant                 smtbmc z3            13
+t*R mutant                   smtbmc z3            10
+============================ ==================== ========
+
+``proof-tile-stage2-compares-fault`` must end in a counterexample four
+times: t*R loaded from the held rate breaks the invariant, the stale index
+fact without its equal rates is false, and the rate compare stuck at 0,
+which the benches catch, changes the outputs in both of the miter's
+settings. The mutant check's figures stay as drawn (18 of 20 control
+mutants at both grades), with the two survivors proved.
 
 Flat timing
 ~~~~~~~~~~~

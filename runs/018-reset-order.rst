@@ -128,6 +128,6 @@ Open and unchecked
   check. The runs at 0.3 and 2.1 ns with 0.1 ns steps gave the same result
   but are not part of ``make reset-order``.
 - Netlists, mutants, coverage and the crossing check of this change ran only
-  in the sign-off runs of the release (see the README). The skew between the
-  reset pins' paths and the clock trees' insertion delays was not measured
-  on a layout.
+  in the sign-off runs of the release (the release history, section
+  Release 1.1). The skew between the reset pins' paths and the clock trees'
+  insertion delays was not measured on a layout.

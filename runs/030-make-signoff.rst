@@ -133,7 +133,8 @@ Power is at or below both goals (118.0 and 154.3 mW), at 1,250 MHz by
 0.04 mW. Latency (17 cycles), throughput (64 samples a cycle), lane
 alignment, coverage (100% of lines and branches at both levels), the flat
 timing into every tile, channels, SLVT (0%), clock slew and every other
-target of release 1.3 held; the README's table gives each.
+target of release 1.3 held; the release history, section Release 1.4,
+gives each.
 
 The tile's survivors are compare bits: bit 1 of ``bc_rate`` inverted and
 bit 2 of amplitude stage 7 stuck at 0 (single-bit changes that the locked

@@ -114,9 +114,10 @@ mutants, top (all, control)              29/30, 20/20 /        29/30, 20/20 /
 
 Setup at SS is +15 ps or more at every level and both grades, and power is
 below release 1.4's at both. Hold is positive at SS, TT and FF at both
-levels (the README gives each corner). Latency (17 cycles), throughput (64
-samples a cycle), lane alignment (448 of 448), coverage (100% of lines and
-branches), channels (4.32 um), SLVT (0%), clock slew (32 ps) and the
+levels (the release history, section Release 1.5, gives each corner).
+Latency (17 cycles), throughput (64 samples a cycle), lane alignment (448
+of 448), coverage (100% of lines and branches), channels (4.32 um), SLVT
+(0%), clock slew (32 ps) and the
 metal-only stage's reach (OAI21x1 4 free for 3 needed at both grades)
 held.
 

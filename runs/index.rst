@@ -409,3 +409,14 @@ failing test.
      - 0
      - as run 033
      - as run 033
+   * - 035
+     - 3561063
+     - dds_tile, RTL
+     - proofs of the tile's stage 2 compare mutants: the t*R invariant by k-induction for the design and both mutants, three facts of the stage 3 term, and each mutant's tile base equal to the design's from reset, all proved on smtbmc z3 in 0 to 50 s; four faults end in counterexamples (035-stage2-proofs.rst)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
