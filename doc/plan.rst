@@ -1415,7 +1415,8 @@ of ``tile_base``, in three steps:
 
 The rest of the tile reads the tile base only at those outputs, and its
 inputs come from the tile's input registers, so the mutant tile's samples
-equal the design's. The proofs read each clock gate of the tile base as
+equal the design's. This last step is argued from the tile's RTL, not run
+through a solver. The proofs read each clock gate of the tile base as
 the enable of its registers (``scripts/gates_as_enables.py``), as the
 equivalence proofs do; the gate cell's latch is not modelled. With the
 latch model, k-induction did not end within 10 minutes, neither on the

@@ -10,7 +10,7 @@ RTL, outline and pins.
 ======= ======= ===================== ==================================================
 release commit  runs                  main change
 ======= ======= ===================== ==================================================
-1.5.1   below   035, 036, 037         the tile's two stage 2 compare survivors proved,
+1.5.1   ed6fccc 035, 036, 037         the tile's two stage 2 compare survivors proved,
                                       a short README and this history
 1.5     6fb6b18 032, 033, 034         at least 15 ps of setup at SS at every level and
                                       grade, one delay chain a clock tap, tile hold
@@ -33,11 +33,17 @@ Every run, with its stage, slacks and area, stays in the run table
 Release 1.5.1
 -------------
 
-Release 1.5.1 is the commit that records run 036's sign-off figures, from
-``make signoff`` in a clean checkout of its parent. It changes documents,
-proofs and ``signoff/pending`` alone. Its
-RTL, constraints, floorplan, flow stages, locked benches and limits are
-those of release 1.5, and run 036 rebuilt its layouts from the same files.
+Release 1.5.1 is commit ed6fccc. Run 036, ``make signoff`` from a clean
+checkout of it at 8 threads, gave SIGNOFF PASS on all four configurations,
+the 1,250 MHz top's on a second attempt after the sign-off's mutant check
+stopped on its own "Text file busy" (117 passed, 1 failed, then the step
+passed). Run 037 passed the release bars on its layouts. Release 1.5.1
+changes documents, proofs and ``signoff/pending`` alone. Its RTL,
+constraints, floorplan, flow stages, locked benches and limits are those of
+release 1.5, and run 036 repeated run 033's layouts: every recorded figure
+to the last digit, the final DEF, netlists and SPEF byte for byte, and the
+GDS in geometry, with only its date stamps changed. Every figure of release
+1.5 therefore stands for release 1.5.1.
 
 - The tile's two stage 2 compare survivors of the mutant draw, the
   compares of t*R and of the index stuck at 0, are proved to change no
@@ -46,7 +52,8 @@ those of release 1.5, and run 036 rebuilt its layouts from the same files.
   tile base for the design and both mutants, three facts of the stage 3
   term are proved for all values, and each mutant's tile base is proved
   equal to the design's from a reset edge under them. Every run is on
-  smtbmc with z3 and took 50 s or less. Four faults end in counterexamples.
+  smtbmc with z3 and took under a minute (runs 035 and 036). Four faults
+  end in counterexamples.
   Both targets are steps of ``make signoff``. The draw's figures stay 30
   of 30 and 18 of 20 at both grades, with the two survivors proved (the
   specification, section Stage 2 compare mutants).
@@ -59,7 +66,9 @@ those of release 1.5, and run 036 rebuilt its layouts from the same files.
 The open items of release 1.5 stand, apart from the stage 2 compare
 survivors. The proofs read the tile base's clock gates as the enables of
 their registers, and the step from the tile base's outputs to the tile's
-samples rests on the tile's structure (run 035).
+samples rests on the tile's structure (run 035). The sign-off's start-up
+race of run 032 came back in run 036, at the 1,250 MHz top; run 036's
+record gives the message and the second attempt.
 
 Release 1.5
 -----------
@@ -291,7 +300,8 @@ Each item gives its figure and cause.
   gate cell (section Release 1.4 below).
 - The gating tests change one rate bit in up-ramp segments only, since a
   down ramp broadcasts the negated rate, and the stale patches are a
-  sample of seven enables (run 029).
+  sample of seven enables (run 029 and the specification, section Gating
+  cases).
 - The DRC deck samples windows: 176 of the top's 876 and 36 of the tile's
   40 in each sign-off. Run 032's two markers were found in that sample.
 - The unit bench of the ramp counters counts borrows on a signal inside
@@ -334,9 +344,9 @@ checkout of commit 3780527 at 8 threads, gave SIGNOFF PASS on all four
 configurations and ended with 106 passed and 6 failed, in 102 minutes. The
 six were two own checks at both grades that the new RTL had left behind
 (``equiv-release-tile`` with its fault, and ``power-units``). They were
-fixed by 281f571 and passed on the same layouts. Run 031 passed the
-release bars on those layouts (28, 30, 28 and 30 passed, record checks
-passed), and CI on b863f4f ended with 36 passed.
+fixed by 96af3a4 and 281f571 and passed on the same layouts. Run 031
+passed the release bars on those layouts (28, 30, 28 and 30 passed,
+record checks passed), and CI on b863f4f ended with 36 passed.
 
 Release 1.4 lowers the block's dynamic power at both grades by gating the
 clocks of the registers that hold for a whole segment, in the outline,

@@ -420,3 +420,25 @@ failing test.
      - n/a
      - n/a
      - n/a
+   * - 036
+     - ed6fccc
+     - both, both grades
+     - release 1.5.1: make signoff from a clean checkout, 117 passed, 1 failed (the 1,250 MHz top's mutant check stopped on the sign-off's own "Text file busy"), then SIGNOFF PASS on that step's second attempt; all 87 recorded figures, DEF, netlists and SPEF equal to run 033's; CI 39 passed (036-make-signoff.rst)
+     - as run 033
+     - 0
+     - as run 033
+     - as run 033
+     - 0
+     - as run 033
+     - as run 033
+   * - 037
+     - ed6fccc (layouts of run 036)
+     - both, both grades
+     - signoff run --release on the layouts of run 036: SIGNOFF PASS on all four configurations (28, 30, 28, 30 passed, record checks passed), so release 1.5.1 is ed6fccc (037-release.rst)
+     - as run 033
+     - 0
+     - as run 033
+     - as run 033
+     - 0
+     - as run 033
+     - as run 033
