@@ -184,11 +184,11 @@ equiv-tile: $(TILE)/final/dds_tile.v
 	$(PROVE_EQUIVALENCE) dds_tile $< $(TILE)/equiv/final $(TILE)/synth/stages $(TILE_RTL)
 
 # The final netlist of this grade against the tile's RTL of the previous
-# release (RELEASE_REF, release 1.4), read from the history. Both releases
+# release (RELEASE_REF, release 1.5.1), read from the history. Both releases
 # have the same clock gates, so the job is the one of equiv-tile, with the
 # gates as cells and no reset. The fault run swaps the data and scan inputs
 # of the mute flop and must find a difference.
-RELEASE_REF ?= b863f4f
+RELEASE_REF ?= ed6fccc
 RELEASE_RTL := $(TILE)/equiv/release_rtl
 
 .PHONY: equiv-release-tile equiv-release-tile-fault

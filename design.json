@@ -37,18 +37,18 @@
     "timescale": "1ns/1ps",
     "seconds": 8,
     "plusargs": [
-      "+test=workload +seed=1 +revision=00000400",
-      "+test=switching +seed=2 +revision=00000400",
-      "+test=latency,error_mute_switch,gate_rate +seed=3,15,18 +revision=00000400",
-      "+test=alignment,error_mute +seed=4,13 +revision=00000400",
-      "+test=race,error_mute_race +seed=5,14 +reg_phase_ns=1.3 +revision=00000400",
-      "+test=ports,error_mute_ctrl +seed=6,16 +reg_phase_ns=2.1 +revision=00000400",
-      "+test=reset_core,gate_resets +seed=7,21 +revision=00000400",
-      "+test=reset_sweep,gate_amplitude +seed=8,19 +revision=00000400",
-      "+test=reset_reg,error_mute_reset +seed=9,17 +reg_phase_ns=3.7 +revision=00000400",
-      "+test=enable +seed=10 +revision=00000400",
-      "+test=random,gate_events +seed=11,20 +reg_phase_ns=0.8 +revision=00000400",
-      "+test=random +seed=12 +reg_phase_ns=4.2 +revision=00000400"
+      "+test=workload +seed=1 +revision=00000500",
+      "+test=switching +seed=2 +revision=00000500",
+      "+test=latency,error_mute_switch,gate_rate +seed=3,15,18 +revision=00000500",
+      "+test=alignment,error_mute +seed=4,13 +revision=00000500",
+      "+test=race,error_mute_race +seed=5,14 +reg_phase_ns=1.3 +revision=00000500",
+      "+test=ports,error_mute_ctrl +seed=6,16 +reg_phase_ns=2.1 +revision=00000500",
+      "+test=reset_core,gate_resets +seed=7,21 +revision=00000500",
+      "+test=reset_sweep,gate_amplitude +seed=8,19 +revision=00000500",
+      "+test=reset_reg,error_mute_reset +seed=9,17 +reg_phase_ns=3.7 +revision=00000500",
+      "+test=enable +seed=10 +revision=00000500",
+      "+test=random,gate_events +seed=11,20 +reg_phase_ns=0.8 +revision=00000500",
+      "+test=random +seed=12 +reg_phase_ns=4.2 +revision=00000500"
     ]
   },
   "spec": "doc/plan.rst",

@@ -225,7 +225,7 @@ FAULT_CHECKS := check-leaf-spans-fault equiv-top-fault equiv-release-tile-fault 
   reset-sweep-late-fault power-units-fault function-stale-fault check-gate-test-pins-fault function-tile-bits-fault
 
 # Both speed grades, one after the other, then the checks between them, the
-# proofs of each level's RTL against release 1.4's and the proofs of the
+# proofs of each level's RTL against release 1.5.1's and the proofs of the
 # tile's two stage 2 compare mutants.
 GRADE_STEPS := signoff-tile signoff-top $(OWN_CHECKS) $(FAULT_CHECKS) handoff-grade
 

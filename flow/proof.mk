@@ -1,13 +1,15 @@
-# RELEASE 1.5 AGAINST RELEASE 1.4
+# RELEASE 1.6 AGAINST RELEASE 1.5.1
 
-# Each level's RTL is proved against release 1.4's, read from the history,
-# at the netlists of both grades. BASE_REVISION, the one intended
-# difference, is written into the top's reference. Both releases have the
-# same clock gates, so no unit needs a proof of its own.
-PROOF15_BASE := b863f4f
-PROOF15 := $(BUILD)/proof15$(SUFFIX)
-PROOF15_TILE := $(PROOF15)/tile
-PROOF15_TOP := $(PROOF15)/top
+# Each level's RTL is proved against release 1.5.1's, read from the history,
+# at the netlists of both grades. The two intended differences, the arming
+# index kept on a disarming ARM write and BASE_REVISION, are written into
+# the top's reference. Both releases have the same clock gates, so no unit
+# needs a proof of its own.
+PROOF16_BASE := ed6fccc
+PROOF16 := $(BUILD)/proof16$(SUFFIX)
+PROOF16_TILE := $(PROOF16)/tile
+PROOF16_TOP := $(PROOF16)/top
+ARM_INDEX_PATCH := tests/cases/release16_arm_index.patch
 
 .PHONY: equiv-rtl-base equiv-rtl-base-fault equiv-rtl-grade equiv-rtl-grade-fault equiv-rtl-tile equiv-rtl-top \
   equiv-rtl-tile-fault equiv-rtl-top-fault
@@ -26,86 +28,92 @@ equiv-rtl-grade-fault: equiv-rtl-tile-fault equiv-rtl-top-fault
 
 # SOURCES
 
-$(PROOF15_TILE)/reference/files.f: FORCE
+$(PROOF16_TILE)/reference/files.f: FORCE
 	rm -rf $(@D) && mkdir -p $(@D)/rtl
-	for f in $(TILE_RTL); do git show $(PROOF15_BASE):$$f > $(@D)/$$f || exit 1; done
+	for f in $(TILE_RTL); do git show $(PROOF16_BASE):$$f > $(@D)/$$f || exit 1; done
 	printf '%s\n' $(addprefix $(@D)/,$(TILE_RTL)) > $@
 
-$(PROOF15_TILE)/release/files.f: FORCE
+$(PROOF16_TILE)/release/files.f: FORCE
 	rm -rf $(@D) && mkdir -p $(@D)
 	printf '%s\n' $(TILE_RTL) > $@
 
-$(PROOF15_TILE)/fault/files.f: tests/cases/equiv_tile_rate_bit_47.patch FORCE
+$(PROOF16_TILE)/fault/files.f: tests/cases/equiv_tile_rate_bit_47.patch FORCE
 	rm -rf $(@D) && mkdir -p $(@D)/rtl
 	cp $(TILE_RTL) $(@D)/rtl/
 	patch -s -p1 -d $(@D) < $<
 	! cmp -s rtl/dds_tile.sv $(@D)/rtl/dds_tile.sv
 	printf '%s\n' $(addprefix $(@D)/,$(TILE_RTL)) > $@
 
-# BASE_REVISION must change from 0x03 to 0x04 in exactly one line of
-# reg_if.sv. Any other count stops the target.
-$(PROOF15_TOP)/reference/files.f: FORCE
+# Release 1.5.1's top with BASE_REVISION changed from 0x04 to 0x05 in
+# exactly one line of reg_if.sv. Any other count stops the target.
+$(PROOF16_TOP)/revision_05/files.f: FORCE
 	rm -rf $(@D) && mkdir -p $(@D)/rtl
-	for f in $(TOP_RTL); do git show $(PROOF15_BASE):$$f > $(@D)/$$f || exit 1; done
-	sed -e "s/^\(  localparam logic \[7:0\]  BASE_REVISION = \)8'h03;/\18'h04;/" \
+	for f in $(TOP_RTL); do git show $(PROOF16_BASE):$$f > $(@D)/$$f || exit 1; done
+	sed -e "s/^\(  localparam logic \[7:0\]  BASE_REVISION = \)8'h04;/\18'h05;/" \
 	  $(@D)/rtl/reg_if.sv > $(@D)/reg_if.sv
 	diff $(@D)/rtl/reg_if.sv $(@D)/reg_if.sv > $(@D)/revision.diff; test $$? -eq 1
 	test $$(grep -c '^<' $(@D)/revision.diff) -eq 1
 	test $$(grep -c '^>' $(@D)/revision.diff) -eq 1
-	grep -q "^>   localparam logic \[7:0\]  BASE_REVISION = 8'h04;" $(@D)/revision.diff
+	grep -q "^>   localparam logic \[7:0\]  BASE_REVISION = 8'h05;" $(@D)/revision.diff
 	mv $(@D)/reg_if.sv $(@D)/rtl/reg_if.sv
 	printf '%s\n' $(addprefix $(@D)/,$(TOP_RTL)) > $@
 
-$(PROOF15_TOP)/release/files.f: FORCE
+# The reference adds the arming fix to it, two lines of profile_bank.sv
+# replaced by three. Any other count stops the target.
+$(PROOF16_TOP)/reference/files.f: $(PROOF16_TOP)/revision_05/files.f $(ARM_INDEX_PATCH)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r $(PROOF16_TOP)/revision_05/rtl $(@D)/rtl
+	patch -s -p1 -d $(@D) < $(ARM_INDEX_PATCH)
+	diff $(PROOF16_TOP)/revision_05/rtl/profile_bank.sv $(@D)/rtl/profile_bank.sv > $(@D)/arm_index.diff; test $$? -eq 1
+	test $$(grep -c '^<' $(@D)/arm_index.diff) -eq 2
+	test $$(grep -c '^>' $(@D)/arm_index.diff) -eq 3
+	printf '%s\n' $(addprefix $(@D)/,$(TOP_RTL)) > $@
+
+$(PROOF16_TOP)/release/files.f: FORCE
 	rm -rf $(@D) && mkdir -p $(@D)
 	printf '%s\n' $(TOP_RTL) > $@
 
-# Release 1.4's top as it stands, with REVISION left at 0x00000300.
-$(PROOF15_TOP)/revision_03/files.f: FORCE
-	rm -rf $(@D) && mkdir -p $(@D)/rtl
-	for f in $(TOP_RTL); do git show $(PROOF15_BASE):$$f > $(@D)/$$f || exit 1; done
-	printf '%s\n' $(addprefix $(@D)/,$(TOP_RTL)) > $@
-
 # SYNTHESIS
 
-$(PROOF15_TILE)/%/dds_tile.v: $(PROOF15_TILE)/%/files.f
+$(PROOF16_TILE)/%/dds_tile.v: $(PROOF16_TILE)/%/files.f
 	$(SYNTHESIZE) dds_tile $(@D) $(TILE_SDC) $< > $(@D)/synth.log 2>&1
 
-$(PROOF15_TOP)/%/dds_top.v: $(PROOF15_TOP)/%/files.f
+$(PROOF16_TOP)/%/dds_top.v: $(PROOF16_TOP)/%/files.f
 	$(SYNTHESIZE) dds_top $(@D) $(TOP_SDC) $< dds_tile > $(@D)/synth.log 2>&1
 
 # LEVELS
 
-equiv-rtl-tile: $(PROOF15_TILE)/reference/dds_tile.v $(PROOF15_TILE)/release/dds_tile.v
-	$(PROVE_RTL_EQUIVALENCE_TILE) dds_tile $(PROOF15_TILE)/proof $(PROOF15_TILE)/reference $(PROOF15_TILE)/release \
-	  | tee $(PROOF15_TILE)/proof.log
+equiv-rtl-tile: $(PROOF16_TILE)/reference/dds_tile.v $(PROOF16_TILE)/release/dds_tile.v
+	$(PROVE_RTL_EQUIVALENCE_TILE) dds_tile $(PROOF16_TILE)/proof $(PROOF16_TILE)/reference $(PROOF16_TILE)/release \
+	  | tee $(PROOF16_TILE)/proof.log
 
-equiv-rtl-top: $(PROOF15_TOP)/reference/dds_top.v $(PROOF15_TOP)/release/dds_top.v
-	$(PROVE_RTL_EQUIVALENCE_TOP) dds_top $(PROOF15_TOP)/proof $(PROOF15_TOP)/reference $(PROOF15_TOP)/release \
-	  | tee $(PROOF15_TOP)/proof.log
+equiv-rtl-top: $(PROOF16_TOP)/reference/dds_top.v $(PROOF16_TOP)/release/dds_top.v
+	$(PROVE_RTL_EQUIVALENCE_TOP) dds_top $(PROOF16_TOP)/proof $(PROOF16_TOP)/reference $(PROOF16_TOP)/release \
+	  | tee $(PROOF16_TOP)/proof.log
 
 # FAULTS
 
 # A tile whose rate gate leaves bit 47 out of its compare, against release
-# 1.4's tile. Both netlists must still match their own RTL, and each must
+# 1.5.1's tile. Both netlists must still match their own RTL, and each must
 # differ from the other side's RTL at the samples.
-equiv-rtl-tile-fault: $(PROOF15_TILE)/reference/dds_tile.v $(PROOF15_TILE)/fault/dds_tile.v
-	! $(PROVE_RTL_EQUIVALENCE_TILE) dds_tile $(PROOF15_TILE)/fault/proof $(PROOF15_TILE)/reference \
-	  $(PROOF15_TILE)/fault | tee $(PROOF15_TILE)/fault/proof.log
-	grep -q '^reference netlist against reference RTL: equivalent$$' $(PROOF15_TILE)/fault/proof.log
-	grep -q '^fault netlist against fault RTL: equivalent$$' $(PROOF15_TILE)/fault/proof.log
-	grep '^reference netlist against fault RTL: not equivalent at sample\[[0-9]*\]$$' $(PROOF15_TILE)/fault/proof.log
-	grep '^fault netlist against reference RTL: not equivalent at sample\[[0-9]*\]$$' $(PROOF15_TILE)/fault/proof.log
+equiv-rtl-tile-fault: $(PROOF16_TILE)/reference/dds_tile.v $(PROOF16_TILE)/fault/dds_tile.v
+	! $(PROVE_RTL_EQUIVALENCE_TILE) dds_tile $(PROOF16_TILE)/fault/proof $(PROOF16_TILE)/reference \
+	  $(PROOF16_TILE)/fault | tee $(PROOF16_TILE)/fault/proof.log
+	grep -q '^reference netlist against reference RTL: equivalent$$' $(PROOF16_TILE)/fault/proof.log
+	grep -q '^fault netlist against fault RTL: equivalent$$' $(PROOF16_TILE)/fault/proof.log
+	grep '^reference netlist against fault RTL: not equivalent at sample\[[0-9]*\]$$' $(PROOF16_TILE)/fault/proof.log
+	grep '^fault netlist against reference RTL: not equivalent at sample\[[0-9]*\]$$' $(PROOF16_TILE)/fault/proof.log
 
-# Release 1.4's top without the REVISION edit must differ from release 1.5's
-# at the register port's read data.
-equiv-rtl-top-fault: $(PROOF15_TOP)/revision_03/dds_top.v $(PROOF15_TOP)/release/dds_top.v
-	! $(PROVE_RTL_EQUIVALENCE_TOP) dds_top $(PROOF15_TOP)/fault $(PROOF15_TOP)/revision_03 $(PROOF15_TOP)/release \
-	  | tee $(PROOF15_TOP)/fault.log
-	grep -q '^revision_03 netlist against revision_03 RTL: equivalent$$' $(PROOF15_TOP)/fault.log
-	grep -q '^release netlist against release RTL: equivalent$$' $(PROOF15_TOP)/fault.log
-	grep '^revision_03 netlist against release RTL: not equivalent at reg_rdata\[[0-9]*\]$$' $(PROOF15_TOP)/fault.log
-	grep '^release netlist against revision_03 RTL: not equivalent at reg_rdata\[[0-9]*\]$$' $(PROOF15_TOP)/fault.log
+# Release 1.5.1's top with the REVISION edit alone, which still loads the
+# arming index on a disarm, must differ from release 1.6's at the register
+# port's read data.
+equiv-rtl-top-fault: $(PROOF16_TOP)/revision_05/dds_top.v $(PROOF16_TOP)/release/dds_top.v
+	! $(PROVE_RTL_EQUIVALENCE_TOP) dds_top $(PROOF16_TOP)/fault $(PROOF16_TOP)/revision_05 $(PROOF16_TOP)/release \
+	  | tee $(PROOF16_TOP)/fault.log
+	grep -q '^revision_05 netlist against revision_05 RTL: equivalent$$' $(PROOF16_TOP)/fault.log
+	grep -q '^release netlist against release RTL: equivalent$$' $(PROOF16_TOP)/fault.log
+	grep '^revision_05 netlist against release RTL: not equivalent at reg_rdata\[[0-9]*\]$$' $(PROOF16_TOP)/fault.log
+	grep '^release netlist against revision_05 RTL: not equivalent at reg_rdata\[[0-9]*\]$$' $(PROOF16_TOP)/fault.log
 
 # RELEASE 1.4 AGAINST RELEASE 1.3
 

@@ -86,8 +86,9 @@ module profile_bank (
       cmd_arm_pending <= cmd_commit & cmd_commit_arm;
       reg_arm_pending <= reg_commit & reg_commit_arm;
       if (reg_arm_write) begin
-        armed         <= reg_arm_value;
-        armed_profile <= reg_arm_profile;
+        armed <= reg_arm_value;
+        if (reg_arm_value)
+          armed_profile <= reg_arm_profile;
       end else if (reg_arm_pending) begin
         armed         <= 1'b1;
         armed_profile <= reg_arm_pending_profile;

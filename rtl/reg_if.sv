@@ -55,7 +55,7 @@ module reg_if #(
   localparam logic [5:0]  ADDR_STAGE5   = 6'h0D;
   localparam logic [5:0]  ADDR_STAGE6   = 6'h0E;
   localparam logic [31:0] ID_VALUE      = 32'h5944_4453;   // "YDDS"
-  localparam logic [7:0]  BASE_REVISION = 8'h04;           // base layers of release 1.5
+  localparam logic [7:0]  BASE_REVISION = 8'h05;           // base layers of release 1.6
 
   logic [5:0] word_addr;
 

@@ -595,7 +595,7 @@ module dds_top_tb;
       end
       EV_REG_ARM: begin
         s.armed = e.value[8];
-        s.arm_profile = e.value[2:0];
+        if (e.value[8]) s.arm_profile = e.value[2:0];
       end
       default: s.sync_en = e.value[2];
     endcase
@@ -1184,7 +1184,7 @@ module dds_top_tb;
         logic [7:0] status;
         logic [7:0] mask;
         status = {data[0], data[6:4], data[8], data[14:12]};
-        mask = {1'b1, data[0] ? 3'b111 : 3'b000, 1'b1, data[8] ? 3'b111 : 3'b000};
+        mask = {1'b1, data[0] ? 3'b111 : 3'b000, 4'b1111};
         if (!status_possible(lo, hi, status, mask))
           fail($sformatf("STATUS reads %h, running and arming never so in edges %0d to %0d", data, lo, hi));
         if (quiet && data[17] != frame_error_model)
@@ -1196,7 +1196,7 @@ module dds_top_tb;
       end
       ADDR_ARM: begin
         logic [7:0] mask;
-        mask = {4'b0000, 1'b1, data[8] ? 3'b111 : 3'b000};
+        mask = {4'b0000, 4'b1111};
         if (!status_possible(lo, hi, {4'b0000, data[8], data[2:0]}, mask))
           fail($sformatf("ARM reads %h, never so in edges %0d to %0d", data, lo, hi));
       end
@@ -2479,6 +2479,10 @@ module dds_top_tb;
     reg_check(ADDR_ARM);
     reg_check(ADDR_STATUS);
     reg_write_word(ADDR_ARM, 32'h0000_0003);
+    reg_check(ADDR_ARM);
+    reg_check(ADDR_STATUS);
+    reg_write_word(ADDR_ARM, 32'h0000_0106);
+    reg_write_word(ADDR_ARM, 32'h0000_0002);
     reg_check(ADDR_ARM);
     reg_check(ADDR_STATUS);
 
