@@ -78,6 +78,9 @@ release   BASE   METAL  REVISION reads     change
 1.5       0x04   0x00   0x00000400         port margin, tap chains and
                                            tile hold margins, both levels
                                            laid out again
+1.6       0x05   0x00   0x00000500         ARM keeps its index on a
+                                           disarm, both levels laid out
+                                           again
 ========= ====== ====== ================== ==============================
 
 Releases before 1.2 read 0 at 0x18. BASE changes only with new base layers.
@@ -392,9 +395,11 @@ cell is counted with the unit whose registers it feeds most.
 Clocks and timing
 -----------------
 
-``clk`` and ``reg_clk`` are asynchronous to each other. Every crossing
-between them is inside the macro, through two-flop synchronizers, so the
-chip needs no relation between the two.
+``clk`` and ``reg_clk`` are asynchronous to each other, and every crossing
+between them is inside the macro, through two-flop synchronizers.
+``reg_clk`` runs at 200 MHz. Its period must not exceed 5.3 ns, because
+three ``reg_clk`` periods and the reset paths' skew must fit in 21 ``clk``
+periods at 1,250 MHz (specification, section Core reset).
 
 .. list-table::
    :header-rows: 1
@@ -578,7 +583,8 @@ reset         minimum length               clears
   only after the core has left reset, which takes the synchronizer and a
   delay of 20 ``clk`` cycles. The sequencer must wait for it.
 - No register access is acknowledged while the core is in reset. An access
-  held through the reset is carried out after it.
+  held through the reset is performed at the third ``clk`` edge after the
+  one at which ``cmd_ready`` rises.
 - ``reg_rst_n`` leaves the core running.
 
 Scan and test modes

@@ -14,12 +14,12 @@ All inputs are driven by BUFx4_ASAP7_75t_R. Loads are 4 fF on ``sample`` and
 10 fF on other outputs. Budgets are the delay outside the block, in the
 functional mode, from the mean clock arrival at the port registers.
 
-================== ===== ===== ========= ======= ==========================
+================== ===== ===== ========= ======= ====================================
 port               dir   width clock     budget  use
-================== ===== ===== ========= ======= ==========================
+================== ===== ===== ========= ======= ====================================
 clk                in    1                       core clock, 1.0 GHz
 rst_n              in    1               async   core reset, active low
-reg_clk            in    1                       register clock, 200 MHz
+reg_clk            in    1                       register clock, 200 MHz, 5.3 ns at most
 reg_rst_n          in    1               async   register reset, active low
 reg_req            in    1     reg_clk   2.5 ns  request, four-phase
 reg_write          in    1     reg_clk   2.5 ns  1 write, 0 read
@@ -41,7 +41,11 @@ scan_en            in    1               3.0 ns  scan shift enable
 test_mode          in    1               3.0 ns  test mode
 scan_in            in    73              3.0 ns  scan chain inputs
 scan_out           out   73              3.0 ns  scan chain outputs
-================== ===== ===== ========= ======= ==========================
+================== ===== ===== ========= ======= ====================================
+
+``reg_clk`` runs at 200 MHz. Its period must not exceed 5.3 ns, because three
+``reg_clk`` periods and the reset paths' skew must fit in 21 ``clk`` periods
+at 1,250 MHz (specification, section Core reset).
 
 In the shift mode every port has 3.0 ns in and out, and both clocks run at
 10.0 ns. ``scan_en`` and ``test_mode`` are 0 in functional operation.
@@ -122,7 +126,7 @@ addr   name     access reset      fields
 0x0C   ARM      RW     0          bits 2:0 PROFILE, bit 8 ARMED
 0x10   COMMIT   WO     0          bits 2:0 PROFILE, bit 8 ARM
 0x14   BSN      RO     0          bits 15:0 the next expected ``cmd_bsn``
-0x18   REVISION RO     0x00000400 bits 7:0 METAL, bits 15:8 BASE
+0x18   REVISION RO     0x00000500 bits 7:0 METAL, bits 15:8 BASE
 0x20   STAGE0   RW     0          start_freq[31:0]
 0x24   STAGE1   RW     0          rate[15:0], start_freq[47:32]
 0x28   STAGE2   RW     0          rate[47:16]
@@ -134,6 +138,25 @@ addr   name     access reset      fields
 
 Within each STAGE word the first field named takes the high bits, so STAGE1
 is ``{rate[15:0], start_freq[47:32]}``.
+
+The ``reg_clk`` edge that takes a request is the first that samples
+``reg_req`` high. After ``reg_rst_n`` rises, the port takes requests from
+the third ``reg_clk`` edge, and requests to core registers from the fifth
+(one edge later where a synchronizer misses an edge).
+
+A register write to CTRL, STATUS, ARM or COMMIT is performed by the core at
+the fourth ``clk`` edge after the ``reg_clk`` edge that takes the request,
+which we call edge W. Where a ``clk`` edge falls at the same instant as that
+``reg_clk`` edge, whether it counts is free: the write is performed at the
+fourth or the fifth ``clk`` edge after it.
+
+A read of a core register returns its value before edge W, the edge at
+which a write would be performed. STATUS.RUNNING and PROFILE change at the
+edge that decides a switch, one edge before the new profile's first cycle
+(n + 2 for a trigger sampled at n). STATUS.TILES_ON changes at W + 1 of a
+CTRL write that sets ENABLE and at W + 17 of one that clears it. BSN changes
+at edge T + 3 of the ``cmd_sop`` word, with the flags (section Mute on
+command error).
 
 STATUS:
 
@@ -150,12 +173,12 @@ bits  name          meaning
 ===== ============= ======================================================
 
 - Writing ARM with bit 8 set arms PROFILE; with bit 8 clear it disarms.
-  The write takes effect at once. Reading ARM gives the arming state.
+  The write takes effect at edge W. Reading ARM gives the arming state.
   PROFILE and STATUS.ARMED_PROFILE keep the last armed index while ARMED
   is 0.
 - Writing COMMIT copies the staging profile (STAGE0 to STAGE6) to bank entry
-  PROFILE in one cycle. With bit 8 set, the entry is then armed from the next
-  cycle. COMMIT reads 0.
+  PROFILE at edge W. With bit 8 set, the entry is armed at edge W + 1.
+  COMMIT reads 0.
 - STAGE0 to STAGE6, ID and REVISION belong to the register clock and are
   answered there. A core reset leaves the staging words, ``reg_rst_n``
   clears them.
@@ -173,6 +196,8 @@ bits  name          meaning
 - After ``rst_n`` falls, ``reg_ack`` can still rise for at most three
   ``reg_clk`` edges, for an access that the core performed before its logic
   took the reset. The bank is then cleared by the reset.
+- After ``reg_rst_n`` falls, ``reg_ack`` can still rise for at most three
+  ``reg_clk`` edges, also with ``reg_req`` low.
 - CTRL, STATUS, ARM, BSN and the bank belong to the core and are cleared by
   ``rst_n``.
 
@@ -184,6 +209,7 @@ release   BASE   METAL  REVISION reads
 1.3       0x02   0x00   0x00000200
 1.4       0x03   0x00   0x00000300
 1.5       0x04   0x00   0x00000400
+1.6       0x05   0x00   0x00000500
 ========= ====== ====== ==================
 
 Releases before 1.2 read 0 at 0x18.
@@ -215,12 +241,8 @@ that breaks the sequence or the packet:
   word before word 7, word 7 of a packet without ``cmd_eop`` there, the
   ``cmd_sop`` word that cuts a packet short, and a word outside a packet.
 
-A register write to CTRL, STATUS or COMMIT is performed by the core at the
-fourth ``clk`` edge after the ``reg_clk`` edge that takes the request, so
-the edge at which a CTRL or STATUS write acts can be found from the COMMIT
-of the same request timing. Where a ``clk`` edge falls at the same instant
-as that ``reg_clk`` edge, whether it counts is free: the write is performed
-at the fourth or the fifth ``clk`` edge after it.
+The edge that performs a CTRL or STATUS write is its edge W (section
+Register map).
 
 =========================================== ==================================
 case                                        outcome
@@ -279,14 +301,15 @@ word content
   at the fourth edge after the one that takes the ``cmd_eop`` word (edge
   T + 4, where edge T ends the transfer cycle). Header bits
   23:3 are ignored.
-- With ``cmd_sync`` on the header word, the entry is armed in the cycle after
-  the commit. A trigger decided before that cycle sees the previous arming
-  state.
+- With ``cmd_sync`` on the header word, the entry is armed at edge T + 5, so
+  a trigger decided at T + 5 sees the previous arming state.
 - A packet with another opcode, ``cmd_eop`` on another word than word 7
   (the header included), or ``cmd_sop`` in the middle of a packet is dropped
   with no commit and sets FRAME_ERROR. A new ``cmd_sop`` starts a new
   packet. Words outside a packet, and the words after a word 7 without
-  ``cmd_eop``, are dropped and set FRAME_ERROR.
+  ``cmd_eop``, are dropped and set FRAME_ERROR. The words after a header
+  with another opcode are words outside a packet: each is dropped and sets
+  FRAME_ERROR.
 - ``cmd_bsn``: the first packet after reset sets the sequence. Each later
   packet, dropped ones included, should carry the previous value plus 1,
   modulo 2^16. Only words with ``cmd_sop`` count. Stray words do not move
@@ -306,10 +329,12 @@ command arm and register arm (ARM or         register second: the register's
 COMMIT with ARM), one cycle                  arming stays
 an arm and a trigger that takes the arming,  the trigger takes the previous
 one cycle                                    arming, the new arm stays
-commit and a switch to that entry, one cycle the switch takes the previous
-                                             whole profile
-commit and an automatic switch near it       the switch takes the old or the
-(register port, timing across clocks)        new whole profile, never a mix
+a commit and a switch, triggered or          the switch takes the entry as it
+automatic, whose first cycle is the          stands before edge s - 1 (n + 2
+accumulator state after edge s               for a trigger sampled at n). A
+                                             commit performed at edge s - 1
+                                             or later is seen at the entry's
+                                             next start
 trigger and an arm in one cycle              the trigger sees the previous
                                              arming state
 trigger and automatic switch, one cycle      the trigger's profile starts

@@ -95,8 +95,8 @@ Amplitude, rounding and saturation
 - ``prod = A * s`` (16 x 19 bits, signed)
 - ``y = (prod + 2^16) >>> 17``, round to nearest with ties up (floor after
   adding half)
-- ``sample = min(max(y, -32768), 32767)``. Only A = -32768 with a full-scale
-  negative s saturates.
+- ``sample = min(max(y, -32768), 32767)``. Only A = -32768 with s at
+  -131070 or below saturates.
 - A muted lane gives 0.
 
 Accuracy
@@ -209,7 +209,8 @@ compared with 1, so an input held high through reset gives no event.
   profile's first cycle is the accumulator state after edge n+3. Its 64
   samples are on ``sample`` from edge n+17 to edge n+18. The trigger latency
   is 17 cycles, the same for every lane.
-- Sync: with CTRL.SYNC_EN set, an event on ``sync_in`` sampled at edge n
+- Sync: with CTRL.SYNC_EN set as it stands before edge n + 2, an event on
+  ``sync_in`` sampled at edge n
   makes the accumulator cycle after edge n+3 a phase-reset cycle, so it acts
   on the same sample as a trigger at the same edge. A profile that starts
   with RESTART in that cycle begins at its start phase and the phase reset
@@ -251,6 +252,9 @@ Mute and enable
   raises ``bc_enable`` together. The accumulators keep running while the
   tiles are stopped. STATUS.TILES_ON gives the enable as it enters the
   broadcast, three edges ahead of stage B.
+- A CTRL write that clears ENABLE mutes, and one that sets it unmutes, from
+  the sample shown after edge W + 16, as a write of MUTE does (edge W as in
+  the interface, section Register map).
 - The tile pipeline advances only on an edge whose preceding cycle had
   ``bc_enable`` or the tile reset asserted, so enable and data travel
   together.
@@ -286,9 +290,10 @@ Core reset (``rst_n``)
   committed before the core logic took the reset. The core reset clears the
   bank, so every profile is lost.
 - A register access that is in progress when the core reset starts is not
-  acknowledged during the reset. The requester keeps ``reg_req`` high, and
-  the access is carried out after the reset ends. The register staging
-  profile belongs to the register clock and survives a core reset.
+  acknowledged during the reset. The requester keeps ``reg_req`` high. The
+  access is performed at the third ``clk`` edge after the one at which
+  ``cmd_ready`` rises. The register staging profile belongs to the register
+  clock and survives a core reset.
 - After release ``cmd_ready`` rises only when both the early reset and the
   core reset have ended, and ``reg_ack`` only when the core has performed
   the access.
@@ -306,9 +311,11 @@ Register port reset (``reg_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - ``reg_rst_n`` is synchronized into ``reg_clk`` and clears the register
-  port: ``reg_ack`` low, any access in progress cancelled, staging profile
-  cleared one ``reg_clk`` cycle after the request is withdrawn.
-- A commit that the core has already taken completes in the bank. Otherwise
+  port. An access in progress is not acknowledged. A write to CTRL, STATUS,
+  ARM or COMMIT that the core has already taken is performed whole at its
+  edge W, any other not at all.
+- The staging words read 0 after ``reg_rst_n``. A commit that the core has
+  already taken copies the staging as it stood before the reset. Otherwise
   the bank is unchanged. A commit is never partial.
 - The core is not reset and keeps running.
 - Minimum length: 8 ``reg_clk`` cycles.
@@ -318,7 +325,9 @@ Both resets
 
 Asserted together, each at its minimum length, they clear the whole block
 from any start state. An access presented in the first ``reg_clk`` cycle after
-``reg_rst_n`` ends is carried out once the core reset has also ended. A
+``reg_rst_n`` ends is taken when the port takes requests to its register
+again (interface, section Register map) and performed once the core reset
+has also ended. A
 command word may be sent in the first cycle after ``cmd_ready`` rises.
 
 Tile reset
@@ -738,11 +747,11 @@ Metal revision and spare cells
 A production macro must be able to take a late functional fix in the metal
 layers alone. Release 1.2 therefore added a revision that metal can set and
 spare cells at both levels of both grades, in new base layers with the
-outline and pins of release 1.1. Release 1.3 keeps both, with the same spare
-plan.
+outline and pins of release 1.1. Every later release keeps both, with the
+same spare plan.
 
 REVISION holds BASE in bits 15:8 and METAL in bits 7:0 (the interface,
-section Register map). Release 1.3 reads 0x00000200, BASE 0x02 and METAL
+section Register map). Release 1.6 reads 0x00000500, BASE 0x05 and METAL
 0x00. BASE is constant logic in ``reg_if`` and changes only with new
 base layers. Each METAL bit is a ``metal_bit`` wrapper that holds one TIEHI
 and one TIELO cell, and the bit's net leaves from one of them. Synthesis
@@ -883,7 +892,7 @@ ECO procedure
 -------------
 
 After a release, a functional change is made in metal alone, on the routed
-top of that release at each grade. Release 1.3 is the base of the next such
+top of that release at each grade. Release 1.6 is the base of the next such
 change. The rules are these:
 
 - The RTL, constraints, layout scripts and testbenches of the release stay
@@ -985,8 +994,8 @@ both corners.
    * - ``check-eco-base``
      - the rebuilt DEFs against the release's hashes
 
-Reach on release 1.4
-~~~~~~~~~~~~~~~~~~~~
+Reach of the spares
+~~~~~~~~~~~~~~~~~~~
 
 The spares of each release must take a change of ECO 1's size. At each grade
 ``make signoff`` runs the stage up to step 4 on the routed top
@@ -1349,22 +1358,27 @@ The tile changes in release 1.4, so ``check-tile-base``, which held each
 grade's rebuilt tile to release 1.2's hash, is retired, and this proof
 holds the tile's RTL instead.
 
-Release 1.5 against release 1.4
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.6 against release 1.5.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.5 changes the base layers and REVISION alone. ``make
-equiv-rtl-base`` proves each level's RTL equal to release 1.4's, read from
-commit b863f4f, at both grades' netlists: each side is synthesized with the
-grade's constraints and each netlist is proved against both RTLs, the top
-on ``clk`` and ``reg_clk`` with ``scan_en`` at 0 and the tiles compared at
-their pins. The top's reference has BASE_REVISION changed from 0x03 to
-0x04 in exactly one checked line. Its fault must fail twice: the tile with
-the rate compare's bit 47 left out must differ at a sample, and release
-1.4's top left at 0x03 must differ at ``reg_rdata``. Both releases have the
-same clock gates, so ``equiv-release-tile`` proves each grade's final tile
-against release 1.4's tile RTL with the gates as cells and no reset, the
-job of ``equiv-tile``. Release 1.4's own proofs against release 1.3 remain
-as ``equiv-rtl14-*``, outside the sign-off.
+Release 1.6 changes one register of the profile bank and REVISION. A
+register ARM write that disarms leaves ``armed_profile`` as it is, so ARM
+and STATUS read the last armed index while ARMED is 0 (the interface,
+section Register map). ``make equiv-rtl-base`` proves each level's RTL equal
+to release 1.5.1's, read from commit ed6fccc, at both grades' netlists:
+each side is synthesized with the grade's constraints and each netlist is
+proved against both RTLs, the top on ``clk`` and ``reg_clk`` with
+``scan_en`` at 0 and the tiles compared at their pins. The top's reference
+has BASE_REVISION changed from 0x04 to 0x05 in exactly one checked line,
+and the arming change applied from ``tests/cases/release16_arm_index.patch``,
+which must replace exactly two lines of ``profile_bank.sv`` by three. Its
+fault must fail twice: the tile with the rate compare's bit 47 left out
+must differ at a sample, and release 1.5.1's top with the REVISION edit
+alone must differ at ``reg_rdata`` (bit 12, ARMED_PROFILE). Both releases
+have the same clock gates, so ``equiv-release-tile`` proves each grade's
+final tile against release 1.5.1's tile RTL with the gates as cells and no
+reset, the job of ``equiv-tile``. Release 1.5's proof against release 1.4
+is ``make equiv-rtl-base`` at commit ed6fccc.
 
 Tile input bits
 ~~~~~~~~~~~~~~~
