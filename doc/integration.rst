@@ -431,10 +431,10 @@ for hold; ``reg_clk`` and the shift mode are as above. The sign-off's
 clock arrival figures at SS are 395 ps for ``clk`` and 118 ps for
 ``reg_clk`` at 1,000 MHz, and 390 and 134 ps at 1,250 MHz (run 019).
 
-Clock skew between the registers of any two tiles is 16.0, 11.7 and
-10.6 ps at SS, TT and FF at 1,000 MHz, and 17.6, 13.9 and 11.9 ps at
-1,250 MHz, against 100 ps (run 033, flat). Release 1.4 had 25.6 and
-27.8 ps at SS, release 1.3 11.0 and 22.5 ps. From release 1.5 each tap's
+Clock skew between the registers of any two tiles is 14.2, 11.7 and
+11.1 ps at SS, TT and FF at 1,000 MHz, and 20.9, 16.3 and 13.7 ps at
+1,250 MHz, against 100 ps (run 038, flat). Release 1.5 had 16.0 and
+17.6 ps at SS, release 1.4 25.6 and 27.8 ps, release 1.3 11.0 and 22.5 ps. From release 1.5 each tap's
 banks hang on one delay chain, set against the tile registers' arrival. In release 1.4 the tile's clock reaches its registers
 behind two gates or one, and the tile's own spread is 11 ps; the rest lies
 between the trunk's taps. Behind each stage B bank's gate the registers
@@ -549,18 +549,18 @@ the sign-off command's SDC library, which a chip flow does not need.
      - 019
 
 From release 1.5 the top keeps at least 15 ps of setup at SS at both
-grades (run 033: +113.8 and +23.0 ps). At 1,250 MHz ``trig_in`` and
-``sync_in`` read +36.3 ps: their first flops sit under their pins, and
+grades (run 038: +99.7 and +33.2 ps). At 1,250 MHz ``trig_in`` and
+``sync_in`` read +36.3 ps in run 033: their first flops sit under their pins, and
 hold at FF against the reference register, which needs about 45 ps of
 minimum path delay, is met with +21 to +25 ps. The table above is run
 019's; run 033's port and tile figures are in the release history,
-section Release 1.5.
+section Release 1.5, and the tile's are the same in release 1.6.
 
 The flat timing of the top with its 16 tiles (``make flat-timing``,
 reports in the hand-off folder) now judges every path of the flat design
-at SS and FF in both modes. In run 033 its worst setup at SS is +40.4 ps
-(inside a tile) and +32.7 ps (top) at 1,000 and 1,250 MHz, and its worst
-hold +6.6 and +7.4 ps at FF, inside a tile. A chip flow that times the
+at SS and FF in both modes. In run 038 its worst setup at SS is +40.4 and
++33.7 ps at 1,000 and 1,250 MHz, and its worst hold +6.6 and +7.4 ps at FF,
+all inside a tile. A chip flow that times the
 block flat should find the same.
 
 Resets

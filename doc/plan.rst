@@ -1168,7 +1168,8 @@ example ``+test=random,gate_events +seed=11,20 +reg_phase_ns=0.8
      - 6
      - 6
      - both ports with collisions and back-pressure, register map, BSN and
-       malformed packets, REVISION written and read
+       malformed packets, REVISION written and read, a disarm with another
+       index and ARM and STATUS read after it
    * - ``error_mute_ctrl``
      - 6
      - 16

@@ -1,7 +1,7 @@
 Release history
 ===============
 
-Yungas-DDS has had nine releases. Each is a commit whose layouts a
+Yungas-DDS has had ten releases. Each is a commit whose layouts a
 recorded ``make signoff`` built and signed off, and on which
 ``signoff run --release`` then passed at every level. From release 1.1
 each release has two speed grades, 1,000 MHz and 1,250 MHz, from the same
@@ -10,6 +10,8 @@ RTL, outline and pins.
 ======= ======= ===================== ==================================================
 release commit  runs                  main change
 ======= ======= ===================== ==================================================
+1.6     (this)  038, 039              a disarming ARM write keeps the armed index, the
+                                      interface's edges and outcomes given in full
 1.5.1   ed6fccc 035, 036, 037         the tile's two stage 2 compare survivors proved,
                                       a short README and this history
 1.5     6fb6b18 032, 033, 034         at least 15 ps of setup at SS at every level and
@@ -29,6 +31,134 @@ release commit  runs                  main change
 
 Every run, with its stage, slacks and area, stays in the run table
 (``runs/index.rst``) beside its record.
+
+Release 1.6
+-----------
+
+Release 1.6 is the commit that adds this entry. Run 038, ``make signoff`` from a clean
+checkout of commit 1674065 at 8 threads, gave SIGNOFF PASS on all four
+configurations at the first attempt (118 passed, 0 failed). Run 039
+passed the release bars on its layouts. Between 1674065 and release 1.6 only
+documents, run records and ``signoff/pending`` differ, and no stage or
+check reads them.
+
+- Arming: a register ARM write with bit 8 clear disarms and leaves the
+  armed index as it is, so ARM.PROFILE and STATUS.ARMED_PROFILE keep the
+  last armed index while ARMED is 0, as the interface, section Register
+  map, gives it. Release 1.5.1 loaded the index on every ARM write. The
+  locked top bench's ``ports`` run now disarms with another index and
+  reads both registers. It fails on release 1.5.1's RTL at both grades and
+  passes on release 1.6's (run 038's record).
+- REVISION reads 0x00000500 (BASE 0x05, METAL 0x00). The top is laid out
+  again. The tile's RTL, constraints and flow are those of release 1.5,
+  and its recorded figures equal run 033's in every row.
+- ``make equiv-rtl-base`` proves each level's RTL equal to release 1.5.1's
+  with the arming fix and REVISION written into the top's reference (the
+  specification, section Release 1.6 against release 1.5.1).
+- The interface and the integration notes give ``reg_clk`` a limit of
+  5.3 ns, from the core reset's order at 1,250 MHz, and the edges at which
+  writes act, reads sample and STATUS changes, the port's first edges after
+  ``reg_rst_n``, and the outcome of a commit against any switch. The
+  specification's saturation rule now names every s that saturates.
+
+Figures against release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6's figures are from run 038 and release 1.5's from run 033. The
+tile's are the same in both and are not repeated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - target
+     - 1,000 MHz, 1.5
+     - 1,000 MHz, 1.6
+     - 1,250 MHz, 1.5
+     - 1,250 MHz, 1.6
+   * - power at the TT workload (goals 118.0 and 154.3 mW)
+     - 114.58 mW (the top's own cells 7.92)
+     - 114.81 mW (the top's own cells 8.15)
+     - 151.97 mW (10.50)
+     - 151.76 mW (10.29)
+   * - top's setup at SS, TT and FF
+     - +113.8, +221.1, +265.4 ps
+     - +99.7, +242.5, +283.9 ps
+     - +23.0, +91.3, +118.6 ps
+     - +33.2, +90.8, +120.5 ps
+   * - top's hold at SS, TT and FF
+     - +30.1, +15.8, +7.9 ps
+     - +29.8, +15.7, +7.8 ps
+     - +23.5, +14.5, +7.7 ps
+     - +29.4, +15.5, +8.4 ps
+   * - whole flat design
+     - SS +40.4 ps setup, +25.9 ps hold; FF +269.2, +6.6 ps
+     - SS +40.4, +25.9 ps; FF +284.8, +6.6 ps
+     - SS +32.7, +15.7 ps; FF +118.8, +7.4 ps
+     - SS +33.7, +26.4 ps; FF +118.3, +7.4 ps
+   * - top's cells placed, spares included
+     - 27,729
+     - 28,610
+     - 28,589
+     - 28,116
+   * - top's spares, worst reach
+     - 519, 30.7 um
+     - 483, 30.3 um
+     - 507, 30.3 um
+     - 495, 28.9 um
+   * - clock skew across all tiles, SS, TT, FF
+     - 16.0, 11.7, 10.6 ps
+     - 14.2, 11.7, 11.1 ps
+     - 17.6, 13.9, 11.9 ps
+     - 20.9, 16.3, 13.7 ps
+   * - static IR drop, top, sum of both levels
+     - 1.29%, 1.30%; 1.51%, 1.52%
+     - 1.30%, 1.22%; 1.52%, 1.45%
+     - 1.71%, 1.63%; 2.03%, 1.97%
+     - 1.71%, 1.62%; 2.03%, 1.96%
+   * - flat timing of broadcast, mute and phase reset into every tile
+     - SS +277.5, +120.5 ps; FF +630.5, +45.9 ps
+     - SS +262.3, +122.6 ps; FF +624.5, +46.0 ps
+     - SS +158.1, +124.5 ps; FF +468.2, +46.3 ps
+     - SS +136.5, +112.2 ps; FF +458.6, +41.8 ps
+   * - ECO 1's plan on the top (``eco-reach``)
+     - OAI21x1 4 for 3
+     - OAI21x1 4 for 3
+     - OAI21x1 4 for 3
+     - OAI21x1 3 for 3
+   * - REVISION
+     - 0x00000400
+     - 0x00000500
+     - 0x00000400
+     - 0x00000500
+
+Open in 1.6
+~~~~~~~~~~~
+
+The open items of release 1.5.1 stand. Release 1.6 adds two:
+
+- The 1,250 MHz top has exactly the three free OAI21x1 within 40 um that
+  ECO 1's plan needs, against four in release 1.5, so a change of ECO 1's
+  size has no OAI21x1 to spare there (run 038).
+- The 1,000 MHz top's own cells draw 8.15 mW against 7.92 mW in release
+  1.5, and it has 881 more placed cells. Release 1.5's top, rebuilt on the
+  same machine from ed6fccc, repeats run 033's 27,729 cells, so the rise
+  is the new layout's. Its route stage's hold repair inserted 2,170
+  buffers for 30 endpoints, against 840 for 27 in release 1.5's layout.
+  No change was aimed at it, since the round asks for the arming fix
+  alone.
+
+Building release 1.6
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 builds from its own commit, in a worktree with a build folder
+of its own::
+
+    git worktree add ../yungas-1.6 <commit of release 1.6>
+    cd ../yungas-1.6 && mkdir ../build-1.6 && ln -s ../build-1.6 build && make signoff THREADS=8
+
+Run 038 built its layouts at 8 threads, from the flow that 1674065 holds,
+which release 1.6 holds unchanged.
 
 Release 1.5.1
 -------------

@@ -442,3 +442,14 @@ failing test.
      - 0
      - as run 033
      - as run 033
+   * - 038
+     - 1674065
+     - both, both grades
+     - release 1.6 (a disarming ARM write keeps the armed index, REVISION 0x00000500): make signoff from a clean checkout, SIGNOFF PASS on all four configurations at the first attempt, 118 passed, 0 failed; the tile's recorded figures equal run 033's; power 114.81 and 151.76 mW; RTL proved equal to 1.5.1's with the fix (038-make-signoff.rst)
+     - 1,000 MHz tile +40.5, top +99.7; 1,250 MHz tile +33.7, top +33.2
+     - 0
+     - 1,000 MHz tile +6.6, top +7.8; 1,250 MHz tile +7.4, top +8.4
+     - the tops 1 and 8 gcell edges over, routability check passed, detailed routing clean
+     - 0
+     - die 3,211 and 79,379 at both grades
+     - tile 14,814 and 16,405, top 28,610 and 28,116 placed

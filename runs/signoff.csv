@@ -27,34 +27,34 @@ dds_tile_1250,timed_endpoints,6582
 dds_tile_1250,wire_length_um,65192.4
 dds_top,bench_samples_per_cycle,64
 dds_top,bench_trigger_latency_cycles,17
-dds_top,cell_area_um2,4112.17
+dds_top,cell_area_um2,4181.43
 dds_top,core_area_um2,77542.3
 dds_top,die_area_um2,79378.7
 dds_top,excepted_endpoints,6536
 dds_top,exceptions,28
-dds_top,hold_slack_ns,0.007853
+dds_top,hold_slack_ns,0.007836
 dds_top,max_delays_ns,1
 dds_top,period_ns,1
-dds_top,power_mw,114.582
-dds_top,setup_slack_ns,0.113752
-dds_top,synth_cells,14796
-dds_top,timed_endpoints,30642
-dds_top,wire_length_um,338848
+dds_top,power_mw,114.811
+dds_top,setup_slack_ns,0.099717
+dds_top,synth_cells,14798
+dds_top,timed_endpoints,30636
+dds_top,wire_length_um,332107
 dds_top_1250,bench_samples_per_cycle,64
 dds_top_1250,bench_trigger_latency_cycles,17
-dds_top_1250,cell_area_um2,4264.43
+dds_top_1250,cell_area_um2,4242.36
 dds_top_1250,core_area_um2,77542.3
 dds_top_1250,die_area_um2,79378.7
 dds_top_1250,excepted_endpoints,6536
 dds_top_1250,exceptions,28
-dds_top_1250,hold_slack_ns,0.007725
+dds_top_1250,hold_slack_ns,0.008424
 dds_top_1250,max_delays_ns,1.8
 dds_top_1250,period_ns,0.8
-dds_top_1250,power_mw,151.969
-dds_top_1250,setup_slack_ns,0.023001
-dds_top_1250,synth_cells,14884
-dds_top_1250,timed_endpoints,30640
-dds_top_1250,wire_length_um,346184
+dds_top_1250,power_mw,151.76
+dds_top_1250,setup_slack_ns,0.033169
+dds_top_1250,synth_cells,14792
+dds_top_1250,timed_endpoints,30638
+dds_top_1250,wire_length_um,348616
 dds_top_1250_eco1,bench_samples_per_cycle,64
 dds_top_1250_eco1,bench_trigger_latency_cycles,17
 dds_top_1250_eco1,cell_area_um2,4260.68
