@@ -10,7 +10,7 @@ RTL, outline and pins.
 ======= ======= ===================== ==================================================
 release commit  runs                  main change
 ======= ======= ===================== ==================================================
-1.6     (this)  038, 039              a disarming ARM write keeps the armed index, the
+1.6     e91b21c 038, 039              a disarming ARM write keeps the armed index, the
                                       interface's edges and outcomes given in full
 1.5.1   ed6fccc 035, 036, 037         the tile's two stage 2 compare survivors proved,
                                       a short README and this history
@@ -35,10 +35,10 @@ Every run, with its stage, slacks and area, stays in the run table
 Release 1.6
 -----------
 
-Release 1.6 is the commit that adds this entry. Run 038, ``make signoff`` from a clean
+Release 1.6 is commit e91b21c. Run 038, ``make signoff`` from a clean
 checkout of commit 1674065 at 8 threads, gave SIGNOFF PASS on all four
 configurations at the first attempt (118 passed, 0 failed). Run 039
-passed the release bars on its layouts. Between 1674065 and release 1.6 only
+passed the release bars on its layouts. Between 1674065 and e91b21c only
 documents, run records and ``signoff/pending`` differ, and no stage or
 check reads them.
 
@@ -154,11 +154,11 @@ Building release 1.6
 Release 1.6 builds from its own commit, in a worktree with a build folder
 of its own::
 
-    git worktree add ../yungas-1.6 <commit of release 1.6>
+    git worktree add ../yungas-1.6 e91b21c
     cd ../yungas-1.6 && mkdir ../build-1.6 && ln -s ../build-1.6 build && make signoff THREADS=8
 
 Run 038 built its layouts at 8 threads, from the flow that 1674065 holds,
-which release 1.6 holds unchanged.
+which e91b21c holds unchanged.
 
 Release 1.5.1
 -------------

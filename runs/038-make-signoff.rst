@@ -3,8 +3,8 @@
 
 ``make signoff SIGNOFF_FLAGS=--record RUN=038 THREADS=8`` ran in a fresh
 clone of 1674065, with ``build/`` linked to an empty folder on a new
-machine, from 21:52 to 00:37 UTC on 28 December (165 minutes). CI shared the machine for
-the first 30 minutes.
+machine, from 21:52 UTC on 27 December to 00:37 on 28 December
+(165 minutes). CI shared the machine for the first 30 minutes.
 
 Cause
 -----

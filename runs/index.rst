@@ -453,3 +453,14 @@ failing test.
      - 0
      - die 3,211 and 79,379 at both grades
      - tile 14,814 and 16,405, top 28,610 and 28,116 placed
+   * - 039
+     - e91b21c (layouts of run 038)
+     - both, both grades
+     - signoff run --release on the layouts of run 038: SIGNOFF PASS on all four configurations (28, 30, 28, 30 passed, record checks passed), so release 1.6 is e91b21c; CI 39 passed (039-release.rst)
+     - as run 038
+     - 0
+     - as run 038
+     - as run 038
+     - 0
+     - as run 038
+     - as run 038
